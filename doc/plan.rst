@@ -1,0 +1,574 @@
+Kimberley-MIC specification
+===========================
+
+Kimberley-MIC is the muon-seeded calorimeter isolation and MIP collector of
+the Level-1 endcap muon trigger ASIC. In every 25 ns bunch crossing it takes
+the endcap calorimeter image and up to 16 standalone muons, and returns one
+64-bit result for each muon: the core and isolation-ring energy around the
+muon's extrapolated track, summed over six depth layers, and whether the
+layer profile fits a minimum-ionizing particle. The ASIC carries two of
+these blocks, one for each endcap.
+
+The block is built in ASAP7 at 1.443 GHz as one top level (``kimberley_mic``)
+and two kinds of hardened partition: four copies of ``mic_sector``
+(``u_sector0`` to ``u_sector3``, one for each phi quadrant) and one
+``mic_extrap`` (``u_extrap``). It holds 50 ``fakeram_256x128`` macros,
+memory BIST and full scan.
+
+Ports and registers are listed in the interface specification
+(Kimberley-MIC interface, in this folder). This document gives the
+function, the cycle-level schedule and the physical plan.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - use
+   * - ``core_clk``
+     - 1.443 GHz (0.693 ns), 36 times the 40.08 MHz crossing clock
+     - all data paths, BIST
+   * - ``ring_clk``
+     - 50 MHz, asynchronous to ``core_clk``
+     - register ring
+
+Three modes are timed: ``func``; ``bist``, with both clocks at their
+functional periods; and ``shift``, scan shift with both clocks at 4.0 ns
+(250 MHz). Setup uncertainty is 20 ps and hold uncertainty 10 ps in every
+mode.
+
+The resets ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously at
+the block pins. Each is synchronized once in the top (three flops on its own
+clock) and then reaches every partition as a registered, active-high
+synchronous reset (``core_rst``, ``ring_rst``) through two further pipeline
+flops, so that all partitions leave reset in the same cycle. Every functional
+flop uses a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one. The reset synchronizers are the only non-scan flops. In ``test_mode``
+the synchronizer outputs are replaced by the inverted reset pins, so that
+scan controls reset directly.
+
+Minimum reset lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it must clear
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - synchronizer (3) and distribution (2) stages, one cycle of reset at
+       every flop, and the 2-flop synchronizer that carries the core reset
+       state into the ring side (covered with margin)
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (80 ns)
+     - synchronizer and distribution on ``ring_clk`` (5 cycles at most would
+       be needed only for the last flop to see it; the pipeline is shifted
+       through while the reset is held, so 4 cycles of low pin time give at
+       least one cycle of ``ring_rst`` at every ring flop), and the
+       2-flop synchronizer of ``ring_rst`` into ``core_clk``
+
+What each reset alone does is given under `Resets alone`_.
+
+Crossing frame
+--------------
+
+A frame is 36 ``core_clk`` cycles, numbered 0 to 35 (the frame phase). A
+free-running frame counter in the top is aligned by the first ``cal_frame``
+seen after core reset: the cycle in which ``cal_frame`` is sampled high is
+phase 0. Later markers are only checked. A marker at any other phase, or a
+phase 0 without a marker, sets the sticky ``frame_error`` bit of the top's
+ring node and marks that crossing invalid. The counter is realigned only by
+core reset or by the ring command ``realign`` (see `Realignment`_).
+
+Within a frame, phases 0 to 31 carry the 32 calorimeter beats and phases 0
+to 15 the 16 muon slots. A muon sampled at phase p has input slot p. A muon
+sampled at phases 16 to 35 is ignored and sets the sticky ``muon_error``
+bit.
+
+The write slot ``W`` (0 to 19) counts frames modulo 20 and advances at each
+phase 0. The calorimeter data of a frame is stored under its write slot.
+Muons belong to the crossing whose calorimeter data arrived ``mu_delay``
+frames earlier: a muon in a frame with write slot ``W`` reads slot
+``(W - mu_delay) mod 20``. ``mu_delay`` is a ring register with range 1 to
+18. Since a sector keeps 20 crossings, one slot is always being written and
+19 are readable, and no lane can still be reading a slot when it is next
+overwritten (a lane ends at most 63 cycles after its frame starts, and the
+oldest readable slot is overwritten two frames later, at cycle 72).
+
+Calorimeter input and beat order
+--------------------------------
+
+``cal_data[1535:0]`` carries in each beat three 128-bit words for each
+quadrant q, at ``cal_data[384q + 128w +: 128]`` for word w (0 to 2). The
+beat is accepted in any cycle; ``cal_valid`` low in any of the 32 beat
+phases of a frame makes that crossing invalid.
+
+A word holds one layer (0 to 5), one eta parity, and one pair of adjacent
+phi columns, with four eta rows of that parity and 16 bits a cell. Bank
+number is ``k = 2 * layer + parity``. The cell of eta row ``2r + parity``
+(r = 0 to 3) and column ``2p + c`` (c = 0 for the even column, 1 for the odd
+one) lies at bits ``[16 * (4c + r) +: 16]`` of the word of column pair p.
+
+Within a quadrant, column pairs are numbered 0 to 7 (global pair 8q + p).
+The beat order puts one word of the west edge pairs (0 and 1) and one of the
+east edge pairs (6 and 7) into each of beats 0 to 23, so that the edge links
+carry exactly one word a cycle without buffering:
+
+.. list-table:: Beat order (b: beat, w: word, all bank numbers modulo 12)
+   :header-rows: 1
+
+   * - beats
+     - word 0
+     - word 1
+     - word 2
+   * - 0 to 23
+     - bank b, pair b div 12 (west edge)
+     - bank b + 6, pair 6 + b div 12 (east edge)
+     - bank b + 3, pair 2 + b div 12
+   * - 24 to 31
+     - bank b + 1, pair 4 + (b - 24) div 4
+     - bank b + 5, pair 4 + (b - 24) div 4
+     - bank b + 9, pair 4 + (b - 24) div 4
+
+Each bank receives exactly 8 own words a crossing, one for each pair.
+
+Stream, edge links and the write table
+--------------------------------------
+
+Under each sector the top builds a 640-bit stream of five 128-bit words:
+the three own words of a beat (stream words 0 to 2), the east edge word of
+the west neighbour (word 3) and the west edge word of the east neighbour
+(word 4). Quadrant 3 and quadrant 0 are neighbours across the phi wrap.
+Every edge link, wrap links included, is pipelined to the same depth, so the
+neighbour words of beat b reach the stream together with the own words of
+beat b + 4. ``frame`` is high at the sector port in the stream cycle that
+carries the own words of beat 0; stream cycles are numbered t = 0 to 35 from
+it, and ``str_slot`` gives the write slot of the frame being streamed.
+
+A sector stores 24 local columns, global phi ``16q - 4`` to ``16q + 19``
+modulo 64, as 12 local pairs: local pairs 0 and 1 are the west neighbour's
+pairs 6 and 7, local pairs 2 to 9 are the quadrant's own pairs 0 to 7, and
+local pairs 10 and 11 are the east neighbour's pairs 0 and 1. A bank word's
+address is ``slot * 12 + local pair``; addresses 240 to 255 are unused in
+function and tested by BIST.
+
+The write table below is the same in every sector. No bank is written twice
+in a cycle; the bench asserts it in every sector.
+
+.. list-table:: Write table (t: stream cycle, bank numbers modulo 12)
+   :header-rows: 1
+
+   * - stream word
+     - cycles
+     - bank
+     - local pair
+   * - 0 (own)
+     - 0 to 23
+     - t
+     - 2 + t div 12
+   * - 1 (own)
+     - 0 to 23
+     - t + 6
+     - 8 + t div 12
+   * - 2 (own)
+     - 0 to 23
+     - t + 3
+     - 4 + t div 12
+   * - 0, 1, 2 (own)
+     - 24 to 31
+     - t + 1, t + 5, t + 9
+     - 6 + (t - 24) div 4
+   * - 3 (west neighbour)
+     - 4 to 27
+     - t + 2
+     - (t - 4) div 12
+   * - 4 (east neighbour)
+     - 4 to 27
+     - t + 8
+     - 10 + (t - 4) div 12
+
+Each bank is written in exactly 12 cycles of the 36, once for each local
+pair, leaving 24 read cycles. The write cycles of bank k are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - write cycles
+   * - 0
+     - 0 4 6 9 10 12 16 18 21 22 27 31
+   * - 1
+     - 1 5 7 10 11 13 17 19 22 23 24 28
+   * - 2
+     - 2 6 8 11 12 14 18 20 23 24 25 29
+   * - 3
+     - 0 3 7 9 12 13 15 19 21 25 26 30
+   * - 4
+     - 1 4 8 10 13 14 16 20 22 26 27 31
+   * - 5
+     - 2 5 9 11 14 15 17 21 23 24 27 28
+   * - 6
+     - 0 3 4 6 10 12 15 16 18 22 25 29
+   * - 7
+     - 1 4 5 7 11 13 16 17 19 23 26 30
+   * - 8
+     - 2 5 6 8 12 14 17 18 20 24 27 31
+   * - 9
+     - 3 6 7 9 13 15 18 19 21 24 25 28
+   * - 10
+     - 4 7 8 10 14 16 19 20 22 25 26 29
+   * - 11
+     - 5 8 9 11 15 17 20 21 23 26 27 30
+
+Crossing validity
+-----------------
+
+The top keeps a valid bit for each of the 20 slots. A slot's bit is cleared
+at phase 0 of the frame that writes it, and set at the end of that frame
+only if the counter was aligned, ``cal_valid`` was high in all 32 beats and
+the marker was on time (high at phase 0 and low at phases 1 to 35). Core
+reset, realignment and BIST clear all 20 bits.
+
+The ring bit ``tables_loaded`` (extrapolation node) is set by the host after
+loading the tables. Ring reset and BIST clear it, and a write of 1 is refused
+while ``load_error`` is set.
+
+A muon whose crossing slot is invalid, or that arrives while
+``tables_loaded`` is 0, gets a result with the no-data flag set.
+
+Muons and lanes
+---------------
+
+``mu_data`` holds the muon's phi column (bits 5:0, 0 to 63), eta row (8:6),
+pT bin (13:9) and charge (14). Bits 63:15 are not used. The quadrant is
+``phi div 16``, never the slot. The lane is the muon's rank among the
+muons of that quadrant in the crossing, in arrival order, from 0. A rank of
+``LANES`` or more gives a result with the not-processed flag set and no
+lane. ``LANES`` is a package constant (planned 4, range 1 to 4). The track
+finder may send a crossing's muons in any slots and any order.
+
+A lane takes one muon a crossing. Because the muon of slot 15 is still being
+summed when the same lane's muon of the next crossing arrives (21 cycles
+later), each lane keeps two contexts, chosen by crossing parity.
+
+Extrapolation
+-------------
+
+The extrapolation table has 512 entries in two SRAMs, one for each charge,
+addressed by ``{pT bin, eta row}``. The SRAM read data is captured in the
+read cycle. An entry holds:
+
+.. list-table:: Table entry (128 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``6L+2 : 6L``
+     - phi bend offset of layer L, two's complement; values below -2 or
+       above 2 are taken as -2 and 2
+   * - ``6L+5 : 6L+3``
+     - eta offset of layer L, two's complement (-4 to 3)
+   * - 37:36
+     - core half-width h: 0 (1x1), 1 (3x3), 2 (5x5); 3 is taken as 2
+   * - 53:38
+     - MIP band low (energy of a layer's core, unsigned)
+   * - 69:54
+     - MIP band high
+   * - 127:70
+     - not used
+
+For layer L the window centre is phi column ``pc = (phi + bend) mod 64``
+and eta row ``ec = eta + eta offset`` (-4 to 10). The window is the 5 by 5
+cells within two rows and two columns of the centre. Rows outside 0 to 7
+read as zero. Bends are limited to two columns, so every window lies inside
+the sector's 24 stored columns.
+
+Overlap
+-------
+
+Two muons of one crossing overlap when, on any layer, their window centres
+are at most 4 rows apart in eta and at most 4 columns apart in phi, with
+the phi distance taken modulo 64 (so phi 63 and phi 1 are 2 apart). Each
+overlapping pair sets the overlap flag of both muons, whatever their slot
+order. Muons with the no-data flag take no part. The flags of one crossing
+are complete by cycle 30 of its frame, before its first result leaves at
+cycle 48, and two sets are kept, because the next crossing's comparisons
+start while the last results of one crossing are still leaving.
+
+Sector reads and sums
+---------------------
+
+A lane needs, on each of the 12 banks, the three column pairs that hold its
+window's five columns: for window start column ``a = local pc - 2`` these
+are pairs ``a div 2`` to ``a div 2 + 2``. Each bank grants its read cycles
+(those not in its write table) to waiting reads, oldest lane first, and a
+lane's three reads of one bank go in pair order. The read data, the bank
+select and the window select are captured in the read cycle, in flops beside
+the macro pins. With four muons of one quadrant in consecutive slots the
+last read of the last lane is issued at most 18 cycles after that lane's
+first request, at any frame phase.
+
+For each layer the core sum is the energy of the cells within h rows and h
+columns of the centre, and the ring sum is the rest of the 5 by 5 window.
+A layer passes the band when ``band low <= core sum <= band high``. The MIP
+pass bit is set when at least ``mip_min_layers`` layers pass. The muon is
+isolated when its ring total is at most ``iso_threshold``. Each lane
+captures ``mip_min_layers`` and ``iso_threshold`` when its muon starts and
+uses that copy until its result is complete.
+
+The core and ring totals are 24-bit sums over the six layers. The largest
+possible total is 6 x 25 x 65,535 = 9,830,250, below 2^24, so the totals are
+saturating by definition but can never reach saturation.
+
+Result word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0
+     - core total
+   * - 47:24
+     - ring total
+   * - 48
+     - MIP pass
+   * - 54:49
+     - band pass of layers 0 to 5
+   * - 55
+     - isolated
+   * - 56
+     - overlap
+   * - 57
+     - not processed
+   * - 58
+     - no data
+   * - 62:59
+     - input slot
+   * - 63
+     - 0
+
+When not-processed or no-data is set, bits 56:0 other than those two flags
+are zero. Per-layer sums are not returned.
+
+Latency
+-------
+
+Cycles are counted by the rising edge at which a register samples the data.
+A muon sampled at the pins at edge n has its result sampled by the receiver
+at edge n + L, with L = 48, for every muon: ``res_valid`` and ``res_data``
+are loaded into the result pin register at edge n + 47. The port therefore
+carries at most one result a cycle. The schedule between partitions is
+fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - sampling edge
+   * - top muon pin register
+     - n
+   * - top lookup register (crossing slot, validity, flags)
+     - n + 1
+   * - ``u_extrap`` input port register (``lane_mu_*``)
+     - n + 2
+   * - top lane bus register under sector q (``u_extrap`` output, E = 6)
+     - n + 8 + q
+   * - sector q input port register (``lane_*``)
+     - n + 9 + q
+   * - top result bus register under sector q (sector output, S = 36 - 2q)
+     - n + 45 - q
+   * - result bus register under sector 0
+     - n + 45
+   * - merge register
+     - n + 46
+   * - result pin register
+     - n + 47
+   * - receiver
+     - n + 48
+
+E and S count the edges from a partition's input port register to the top
+register that samples its output port, so they equal the partition's
+register stages on that path. The lane bus adds q hops eastwards and the
+result bus q hops westwards, and every sector's S makes the sum the same.
+Each sector holds a result until its release edge.
+
+The worst case inside a sector is four muons of one quadrant in consecutive
+slots in the densest write cycles. Its stages are: input port register 1,
+read address register 1, read waits and reads up to 18 more (the last read
+of the last lane), macro 1, capture 1, cell sums 2, layer accumulation 1,
+totals and band test 2, output register 1: 28, against the 30 of sector 3.
+
+Latency budget: top input 2, extrapolation 6, lane bus 1 to 4, sector 30 to
+36 including read waits and hold, result bus 1 to 4, merge and output 2:
+48 against the limit of 54.
+
+Register ring and configuration
+-------------------------------
+
+The ring is a 16-bit word loop on ``ring_clk``: top node, ``u_extrap``,
+``u_sector0`` to ``u_sector3``, top node again (output side), ``ring_out``.
+Each node registers every word it passes, one ring cycle a node. A
+transaction is two consecutive valid words, a header and a data word. The
+header holds read (bit 15), node (14:12; 0 top, 1 extrapolation, 2 to 5
+sectors 0 to 3, 7 every node for writes) and register address (11:0). A
+write sets the register; a read makes the addressed node replace the data
+word with the register value. The register map is in the interface
+specification.
+
+The ring registers are the only master copy of the configuration. Each node
+sends its configuration to the core side by a four-phase request and
+acknowledge with held data, repeated continuously, and the core side sends
+its status back with the acknowledge. The core side applies a received
+configuration at the next frame boundary. It holds ``cfg_ready`` low after
+core reset, and while the synchronized ring reset is high, until the first
+complete transfer after both have ended; results carry the not-processed
+flag while ``cfg_ready`` is low in any partition. This is the replay of the
+configuration after either reset. One-shot commands (BIST start, realign, a
+table write) ride on the same transfer: each is held in the transfer until
+its acknowledge, so it acts exactly once, or twice if core reset falls
+between its action and its acknowledge, which repeats an identical action.
+
+Table writes: the host writes the eight data registers, then
+``table_write`` with the entry index. The node copies the data and index
+into the transfer. A ``table_write`` while the previous one is not yet
+acknowledged (also while the core side is in reset) is dropped and sets
+the sticky ``load_error``. The core side writes the entry into its SRAM in
+the first cycle without a lookup. A table write during traffic is allowed:
+a lookup of the same entry in the same cycle reads the old entry, and a
+lookup in a later cycle reads the new one.
+
+Realignment
+-----------
+
+The ``realign`` command stops new lanes from starting: muons after it get
+the not-processed flag. Once no muon is in flight, the next ``cal_frame``
+sets phase 0, the 20 valid bits are cleared, and lanes start again from the
+first muon of the frame that follows.
+
+BIST
+----
+
+Each partition has one BIST controller on ``core_clk`` that runs March C-
+(10N, 2,560 cycles for 256 words) on all its macros at once, started by the
+broadcast ring command ``bist_start``. Address, data and compare registers
+sit beside each macro. A sticky fail bit per macro and a done bit are ring
+registers. The BIST mux is the one added gate on each macro input, inside
+the SRAM wrapper; macro outputs are not gated. While BIST runs, no result
+is produced: the top ignores muons from the command until every partition
+reports done, and BIST clears the crossing valid bits and
+``tables_loaded``. The tables must be reloaded afterwards.
+
+Budget: the command reaches ``u_sector3`` about 4 ring cycles (115 core
+cycles) after ``u_extrap``; start synchronization about 10 core cycles;
+March C- 2,560 plus 10 cycles of pipeline; done synchronization and
+reporting. The whole run ends within 3,000 core cycles of the command,
+against the limit of 6,000.
+
+Scan
+----
+
+Full scan uses ``SDFHx*`` flops in chains of at most 450 (limit 500), one
+clock domain a chain, stitched by location after global placement. Chains
+enter and leave each partition only at its own scan ports on its north
+edge. The scan, clock-gate test and BIST ports stand in the RTL, tied off,
+and are listed as inserted. ``scan_en`` has a buffer tree. Clock gates are
+``ICGx*`` cells behind a wrapper, with SE driven by ``scan_en``.
+
+Resets alone
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - core reset alone
+     - Frame counter unaligned, valid bits, lanes, results in flight, BIST
+       and the core side's configuration cleared; muons in flight get no
+       result. The ring keeps its registers and answers. After the reset,
+       muons get no-data until a crossing is completely stored, and
+       not-processed until the configuration replay. Table and memory
+       contents survive.
+   * - ring reset alone
+     - Ring registers return to their defaults and ``tables_loaded`` is
+       cleared. The core keeps running; results carry not-processed from
+       the cycle the synchronized ring reset arrives until the replay of the
+       default configuration.
+   * - both
+     - both of the above.
+
+No port accepts a transfer while the logic behind it is in reset: muons and
+calorimeter beats are ignored during core reset, ring words during ring
+reset.
+
+Floorplan
+---------
+
+The outline is about 695 by 360 um, long edge south. Origins are at the
+south-west die corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - size
+     - contents
+   * - top strip
+     - y = 5 to 53 um, full width
+     - 685 x 48 um
+     - calorimeter pin registers, stream builders, edge links, lane bus,
+       result bus, merge, muon and result registers at the west end
+   * - ``u_extrap``
+     - x = 5, y = 58
+     - 75 x 170 um
+     - two macros facing a logic channel
+   * - top north-west
+     - above ``u_extrap``
+     - 75 x 115 um
+     - ring node, reset synchronizers, test control
+   * - ``u_sector0`` to ``u_sector3``
+     - x = 92, 244, 396, 548; y = 58
+     - 140 x 290 um each, 12 um channels
+     - three rows of four macros
+
+A sector row holds two layers: [even bank, MY] [channel] [odd bank, R0]
+[even bank, MY] [channel] [odd bank, R0]. Each layer's two banks face one
+logic channel of about 33 um, and the middle pair is back to back. A band
+of about 30 um at the sector's south edge holds the stream and lane
+registers, the cross-layer sums and the results. Macro pins are on the left
+edge in M4, so only R0 and MY are used.
+
+Partition utilization is 63% of the area left after macros and halos:
+a sector has 140 x 290 = 40,600 um2, of which 16,850 um2 are macros.
+
+Routing layers: partitions M1 to M6, with power pins on M6; the top to M7
+(over partitions, M7 only) with its mesh on M8 and M9.
+
+Clocks and power
+----------------
+
+``core_clk`` enters at the centre of the south edge. The top builds a
+balanced trunk to each partition's clock pin at the centre of its south
+edge. Insertion budget: 250 ps to a partition pin and 330 ps inside, 580 ps
+in all against the limit of 640 ps, with skew within 100 ps flat against
+120 ps. Port registers in every partition are clocked within 30 ps of the
+level's mean arrival. Macro clock pins hang on the register tree at taps
+30 to 40 ps earlier than the flops that drive their inputs, which meets the
+macro's 50 ps input hold without delay cells. No cell other than the BIST
+mux may stand between a macro input and its driving flop.
+
+Static IR drop is 3% per rail in all: 1.0% inside a partition and 2.0% in
+the top, with 3 mW for every macro.
+
+Timing sign-off is SS (0.63 V, 100 C) with 5% OCV for setup and hold, and
+FF for hold. The macros have only a typical view, so their arcs carry a
+further 10% derate; figures that rest on them are estimates. SLVT is at
+most 25% of cells, with LVT named first so that flops and clock buffers are
+LVT.

@@ -1,0 +1,34 @@
+package mic_pkg;
+
+  // sizing
+  localparam int LANES = 4;
+  localparam int LATENCY = 48;
+  localparam int FRAME_CYCLES = 36;
+  localparam int SLOTS = 20;
+  localparam int BANKS = 12;
+  localparam int SECTORS = 4;
+
+  // register stages between partition ports, see the latency schedule
+  localparam int EXTRAP_STAGES = 6;
+  localparam int SECTOR_STAGES_BASE = 36;
+
+  // scan chains at each level
+  localparam int SECTOR_CHAINS = 16;
+  localparam int EXTRAP_CHAINS = 6;
+  localparam int TOP_CHAINS = 22;
+  localparam int SCAN_CHAINS = TOP_CHAINS + EXTRAP_CHAINS + SECTORS * SECTOR_CHAINS;
+
+  // ring node numbers
+  localparam logic [2:0] NODE_TOP = 3'd0;
+  localparam logic [2:0] NODE_EXTRAP = 3'd1;
+  localparam logic [2:0] NODE_SECTOR0 = 3'd2;
+  localparam logic [2:0] NODE_ALL = 3'd7;
+
+  // sector result fields
+  localparam int SUM_W = 24;
+  localparam int SECTOR_RES_W = 57;
+
+  // broadcast control from the BIST controller to every SRAM wrapper
+  localparam int BIST_OP_W = 8;
+
+endpackage

@@ -1,0 +1,7 @@
+module mic_sync (
+  input  logic clk,
+  input  logic rst,
+  input  logic d,
+  output logic q
+);
+endmodule
