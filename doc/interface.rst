@@ -1,0 +1,308 @@
+Kimberley-MIC interface
+=======================
+
+This is what is seen at the block's ports and in its ring registers. The
+function and cycle schedule behind it are in the Kimberley-MIC
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 1.443 GHz
+   * - ``core_rst_n``
+     - in
+     - asynchronous
+     - core reset, low active, at least 16 ``core_clk`` cycles
+   * - ``cal_data[1535:0]``
+     - in
+     - ``core_clk``
+     - one calorimeter beat: word w of quadrant q at ``[384q + 128w +: 128]``
+   * - ``cal_valid``
+     - in
+     - ``core_clk``
+     - the beat is valid; must be high at phases 0 to 31
+   * - ``cal_frame``
+     - in
+     - ``core_clk``
+     - high with beat 0 of every crossing
+   * - ``mu_valid``
+     - in
+     - ``core_clk``
+     - a muon is present; taken at phases 0 to 15 only
+   * - ``mu_data[63:0]``
+     - in
+     - ``core_clk``
+     - phi (5:0), eta row (8:6), pT bin (13:9), charge (14); 63:15 unused
+   * - ``res_valid``
+     - out
+     - ``core_clk``
+     - a result is present, L = 48 cycles after its muon
+   * - ``res_data[63:0]``
+     - out
+     - ``core_clk``
+     - result word
+   * - ``ring_clk``
+     - in
+     -
+     - ring clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - asynchronous
+     - ring reset, low active, at least 4 ``ring_clk`` cycles
+   * - ``ring_in_valid``, ``ring_in_data[15:0]``
+     - in
+     - ``ring_clk``
+     - ring words from the host
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - out
+     - ``ring_clk``
+     - ring words back to the host
+   * - ``test_mode``
+     - in
+     - static
+     - scan test; low in function and BIST
+   * - ``scan_en``
+     - in
+     - ``core_clk``, ``ring_clk``
+     - scan shift enable
+   * - ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
+     - in, out
+     - ``core_clk``, ``ring_clk``
+     - scan chains, inserted after synthesis; ``scan_out`` is 0 in the RTL
+
+Result word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0
+     - core total over six layers
+   * - 47:24
+     - ring total over six layers
+   * - 48
+     - MIP pass: at least ``mip_min_layers`` layers in the band
+   * - 54:49
+     - band pass of layers 0 to 5
+   * - 55
+     - isolated: ring total at most ``iso_threshold``
+   * - 56
+     - overlap with another muon of the crossing
+   * - 57
+     - not processed
+   * - 58
+     - no data
+   * - 62:59
+     - input slot (the muon's frame phase)
+   * - 63
+     - 0
+
+With not-processed or no-data set, every other field but the input slot is
+zero. Not-processed is set for a rank of ``LANES`` or more in its quadrant,
+while the configuration replay after a reset is not complete in any
+partition, and while a realignment is pending. No-data is set when the
+muon's crossing is not validly stored or ``tables_loaded`` is 0. Both may be
+set together.
+
+Register ring
+-------------
+
+A transaction is two consecutive valid words on ``ring_in``: a header and a
+data word. Each node registers every word that passes it (one ``ring_clk``
+cycle a node), so a transaction returns on ``ring_out`` seven cycles after
+it entered. Gaps between valid words are allowed; a node counts valid words
+from ring reset to tell headers from data.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15
+     - 1 read, 0 write
+   * - 14:12
+     - node: 0 top, 1 extrapolation, 2 to 5 sectors 0 to 3, 7 every node
+       (writes only)
+   * - 11:0
+     - register address
+
+A write sets the addressed register of the node, or of every node for node
+7. A read makes the addressed node replace the data word with the register's
+value; a read of node 7 returns the data word unchanged. Unmapped addresses
+read as 0 and ignore writes, and writes to read-only registers are ignored.
+
+.. list-table:: Registers of every node
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - ``NODE_ID``
+     - ro
+     - node number
+     - bits 2:0 node number
+   * - 0x001
+     - ``COMMAND``
+     - wo
+     - 0
+     - bit 0 ``bist_start``; bit 1 ``realign`` (top only); reads 0
+   * - 0x002
+     - ``STATUS``
+     - ro
+     - 0
+     - bit 0 ``bist_done`` (set when the last run ended, cleared by the next
+       start), bit 1 ``bist_busy``, bit 2 ``cfg_ready``, bits 15:4 as below
+   * - 0x003
+     - ``BIST_FAIL``
+     - ro
+     - 0
+     - one sticky fail bit a macro, cleared by the next start: bank k in a
+       sector (11:0), charge c in the extrapolation node (1:0), 0 in the top
+   * - 0x004
+     - ``ERROR``
+     - ro, write 1 to clear
+     - 0
+     - sticky error bits, as below
+
+.. list-table:: Top node (0)
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x010
+     - ``MU_DELAY``
+     - rw
+     - 1
+     - bits 4:0, frames between a crossing's calorimeter data and its muons,
+       1 to 18; other values are ignored and the register keeps its value
+   * - 0x002
+     - ``STATUS``
+     - ro
+     -
+     - bit 0 every partition done since the last start, bit 1 any
+       partition busy, bit 4 frame counter aligned, bit 5 realignment
+       pending
+   * - 0x004
+     - ``ERROR``
+     -
+     -
+     - bit 0 ``frame_error`` (marker early, late or missing, or
+       ``cal_valid`` low in a beat), bit 1 ``muon_error`` (``mu_valid`` at
+       phases 16 to 35)
+
+.. list-table:: Extrapolation node (1)
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x020 to 0x027
+     - ``TABLE_DATA0`` to ``TABLE_DATA7``
+     - rw
+     - 0
+     - entry bits ``16i+15 : 16i``
+   * - 0x028
+     - ``TABLE_WRITE``
+     - wo
+     -
+     - bits 8:0 entry index ``{charge, pT bin, eta row}``; writes the
+       entry held in the data registers
+   * - 0x029
+     - ``TABLES_LOADED``
+     - rw
+     - 0
+     - bit 0; a write of 1 is refused while ``load_error`` is set; cleared by
+       ring reset and by ``bist_start``
+   * - 0x002
+     - ``STATUS``
+     - ro
+     -
+     - bit 4 table write pending
+   * - 0x004
+     - ``ERROR``
+     -
+     -
+     - bit 0 ``load_error``: a table write was dropped
+
+.. list-table:: Sector nodes (2 to 5)
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x030
+     - ``ISO_THRESHOLD_LO``
+     - rw
+     - 0x0400
+     - bits 15:0 of ``iso_threshold``
+   * - 0x031
+     - ``ISO_THRESHOLD_HI``
+     - rw
+     - 0x00
+     - bits 7:0: bits 23:16 of ``iso_threshold``
+   * - 0x032
+     - ``MIP_MIN_LAYERS``
+     - rw
+     - 4
+     - bits 2:0; 7 means that no muon passes
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - table write and a lookup of the same entry in one cycle
+     - the lookup reads the old entry; the write follows in the next cycle
+       without a lookup, and later lookups read the new entry
+   * - ``table_write`` while the previous one is pending (also during core
+       reset)
+     - the new one is dropped and ``load_error`` is set; ``TABLES_LOADED``
+       then refuses 1 until ``load_error`` is cleared and a write of 1 is
+       repeated
+   * - bank write and a lane read in one cycle
+     - cannot happen: reads use only the cycles that the write table leaves
+   * - ``bist_start`` during traffic
+     - muons from the command until every partition is done are ignored (no
+       result); results of muons already in flight may be lost; crossing
+       valid bits and ``tables_loaded`` are cleared
+   * - ring write of a configuration register during traffic
+     - applied in every partition at the first frame boundary after it
+       reaches the core side; lanes started earlier keep the values they
+       captured at their start
+   * - ``realign`` during traffic
+     - muons after the command get not-processed until the lanes drain and
+       the next marker sets phase 0; then the valid bits are cleared
+   * - a marker early, late or missing
+     - ``frame_error`` is set and the crossing being written is invalid; the
+       frame counter keeps its phase
+   * - core reset during traffic
+     - results in flight are lost; see the specification for the state after
+       it
+   * - ring reset during traffic
+     - results carry not-processed until the default configuration has been
+       replayed
