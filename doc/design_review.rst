@@ -1,0 +1,167 @@
+Kimberley-MIC design review
+===========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: areas and pin counts against the floorplan, timing budgets
+across boundaries and corners, clock and power plans, and the design's own
+hazards. Each finding below has a failing case, a fix in the specification,
+and the test or run that covers it. The status column says whether that test
+or run exists and passes on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Quadrant and lane taken from the arrival slot: two quadrant-2 muons
+       (phi 35 and 40) in slots 0 and 1 reached sectors 0 and 1, which do
+       not store those columns, and the results were wrong without a flag.
+     - high
+     - Quadrant from phi, lane from the rank within the quadrant in arrival
+       order, rank of ``LANES`` or more flagged not-processed; lanes start on
+       arrival and banks grant reads oldest first.
+     - bench run ``lanes`` (random slot order, four muons of one quadrant in
+       consecutive slots in the densest write cycles, a fifth muon); latency
+       figure from ``workload``
+     - open
+   * - R2
+     - Edge columns across the phi wrap arrived two cycles after the other
+       neighbour's words, giving up to 9 words a cycle into a 5-word stream
+       and an unproven write table for sectors 0 and 3.
+     - high
+     - Word-serial edge links in both directions between all neighbours,
+       the wrap included, pipelined to one depth; a beat order that puts one
+       word of each edge pair into beats 0 to 23; one write table for every
+       sector.
+     - bank-access assertion in every sector; bench run ``edges`` (windows at
+       phi 0 to 3 and 60 to 63); global route of the top
+     - open
+   * - R3
+     - Twelve per-layer sums need about 255 bits against a 64-bit result
+       port.
+     - high
+     - Result word with core and ring totals over the layers, MIP pass, six
+       band bits, isolation, overlap, not-processed, no-data and input slot.
+     - model compares every field; ``edges`` checks the largest total
+     - open
+   * - R4
+     - Partition pins on M6 (horizontal) cannot sit on the north or south
+       edge, where about 850 pins of each sector lie.
+     - high
+     - North and south pins on M5, west and east pins on M4 or M6, at every
+       level.
+     - floorplan check in CI (pin sides and layers); placement of each level
+     - open
+   * - R5
+     - A flop and the BIST mux give 57 to 60 ps of hold at FF into a macro
+       that needs 75 ps, and hold buffers would break the one-gate rule.
+     - high
+     - Macro clock pins tapped 30 to 40 ps earlier than the flops that drive
+       their inputs; macro inputs kept out of hold repair.
+     - floorplan check counting cells on every macro input; hold at FF in
+       sign-off
+     - open
+   * - R6
+     - An early or missing ``cal_frame`` restarted the frame count, lost
+       words and moved lane reads onto write cycles.
+     - high
+     - Free-running counter aligned once after reset; later markers only
+       checked (``frame_error``, crossing invalid); realignment only by
+       reset or ring command.
+     - bench run ``markers``; bank-access assertion
+     - open
+   * - R7
+     - After core reset or BIST the store and tables held stale or cleared
+       data and results looked valid.
+     - high
+     - Valid bit for each of the 20 slots, ``tables_loaded`` ring bit; invalid
+       data gives no-data and zero sums.
+     - bench runs ``idle_tables``, ``mbist``; gate simulation from random
+       starts
+     - open
+   * - R8
+     - A reset of one domain left the core's copy of the configuration
+       different from the ring's.
+     - high
+     - Ring registers are the only master copy, sent continuously to the
+       core; not-processed until the replay after either reset; new values
+       at a frame boundary.
+     - bench runs ``core_reset``, ``ring_reset``, ``both_resets``
+     - open
+   * - R9
+     - One broadcast BIST register cannot reach 12 macros in a cycle.
+     - medium
+     - Address, data and compare registers in each SRAM wrapper.
+     - placed timing in ``bist`` mode
+     - open
+   * - R10
+     - The strip carries about 960 of 1,700 M4 and M6 tracks at its middle
+       cut.
+     - medium
+     - 48 um strip, word-serial edge traffic.
+     - top global route, overflow and congestion picture
+     - open
+   * - R11
+     - The top's M8 cannot reach the partitions' M6 pins while M7 carries
+       signals.
+     - medium
+     - M7 straps over the partitions join M8 to the partitions' M6 pins.
+     - grid and IR checks at the top
+     - open
+   * - R12
+     - Windows leaving the stored columns, eta rows outside 0 to 7, overlap
+       across the wrap, and overlap flags of one crossing still needed when
+       the next crossing's comparisons begin.
+     - medium
+     - Bends limited to two columns, rows outside 0 to 7 read as zero, phi
+       distance modulo 64, two sets of overlap flags.
+     - bench run ``edges``
+     - open
+   * - R13
+     - RVT flops and clock buffers give about 370 ps inside a sector against
+       330 ps, and the port-register window on ASAP7 is 30 ps.
+     - medium
+     - LVT first for flops and clock buffers; port registers within 30 ps
+       of the mean.
+     - insertion and skew script, flat; sign-off clocks check
+     - open
+   * - R14
+     - Overlap flagged only on the later muon of a pair: muon A in slot 0 and
+       B in slot 15 overlap, and only B was flagged, so A's ring sum held B's
+       energy but read as clean, and swapping the slots swapped the flags.
+     - high
+     - Every overlapping pair flags both muons; the flags of a crossing are
+       complete before its first result leaves, and two sets are kept.
+     - bench run ``edges`` (pairs in both slot orders)
+     - open
+   * - R15
+     - Core reset during a table load: entries sent while the core side was
+       in reset were lost, and the host still set ``tables_loaded``.
+     - high
+     - A table write while the previous one is pending (also in core reset)
+       is dropped and sets ``load_error``; ``tables_loaded`` refuses 1 while
+       ``load_error`` is set.
+     - bench run ``both_resets``
+     - open
+   * - R16
+     - The realign command waited for every lane to be idle at a frame
+       boundary, which never happens at 16 muons a crossing.
+     - high
+     - On the command, new muons get not-processed; the counter realigns at
+       the first marker after the lanes drain.
+     - bench run ``markers`` (realign under full traffic)
+     - open
+   * - R17
+     - A threshold changed at a frame boundary judged one crossing's muons by
+       two settings, since lanes of the old frame were still running.
+     - medium
+     - New values apply to muons that start after the boundary; each lane
+       captures its thresholds at its start.
+     - bench run ``table_traffic``
+     - open
