@@ -18,4 +18,126 @@ module mic_cfg_link #(
   output logic              core_ready,
   input  logic [STAT_W-1:0] core_stat
 );
+
+  logic request;
+  logic acknowledge;
+  logic request_core;
+  logic acknowledge_ring;
+  logic ring_rst_core;
+  logic [CFG_W-1:0] snapshot;
+  logic [STAT_W-1:0] status_hold;
+
+  // ring side
+  mic_sync u_sync_acknowledge (
+    .clk (ring_clk),
+    .rst (ring_rst),
+    .d   (acknowledge),
+    .q   (acknowledge_ring)
+  );
+
+  // a new transfer waits one cycle after ring_done, so that one-shot bits
+  // cleared on ring_done are out of the next snapshot even when a core
+  // reset has already dropped the acknowledge
+  logic start;
+
+  assign start = !request && !acknowledge_ring && !ring_done;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      request <= 1'b0;
+      ring_done <= 1'b0;
+    end else begin
+      ring_done <= 1'b0;
+      if (start) begin
+        request <= 1'b1;
+      end else if (request && acknowledge_ring) begin
+        request <= 1'b0;
+        ring_done <= 1'b1;
+      end
+    end
+  end
+
+  // the snapshot is held from the request until the acknowledge has fallen
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst && start) begin
+      snapshot <= ring_cfg;
+    end
+  end
+
+  assign ring_sent = snapshot;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      ring_stat <= '0;
+    end else if (request && acknowledge_ring) begin
+      ring_stat <= status_hold;
+    end
+  end
+
+  // core side
+  mic_sync u_sync_request (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (request),
+    .q   (request_core)
+  );
+
+  mic_sync u_sync_ring_rst (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (ring_rst),
+    .q   (ring_rst_core)
+  );
+
+  logic capture;
+
+  assign capture = request_core && !acknowledge;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      acknowledge <= 1'b0;
+      core_strobe <= 1'b0;
+    end else begin
+      core_strobe <= capture;
+      if (capture) begin
+        acknowledge <= 1'b1;
+      end else if (!request_core) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_cfg <= '0;
+    end else if (capture) begin
+      core_cfg <= snapshot;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (capture) begin
+      status_hold <= core_stat;
+    end
+  end
+
+  // ready from the first transfer captured after both resets have ended
+  always_ff @(posedge core_clk) begin
+    if (core_rst || ring_rst_core) begin
+      core_ready <= 1'b0;
+    end else if (capture) begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  // handshake order
+  request_waits: assert property (@(posedge ring_clk) disable iff (ring_rst)
+    $rose(request) |-> !$past(acknowledge_ring));
+  acknowledge_follows: assert property (@(posedge core_clk) disable iff (core_rst)
+    $rose(acknowledge) |-> $past(request_core));
+  acknowledge_releases: assert property (@(posedge core_clk) disable iff (core_rst)
+    $fell(acknowledge) |-> !$past(request_core));
+  strobe_single: assert property (@(posedge core_clk) disable iff (core_rst)
+    core_strobe |=> !core_strobe);
+
 endmodule

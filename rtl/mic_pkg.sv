@@ -29,6 +29,18 @@ package mic_pkg;
   localparam int SECTOR_RES_W = 57;
 
   // broadcast control from the BIST controller to every SRAM wrapper
-  localparam int BIST_OP_W = 8;
+  localparam int BIST_OP_W = 7;
+  localparam int BIST_OP_MODE = 0;
+  localparam int BIST_OP_CLEAR = 1;
+  localparam int BIST_OP_ACCESS = 2;
+  localparam int BIST_OP_WRITE = 3;
+  localparam int BIST_OP_DATA = 4;
+  localparam int BIST_OP_STEP = 5;
+  localparam int BIST_OP_DOWN = 6;
+
+  // cycles the controller stays busy after its last operation, covering the
+  // wrapper pipeline (op register, macro inputs, macro, capture, compare)
+  // plus spare for a pipeline register per macro row
+  localparam int BIST_DRAIN = 10;
 
 endpackage
