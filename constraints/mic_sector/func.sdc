@@ -1,0 +1,63 @@
+# clocks
+create_clock -name core_clk -period 693 [get_ports core_clk]
+create_clock -name ring_clk -period 20000 [get_ports ring_clk]
+set_clock_uncertainty -setup 20 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk ring_clk}]
+
+# clock crossings
+# the two clocks are unrelated and every crossing goes through a synchronizer or a held
+# handshake word, so each path is bounded to one core period of logic and wire instead
+set_max_delay -ignore_clock_latency 693 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 693 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# hold between unrelated clocks has no edge to hold against
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the macro has a typical view only, so its arcs carry a further 10%
+set_timing_derate -early -cell_delay 0.85 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.15 [get_lib_cells */fakeram_256x128]
+
+# test controls
+# function and bist run with scan shift and the reset bypass off
+set_case_analysis 0 [get_ports test_mode]
+# scan shift is off outside the shift mode
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 30 [all_outputs]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# stream and lane bus in, results out
+set core_inputs [get_ports -filter "direction == input" {core_rst sector_id* frame str_* lane_*}]
+set_input_delay {*}$core -max 280 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set core_outputs [get_ports -filter "direction == output" {res_* test_bist_busy}]
+set_output_delay {*}$core -max 280 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# register ring
+set ring_inputs [get_ports {ring_rst ring_in_*}]
+set_input_delay {*}$ring -max 9000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 9000 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# scan chains, chain 0 on ring_clk
+set_input_delay {*}$ring -max 10000 [get_ports {scan_in[0]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$ring -max 10000 [get_ports {scan_out[0]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[0]}]
+set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay {*}$core -max 380 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay {*}$core -max 380 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
