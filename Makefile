@@ -1,0 +1,39 @@
+LEVELS = mic_sector mic_extrap kimberley_mic
+PARTITIONS = mic_sector mic_extrap
+MODES = func bist shift
+THREADS = 4
+
+all: synth
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.PHONY: all ci synth equiv $(LEVELS:%=synth-%) $(PARTITIONS:%=equiv-%)
+
+# sources of a level: its design file, else every rtl file with the package first
+rtl_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),rtl/mic_pkg.sv $(filter-out rtl/mic_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# the top is synthesized around its partitions
+blackboxes_kimberley_mic = mic_sector mic_extrap
+
+# synthesis
+synth: $(LEVELS:%=synth-%)
+
+$(LEVELS:%=synth-%): synth-%: build/%/synth/synth.v
+
+build/%/synth/synth.v: tools/synth.tcl tools/libraries.tcl $(MODES:%=constraints/$$*/%.sdc) $$(call rtl_files,$$*)
+	mkdir -p $(@D)
+	rm -f $@
+	$(SYNTH_RUN) $* $(@D) '$(blackboxes_$*)' $(THREADS) $(call rtl_files,$*)
+
+# equivalence of the last netlist of a partition with its rtl
+equiv_netlist = $(or $(equiv_netlist_$(1)),build/$(1)/synth/synth.v)
+
+equiv: $(PARTITIONS:%=equiv-%)
+
+$(PARTITIONS:%=equiv-%): equiv-%: $$(call equiv_netlist,$$*)
+	$(EQUIV_RUN) $* $< build/$*/synth/stages build/$*/equiv $(call rtl_files,$*)
+
+ci: synth equiv
