@@ -131,13 +131,16 @@ module mic_cfg_link #(
   end
 
   // handshake order
-  request_waits: assert property (@(posedge ring_clk) disable iff (ring_rst)
-    $rose(request) |-> !$past(acknowledge_ring));
-  acknowledge_follows: assert property (@(posedge core_clk) disable iff (core_rst)
-    $rose(acknowledge) |-> $past(request_core));
-  acknowledge_releases: assert property (@(posedge core_clk) disable iff (core_rst)
-    $fell(acknowledge) |-> !$past(request_core));
-  strobe_single: assert property (@(posedge core_clk) disable iff (core_rst)
-    core_strobe |=> !core_strobe);
+  always_ff @(posedge core_clk) begin
+    if (!core_rst && core_strobe) begin
+      one_capture_per_request: assert (acknowledge && !capture);
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst && ring_done) begin
+      request_dropped_at_done: assert (!request && !start);
+    end
+  end
 
 endmodule
