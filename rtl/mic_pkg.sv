@@ -43,4 +43,14 @@ package mic_pkg;
   // plus spare for a pipeline register per macro row
   localparam int BIST_DRAIN = 10;
 
+  // extrapolation configuration transfer: table entry, index, one-shots
+  localparam int EXTRAP_CFG_INDEX = 128;
+  localparam int EXTRAP_CFG_WRITE = 137;
+  localparam int EXTRAP_CFG_BIST = 138;
+  localparam int EXTRAP_CFG_LOADED = 139;
+  localparam int EXTRAP_CFG_W = 140;
+
+  // extrapolation status: bist done, bist busy, cfg ready, fail per charge
+  localparam int EXTRAP_STAT_W = 5;
+
 endpackage
