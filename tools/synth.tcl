@@ -32,6 +32,18 @@ report_cell_usage -flat > $out/cells.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
 report_self_check > $out/self_check.rpt
 
+# flops on each clock, which the scan chains follow
+set clock_flops {}
+foreach clock {core_clk ring_clk} {
+  set count 0
+  foreach cell [all_registers -clock $clock -cells] {
+    if {[string match DFF* [get_property $cell ref_name]]} {
+      incr count
+    }
+  }
+  dict set clock_flops $clock $count
+}
+
 # timing in every mode
 # each mode's file sets every constraint that the others set, so reading them in turn retimes the same netlist
 set slack {}
@@ -39,8 +51,10 @@ foreach mode {func bist shift} {
   if {$mode ne "func"} {
     read_sdc -read_dir /opt/signoff constraints/$level/$mode.sdc
   }
-  report_checks -path_count 20 -format end > $out/paths_$mode.rpt
-  report_checks -path_count 5 >> $out/paths_$mode.rpt
+  report_checks -path_count 100 -format end > $out/paths_$mode.rpt
+  report_checks -from [all_registers -clock_pins] -path_count 100 -format end >> $out/paths_$mode.rpt
+  report_checks -path_count 3 >> $out/paths_$mode.rpt
+  report_checks -from [all_registers -clock_pins] -path_count 3 >> $out/paths_$mode.rpt
   dict set slack $mode [list [expr {min(0, [worst_slack -max])}] [total_negative_slack -max]]
 }
 
@@ -75,6 +89,9 @@ set summary [open $out/summary.txt w]
 puts $summary "level $level"
 foreach key {cells blocks macros flops} {
   puts $summary "$key [dict get $counts $key]"
+}
+dict for {clock count} $clock_flops {
+  puts $summary "flops_$clock $count"
 }
 puts $summary "logic_area_um2 [format %.1f [dict get $areas logic]]"
 puts $summary "macro_area_um2 [format %.1f [dict get $areas macros]]"
