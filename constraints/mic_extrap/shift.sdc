@@ -36,8 +36,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
+# resets from the top's distribution flops
+# ring_rst also reaches the core side's synchronizer, so it keeps the short budget of a
+# neighbouring flop rather than the ring's, which the crossing bound could not meet
+set_input_delay {*}$core -max 280 [get_ports core_rst]
+set_input_delay {*}$core -min 0 [get_ports core_rst]
+set_input_delay {*}$ring -max 280 [get_ports ring_rst]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst]
+
 # muons in, lane bus and overlap flags out
-set core_inputs [get_ports -filter "direction == input" {core_rst frame lane_mu_*}]
+set core_inputs [get_ports -filter "direction == input" {frame lane_mu_*}]
 set_input_delay {*}$core -max 280 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set core_outputs [get_ports -filter "direction == output" {lane_* ovl_* test_bist_busy}]
@@ -45,9 +53,8 @@ set_output_delay {*}$core -max 280 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # register ring
-set ring_inputs [get_ports {ring_rst ring_in_*}]
-set_input_delay {*}$ring -max 1800 $ring_inputs
-set_input_delay {*}$ring -min 0 $ring_inputs
+set_input_delay {*}$ring -max 1800 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 1800 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
