@@ -1,0 +1,138 @@
+PNR ?= openroad
+PNR_THREADS ?= 4
+IMAGE_TOOL ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+FLOW_LEVELS := mic_sector mic_extrap kimberley_mic
+FLOW_PARTITIONS := mic_sector mic_extrap
+FLOW_MODES := func bist shift
+FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_taps 6_scan 7_global 8_detail
+
+flow_script_1_floorplan := floorplan
+flow_script_2_macros := macros
+flow_script_3_pins := pins
+flow_script_4_pdn := pdn
+flow_script_5_taps := taps
+flow_script_6_scan := scan_swap
+flow_script_7_global := global_place
+flow_script_8_detail := detail_place
+flow_script_abstract := abstract
+
+flow_previous_2_macros := 1_floorplan
+flow_previous_3_pins := 2_macros
+flow_previous_4_pdn := 3_pins
+flow_previous_5_taps := 4_pdn
+flow_previous_6_scan := 5_taps
+flow_previous_7_global := 6_scan
+flow_previous_8_detail := 7_global
+flow_previous_abstract := 8_detail
+
+# a level's netlist and SDC can be given on the command line
+$(foreach level,$(FLOW_LEVELS),\
+  $(eval NETLIST_$(level) ?= build/$(level)/synth/synth.v)\
+  $(eval SDC_$(level) ?= constraints/$(level)/func.sdc))
+flow_views_kimberley_mic := $(foreach block,$(FLOW_PARTITIONS),\
+  build/$(block)/place/$(block).lef build/$(block)/place/$(block)_ss.lib)
+
+flow_env = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/place PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1))
+flow_run = $(flow_env) $(PNR) -threads $(PNR_THREADS) -no_init -exit
+
+flow_inputs = flow/flow.mk flow/common.tcl flow/$(1).tcl flow/$(flow_script_$(2)).tcl \
+  $(if $(flow_previous_$(2)),build/$(1)/place/$(flow_previous_$(2)).odb,$(NETLIST_$(1)) $(flow_views_$(1))) \
+  $(if $(filter 1_floorplan 2_macros 3_pins 4_pdn 5_taps,$(2)),,$(SDC_$(1)))
+
+.PHONY: FORCE
+FORCE:
+
+# A stage reruns when the content of its inputs changes. The .sum file is rewritten only
+# when the checksums differ, so its date follows the content and not the files' dates.
+define flow_sum
+build/$(1)/place/$(2).sum: $(3) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define flow_stage
+$(call flow_sum,$(1),$(2),$(call flow_inputs,$(1),$(2)))
+
+build/$(1)/place/$(2).odb: build/$(1)/place/$(2).sum
+	$$(call flow_run,$(1)) -log build/$(1)/place/$(2).log flow/$(flow_script_$(2)).tcl
+
+.PHONY: $(1)-$(flow_script_$(2))
+$(1)-$(flow_script_$(2)): build/$(1)/place/$(2).odb
+endef
+
+$(foreach level,$(FLOW_LEVELS),\
+  $(foreach stage,$(FLOW_STAGES),\
+    $(eval $(call flow_stage,$(level),$(stage)))))
+
+# placed design of each level
+.PHONY: place $(addsuffix -place,$(FLOW_LEVELS))
+place: $(addsuffix -place,$(FLOW_LEVELS))
+$(foreach level,$(FLOW_LEVELS),\
+  $(eval $(level)-place: build/$(level)/place/8_detail.odb))
+
+# partition views for the top
+define flow_abstract
+$(call flow_sum,$(1),abstract,$(call flow_inputs,$(1),abstract) $(SDC_$(1)))
+
+build/$(1)/place/$(1).lef build/$(1)/place/$(1)_ss.lib &: build/$(1)/place/abstract.sum
+	$$(call flow_run,$(1)) -log build/$(1)/place/abstract.log flow/abstract.tcl
+
+.PHONY: $(1)-abstract
+$(1)-abstract: build/$(1)/place/$(1).lef
+endef
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_abstract,$(level))))
+
+# placed timing in every mode
+define flow_timing
+$(call flow_sum,$(1),timing_$(2),flow/flow.mk flow/common.tcl flow/$(1).tcl flow/timing.tcl \
+  build/$(1)/place/8_detail.odb constraints/$(1)/$(2).sdc)
+
+build/$(1)/place/timing_$(2).rpt: build/$(1)/place/timing_$(2).sum
+	$$(call flow_env,$(1)) FLOW_MODE=$(2) FLOW_SDC=constraints/$(1)/$(2).sdc \
+	  $(PNR) -threads $(PNR_THREADS) -no_init -exit -log build/$(1)/place/timing_$(2).log flow/timing.tcl
+endef
+$(foreach level,$(FLOW_LEVELS),\
+  $(foreach mode,$(FLOW_MODES),\
+    $(eval $(call flow_timing,$(level),$(mode)))))
+.PHONY: $(addsuffix -timing,$(FLOW_LEVELS))
+$(foreach level,$(FLOW_LEVELS),\
+  $(eval $(level)-timing: $(foreach mode,$(FLOW_MODES),build/$(level)/place/timing_$(mode).rpt)))
+
+# layout picture, drawn from the placed DEF
+.PHONY: $(addsuffix -image,$(FLOW_LEVELS))
+$(foreach level,$(FLOW_LEVELS),\
+  $(eval $(level)-image: build/$(level)/place/8_detail.odb ; \
+    $(call flow_env,$(level)) QT_QPA_PLATFORM=offscreen \
+      $(IMAGE_TOOL) -no_init -exit -log build/$(level)/place/image.log flow/image.tcl))
+
+# floorplan and scan rules on the placed design
+.PHONY: $(addsuffix -check,$(FLOW_LEVELS)) check-cases
+$(foreach level,$(FLOW_LEVELS),\
+  $(eval $(level)-check: build/$(level)/place/8_detail.odb ; \
+    $(call flow_env,$(level)) CHECK_DEF=build/$(level)/place/placed.def CHECK_OUTLINE_DEF=build/$(level)/place/2_macros.def \
+      CHECK_LIMITS=signoff/$(level).limits.toml \
+      $(PNR) -threads $(PNR_THREADS) -no_init -exit flow/check_floorplan.tcl))
+
+# the check must fail on a bad layout, with exactly the failures listed beside it
+check-cases:
+	@mkdir -p build/cases
+	@for case in tests/cases/floorplan_*; do \
+	  name=$$(basename $$case); \
+	  FLOW_LEVEL=$$name FLOW_OUT=build/cases/$$name PLATFORM_DIR=$(PLATFORM_DIR) FLOW_NETLIST=none \
+	    FLOW_SDC=$$case/func.sdc FLOW_SETTINGS=$$case/settings.tcl CHECK_DEF=$$case/placed.def \
+	    CHECK_OUTLINE_DEF=$$case/placed.def CHECK_LIMITS=$$case/limits.toml \
+	    $(PNR) -no_init -exit flow/check_floorplan.tcl > build/cases/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep -o '^FAIL [^:]*' build/cases/$$name.log | sort > build/cases/$$name.found; \
+	  sort $$case/expected.txt > build/cases/$$name.expected; \
+	  if [ $$status -ne 1 ] || ! cmp -s build/cases/$$name.expected build/cases/$$name.found; then \
+	    echo "$$case: exit $$status, failures differ from the list"; \
+	    diff build/cases/$$name.expected build/cases/$$name.found; \
+	    exit 1; \
+	  fi; \
+	  echo "$$case: fails as listed"; \
+	done

@@ -1,0 +1,71 @@
+set top kimberley_mic
+set blocks {mic_sector mic_extrap}
+
+# partition outlines, as in their own settings
+set sector_width 140.0
+set sector_height 290.0
+set extrap_width 75.0
+set extrap_height 170.0
+
+# outline: a 48 um strip along the south edge, the partitions in a row above it
+set edge 5.0
+set strip 48.0
+set gap 12.0
+set partition_y [expr {$edge + $strip + 5.0}]
+set sector_x0 [expr {$edge + $extrap_width + $gap}]
+set die_width [expr {$sector_x0 + 4 * $sector_width + 3 * $gap + $edge + 2.0}]
+set die_height [expr {$partition_y + $sector_height + $gap}]
+set core_margin 1.08
+set utilization_target 0.63
+set utilization_max 0.75
+
+# partitions placed as blocks
+set macro_master fakeram_256x128
+set macro_key {^u_(\w+)$}
+set macro_halo 2.0
+set macro_site(extrap) [list $edge $partition_y R0]
+for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
+  set macro_site(sector$quadrant) [list [expr {$sector_x0 + $quadrant * ($sector_width + $gap)}] $partition_y R0]
+}
+
+# pins: calorimeter words of quadrant q under sector q, muons and results beside the strip
+set clock_pin core_clk
+set pin_groups {}
+for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
+  set names {}
+  for {set bit [expr {384 * $quadrant}]} {$bit < 384 * ($quadrant + 1)} {incr bit} {
+    lappend names "cal_data\[$bit\]"
+  }
+  set x [lindex $macro_site(sector$quadrant) 0]
+  lappend pin_groups [list bottom M5 $names [list $x [expr {$x + $sector_width}]]]
+}
+set middle [expr {$die_width / 2}]
+lappend pin_groups [list bottom M5 {cal_valid cal_frame core_rst_n} [list [expr {$middle - 40}] [expr {$middle + 40}]]]
+lappend pin_groups [list left M4 {mu_* res_*} [list $edge [expr {$edge + $strip}]]]
+lappend pin_groups {top M5 {ring_* test_* scan_*}}
+set scan_side {top M5}
+set scan_in_ports {}
+set scan_out_ports {}
+for {set chain 0} {$chain < 22} {incr chain} {
+  lappend scan_in_ports "scan_in\[$chain\]"
+  lappend scan_out_ports "scan_out\[$chain\]"
+}
+set scan_edge 4.0
+
+# routing and power: M7 over the partitions, mesh on M8 and M9
+set tap_cell TAPCELL_ASAP7_75t_L
+set route_layers M2-M7
+set signal_top_layer M7
+set supply_top_layer M9
+set supply_pin_layer M9
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# scan
+set scan_chain_max 450
+set non_scan_flops {}
+# the first chain holds the ring_clk flops
+set scan_clock_order {ring_clk core_clk}
+set sync_stages {{^(.*u_sync\w*)\.meta(.*)$} {\1.q\2}}
+
+# placement
+set place_density 0.70

@@ -1,0 +1,62 @@
+set top mic_sector
+set blocks {}
+
+# outline
+set die_width 140.0
+set die_height 290.0
+set core_margin 1.08
+set utilization_target 0.63
+set utilization_max 0.75
+
+# macros, a row holds two layers: [even MY] [channel] [odd R0] [even MY] [channel] [odd R0]
+set macro_master fakeram_256x128
+set macro_key {bank\D*(\d+)}
+set macro_width 16.72
+set macro_height 84.0
+set macro_halo 2.0
+set macro_edge 2.0
+set channel [expr {($die_width - 2 * $macro_edge - 4 * $macro_width) / 2}]
+set band 30.0
+set row_gap 2.5
+set slot_x [list $macro_edge \
+  [expr {$macro_edge + $macro_width + $channel}] \
+  [expr {$macro_edge + 2 * $macro_width + $channel}] \
+  [expr {$macro_edge + 3 * $macro_width + 2 * $channel}]]
+# macro y stays on the 0.048 um M4 pitch, so that the SRAM pins sit on tracks
+for {set bank 0} {$bank < 12} {incr bank} {
+  set x [lindex $slot_x [expr {$bank % 4}]]
+  set y [expr {round(($band + ($bank / 4) * ($macro_height + $row_gap)) / 0.048) * 0.048}]
+  set orient [expr {$bank % 2 ? "R0" : "MY"}]
+  set macro_site($bank) [list $x $y $orient]
+}
+
+# pins: side, layer, ports; core_clk goes to the middle of the south edge
+set clock_pin core_clk
+set pin_groups {
+  {bottom M5 {str_* lane_* res_* frame sector_id* core_rst}}
+  {left M4 {ring_in_* ring_clk ring_rst} {1.5 28.0}}
+  {right M4 {ring_out_*} {1.5 28.0}}
+  {top M5 {test_* scan_en}}
+}
+set scan_side {top M5}
+set scan_in_ports {scan_in*}
+set scan_out_ports {scan_out*}
+set scan_edge 4.0
+
+# routing and power
+set tap_cell TAPCELL_ASAP7_75t_L
+set route_layers M2-M6
+set signal_top_layer M6
+set supply_top_layer M6
+set supply_pin_layer M6
+set layer_resistance {}
+
+# scan
+set scan_chain_max 450
+set non_scan_flops {}
+# the first chain holds the ring_clk flops
+set scan_clock_order {ring_clk core_clk}
+set sync_stages {{^(.*u_sync\w*)\.meta(.*)$} {\1.q\2}}
+
+# placement
+set place_density 0.70
