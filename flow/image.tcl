@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_def $out/placed.def
+
+# display controls act only inside the viewer, so the picture is taken there
+set picture $out/${level}_placed.png
+gui::show [subst -nocommands {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -width 1200 $picture
+  exit
+}] false
