@@ -13,9 +13,9 @@ module mic_top_bist_watch
   output logic           done
 );
 
-  // The window stays open for at least this many cycles, and until every
+  // the window stays open for at least this many cycles and until every
   // partition has raised and dropped busy, because the start command reaches
-  // each partition through its own transfer and some start after the top.
+  // each partition through its own transfer and some start after the top
   localparam int MIN_CYCLES = 200;
 
   logic [SECTORS:0] busy_pin;

@@ -122,9 +122,9 @@ module mic_top_frame
     end
   end
 
-  // The read slot of the next frame is registered to keep the subtraction
-  // off the lookup path. It lags a boundary by one cycle, which matters only
-  // when a marker realigns the frame, and realignment clears every valid bit.
+  // the read slot of the next frame is registered to keep the subtraction off
+  // the lookup path, so it lags a boundary by one cycle, which matters only
+  // when a marker realigns the frame and every valid bit is cleared anyway
   assign read_offset = 7'(write_slot_next) - 7'(mu_delay);
 
   always_ff @(posedge clk) begin
@@ -183,8 +183,8 @@ module mic_top_frame
     end
   end
 
-  // The configuration is taken at a boundary one cycle after the link reports
-  // it, once read_slot_next holds the new delay.
+  // the configuration is taken at a boundary one cycle after the link reports
+  // it, once read_slot_next holds the new delay
   logic cfg_ready_seen;
 
   always_ff @(posedge clk) begin

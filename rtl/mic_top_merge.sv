@@ -127,8 +127,8 @@ module mic_top_merge
   assign plain = !no_data && !not_processed;
   assign overlap = overlap_set[last_parity][last_slot];
 
-  // A muon whose sector result is missing (a sector that entered BIST under
-  // it) gets no result rather than an empty one.
+  // a muon whose sector result is missing (a sector that entered BIST under
+  // it) gets no result rather than an empty one
   assign merge_valid_next = last_valid && (!last_expect || bus_valid);
 
   always_ff @(posedge clk) begin

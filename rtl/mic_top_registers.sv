@@ -161,8 +161,8 @@ module mic_top_registers
   assign bist_start = core_strobe && core_cfg[5];
   assign realign_request = core_strobe && core_cfg[6];
 
-  // Error events gather until a transfer has been captured and are then held
-  // in the status for exactly one transfer, so the ring side counts each once.
+  // error events gather until a transfer has been captured and are then held
+  // in the status for one transfer, so that the ring side sees each once
   logic [1:0] error_events;
   logic [1:0] error_gathered;
   logic [1:0] error_sent;
