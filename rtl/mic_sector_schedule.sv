@@ -1,0 +1,121 @@
+module mic_sector_schedule
+  import mic_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  frame,
+  input  logic [4:0]            str_slot,
+
+  // write of each bank in this cycle
+  output logic [BANKS-1:0][4:0] write_word,
+  output logic [BANKS-1:0][3:0] write_pair,
+  output logic [4:0]            write_slot
+);
+
+  localparam int STREAM_WORDS = 5;
+  localparam int LAST_CYCLE = FRAME_CYCLES - 1;
+
+  // write table
+  function automatic bit table_used(int cycle, int word);
+    if (word < 3) begin
+      return cycle < 32;
+    end
+    return cycle >= 4 && cycle < 28;
+  endfunction
+
+  function automatic int table_bank(int cycle, int word);
+    int shift;
+    case (word)
+      0: shift = cycle < 24 ? 0 : 1;
+      1: shift = cycle < 24 ? 6 : 5;
+      2: shift = cycle < 24 ? 3 : 9;
+      3: shift = 2;
+      default: shift = 8;
+    endcase
+    return (cycle + shift) % BANKS;
+  endfunction
+
+  function automatic int table_pair(int cycle, int word);
+    case (word)
+      0: return cycle < 24 ? 2 + cycle / 12 : 6 + (cycle - 24) / 4;
+      1: return cycle < 24 ? 8 + cycle / 12 : 6 + (cycle - 24) / 4;
+      2: return cycle < 24 ? 4 + cycle / 12 : 6 + (cycle - 24) / 4;
+      3: return (cycle - 4) / 12;
+      default: return 10 + (cycle - 4) / 12;
+    endcase
+  endfunction
+
+  function automatic logic [BANKS-1:0][4:0] words_at(logic [5:0] cycle);
+    logic [BANKS-1:0][4:0] words;
+    words = '0;
+    for (int c = 0; c < FRAME_CYCLES; c++) begin
+      for (int w = 0; w < STREAM_WORDS; w++) begin
+        if (cycle == 6'(c) && table_used(c, w)) begin
+          words[table_bank(c, w)][w] = 1'b1;
+        end
+      end
+    end
+    return words;
+  endfunction
+
+  function automatic logic [BANKS-1:0][3:0] pairs_at(logic [5:0] cycle);
+    logic [BANKS-1:0][3:0] pairs;
+    pairs = '0;
+    for (int c = 0; c < FRAME_CYCLES; c++) begin
+      for (int w = 0; w < STREAM_WORDS; w++) begin
+        if (cycle == 6'(c) && table_used(c, w)) begin
+          pairs[table_bank(c, w)] = 4'(table_pair(c, w));
+        end
+      end
+    end
+    return pairs;
+  endfunction
+
+  // stream cycle counter
+  // The next cycle's writes are decoded from the count a cycle early, and
+  // cycle 0 is patched in when frame reaches the port register. The count
+  // stops at the last cycle, so a stream without its marker writes nothing.
+  logic [5:0] count;
+  logic [5:0] cycle;
+  logic [5:0] count_next;
+
+  assign cycle = frame ? 6'd0 : count;
+  assign count_next = (cycle == 6'(LAST_CYCLE)) ? cycle : cycle + 6'd1;
+
+  logic [BANKS-1:0][4:0] next_word;
+  logic [BANKS-1:0][3:0] next_pair;
+  logic [BANKS-1:0][4:0] planned_word;
+  logic [BANKS-1:0][3:0] planned_pair;
+
+  assign next_word = words_at(count_next);
+  assign next_pair = pairs_at(count_next);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= 6'(LAST_CYCLE);
+      planned_word <= '0;
+      planned_pair <= '0;
+    end else begin
+      count <= count_next;
+      planned_word <= next_word;
+      planned_pair <= next_pair;
+    end
+  end
+
+  assign write_word = frame ? words_at(6'd0) : planned_word;
+  assign write_pair = frame ? pairs_at(6'd0) : planned_pair;
+
+  // write slot of the frame
+  logic [4:0] slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot <= 5'd0;
+    end else if (frame) begin
+      slot <= str_slot;
+    end
+  end
+
+  assign write_slot = frame ? str_slot : slot;
+
+endmodule
