@@ -36,8 +36,291 @@ module mic_sector
   // test
   input  logic                     test_mode,
   input  logic                     scan_en,
+  // chains are stitched after synthesis, so scan_in has no load here
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [SECTOR_CHAINS-1:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [SECTOR_CHAINS-1:0] scan_out,
   output logic                     test_bist_busy
 );
+
+  localparam int CONTEXTS = 2 * LANES;
+  localparam int CTX_W = LANES > 2 ? 3 : LANES;
+  localparam int QUEUE = 2 ** CTX_W;
+  localparam int ACC_W = 21;
+
+  // port registers
+  logic         frame_q;
+  logic [4:0]   str_slot_q;
+  logic [639:0] str_data_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      frame_q <= 1'b0;
+    end else begin
+      frame_q <= frame;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    str_slot_q <= str_slot;
+    str_data_q <= str_data;
+  end
+
+  logic        lane_valid_q;
+  logic [3:0]  lane_sector_q;
+  logic [1:0]  lane_id_q;
+  logic [4:0]  lane_xing_q;
+  logic        lane_parity_q;
+  logic [59:0] lane_window_q;
+  logic [1:0]  lane_half_width_q;
+  logic [15:0] lane_band_low_q;
+  logic [15:0] lane_band_high_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      lane_valid_q <= 1'b0;
+    end else begin
+      lane_valid_q <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    lane_sector_q <= lane_sector;
+    lane_id_q <= lane_id;
+    lane_xing_q <= lane_xing;
+    lane_parity_q <= lane_parity;
+    lane_window_q <= lane_window;
+    lane_half_width_q <= lane_half_width;
+    lane_band_low_q <= lane_band_low;
+    lane_band_high_q <= lane_band_high;
+  end
+
+  // clock gates stay open in scan shift and in test mode
+  logic gate_test;
+
+  assign gate_test = scan_en || test_mode;
+  assign scan_out = '0;
+
+  // configuration, ring node and BIST
+  // A BIST start flushes every lane in flight, because the march overwrites
+  // the words they would read. No lane starts until the run has ended.
+  logic                   cfg_ready;
+  logic [SUM_W-1:0]       iso_threshold;
+  logic [2:0]             mip_min_layers;
+  logic [BANKS-1:0]       bist_fail;
+  logic [BIST_OP_W-1:0]   bist_op;
+  logic                   bist_start;
+  logic                   lane_hold;
+
+  mic_sector_config u_config (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst       (core_rst),
+    .ring_rst       (ring_rst),
+    .sector_id      (sector_id),
+    .frame          (frame_q),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .cfg_ready      (cfg_ready),
+    .iso_threshold  (iso_threshold),
+    .mip_min_layers (mip_min_layers),
+    .bist_fail      (bist_fail),
+    .bist_op        (bist_op),
+    .bist_start     (bist_start),
+    .lane_hold      (lane_hold),
+    .test_bist_busy (test_bist_busy)
+  );
+
+  // write schedule
+  logic [BANKS-1:0][4:0] write_word;
+  logic [BANKS-1:0][3:0] write_pair;
+  logic [4:0]            write_slot;
+
+  mic_sector_schedule u_schedule (
+    .clk        (core_clk),
+    .rst        (core_rst),
+    .frame      (frame_q),
+    .str_slot   (str_slot_q),
+    .write_word (write_word),
+    .write_pair (write_pair),
+    .write_slot (write_slot)
+  );
+
+  // lanes
+  logic [QUEUE-1:0][CTX_W-1:0]         read_queue;
+  logic [CTX_W:0]                      read_tail;
+  logic [CONTEXTS-1:0]                 ctx_active;
+  logic [5:0][CONTEXTS-1:0][7:0]       read_base;
+  logic [5:0][CONTEXTS-1:0]            column_odd;
+  logic [5:0][CONTEXTS-1:0][4:0]       eta_centre;
+  logic [CONTEXTS-1:0][1:0]            half_width;
+  logic [CONTEXTS-1:0][15:0]           band_low;
+  logic [CONTEXTS-1:0][15:0]           band_high;
+  logic [CONTEXTS-1:0][SUM_W-1:0]      ctx_iso_threshold;
+  logic [CONTEXTS-1:0][2:0]            ctx_mip_min_layers;
+  logic [CONTEXTS-1:0]                 not_processed;
+  logic                                started;
+  logic [CTX_W-1:0]                    started_ctx;
+  logic                                launch;
+  logic [CTX_W-1:0]                    launch_ctx;
+
+  mic_sector_lanes #(
+    .CONTEXTS (CONTEXTS),
+    .CTX_W    (CTX_W),
+    .QUEUE    (QUEUE)
+  ) u_lanes (
+    .clk                (core_clk),
+    .rst                (core_rst),
+    .flush              (bist_start),
+    .gate_test          (gate_test),
+    .sector_id          (sector_id),
+    .lane_valid         (lane_valid_q),
+    .lane_sector        (lane_sector_q),
+    .lane_id            (lane_id_q),
+    .lane_xing          (lane_xing_q),
+    .lane_parity        (lane_parity_q),
+    .lane_window        (lane_window_q),
+    .lane_half_width    (lane_half_width_q),
+    .lane_band_low      (lane_band_low_q),
+    .lane_band_high     (lane_band_high_q),
+    .cfg_ready          (cfg_ready),
+    .hold               (lane_hold),
+    .iso_threshold      (iso_threshold),
+    .mip_min_layers     (mip_min_layers),
+    .read_queue         (read_queue),
+    .read_tail          (read_tail),
+    .ctx_active         (ctx_active),
+    .read_base          (read_base),
+    .column_odd         (column_odd),
+    .eta_centre         (eta_centre),
+    .half_width         (half_width),
+    .band_low           (band_low),
+    .band_high          (band_high),
+    .ctx_iso_threshold  (ctx_iso_threshold),
+    .ctx_mip_min_layers (ctx_mip_min_layers),
+    .not_processed      (not_processed),
+    .started            (started),
+    .started_ctx        (started_ctx),
+    .launch             (launch),
+    .launch_ctx         (launch_ctx)
+  );
+
+  // banks, k = 2 * layer + parity
+  logic [BANKS-1:0][CONTEXTS-1:0] sum_select;
+  logic [BANKS-1:0]             sum_last;
+  logic [BANKS-1:0][18:0]       sum_core;
+  logic [BANKS-1:0][18:0]       sum_ring;
+
+  for (genvar k = 0; k < BANKS; k++) begin : g_bank
+    logic             capture_valid;
+    logic [CTX_W-1:0] capture_ctx;
+    logic             capture_last;
+    logic [127:0]     capture_data;
+    logic [7:0]       capture_core;
+    logic [7:0]       capture_ring;
+
+    mic_sector_bank #(
+      .BANK     (k),
+      .CONTEXTS (CONTEXTS),
+      .CTX_W    (CTX_W),
+      .QUEUE    (QUEUE)
+    ) u_bank (
+      .clk           (core_clk),
+      .rst           (core_rst),
+      .flush         (bist_start),
+      .gate_test     (gate_test),
+      .write_word    (write_word[k]),
+      .write_pair    (write_pair[k]),
+      .write_slot    (write_slot),
+      .stream        (str_data_q),
+      .read_queue    (read_queue),
+      .read_tail     (read_tail),
+      .ctx_active    (ctx_active),
+      .read_base     (read_base[k / 2]),
+      .column_odd    (column_odd[k / 2]),
+      .eta_centre    (eta_centre[k / 2]),
+      .half_width    (half_width),
+      .bist_op       (bist_op),
+      .bist_fail     (bist_fail[k]),
+      .capture_valid (capture_valid),
+      .capture_ctx   (capture_ctx),
+      .capture_last  (capture_last),
+      .capture_data  (capture_data),
+      .capture_core  (capture_core),
+      .capture_ring  (capture_ring)
+    );
+
+    mic_sector_cells #(
+      .CONTEXTS (CONTEXTS),
+      .CTX_W    (CTX_W)
+    ) u_cells (
+      .clk           (core_clk),
+      .rst           (core_rst),
+      .flush         (bist_start),
+      .capture_valid (capture_valid),
+      .capture_ctx   (capture_ctx),
+      .capture_last  (capture_last),
+      .capture_data  (capture_data),
+      .capture_core  (capture_core),
+      .capture_ring  (capture_ring),
+      .sum_select    (sum_select[k]),
+      .sum_last      (sum_last[k]),
+      .sum_core      (sum_core[k]),
+      .sum_ring      (sum_ring[k])
+    );
+  end
+
+  // layer sums
+  logic [5:0][CONTEXTS-1:0][ACC_W-1:0] core;
+  logic [5:0][CONTEXTS-1:0][ACC_W-1:0] ring;
+  logic [5:0][CONTEXTS-1:0]            complete;
+
+  for (genvar layer = 0; layer < 6; layer++) begin : g_layer
+    mic_sector_layer #(
+      .CONTEXTS (CONTEXTS),
+      .CTX_W    (CTX_W),
+      .ACC_W    (ACC_W)
+    ) u_layer (
+      .clk        (core_clk),
+      .rst        (core_rst),
+      .gate_test  (gate_test),
+      .clear      (started),
+      .clear_ctx  (started_ctx),
+      .sum_select (sum_select[2 * layer +: 2]),
+      .sum_last   (sum_last[2 * layer +: 2]),
+      .sum_core   (sum_core[2 * layer +: 2]),
+      .sum_ring   (sum_ring[2 * layer +: 2]),
+      .core       (core[layer]),
+      .ring       (ring[layer]),
+      .complete   (complete[layer])
+    );
+  end
+
+  // result
+  mic_sector_result #(
+    .CONTEXTS (CONTEXTS),
+    .CTX_W    (CTX_W),
+    .ACC_W    (ACC_W)
+  ) u_result (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .flush          (bist_start),
+    .gate_test      (gate_test),
+    .launch         (launch),
+    .launch_ctx     (launch_ctx),
+    .core           (core),
+    .ring           (ring),
+    .complete       (complete),
+    .band_low       (band_low),
+    .band_high      (band_high),
+    .iso_threshold  (ctx_iso_threshold),
+    .mip_min_layers (ctx_mip_min_layers),
+    .not_processed  (not_processed),
+    .res_valid      (res_valid),
+    .res_data       (res_data)
+  );
+
 endmodule
