@@ -57,14 +57,14 @@ set_output_delay {*}$ring -max 1800 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # scan chains, north edge
-# the top's own 22 chains come first, then the 6 of u_extrap and 16 for each sector,
-# and the first chain of every level holds its ring_clk flops
-set ring_chains {0 22 28 44 60 76}
+# the top's own chains come first, then those of u_extrap and of each sector in the package's
+# order, and the ring_clk flops fill the lowest-numbered chains of every level
+set ring_chains {0 22 23 28 44 60 76}
 set ring_scan_in {}
 set ring_scan_out {}
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 92} {incr chain} {
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
   if {$chain in $ring_chains} {
     lappend ring_scan_in [get_ports "scan_in\[$chain\]"]
     lappend ring_scan_out [get_ports "scan_out\[$chain\]"]

@@ -57,14 +57,26 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 9000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
-# scan chains, chain 0 on ring_clk
-set_input_delay {*}$ring -max 10000 [get_ports {scan_in[0]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$ring -max 10000 [get_ports {scan_out[0]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[0]}]
-set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+# scan chains
+# the ring_clk flops fill the lowest-numbered chains (two chains here) and the core_clk flops the rest
+set ring_scan_in {}
+set ring_scan_out {}
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {$chain < 2} {
+    lappend ring_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend ring_scan_out [get_ports "scan_out\[$chain\]"]
+  } else {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+  }
+}
+set_input_delay {*}$ring -max 10000 $ring_scan_in
+set_input_delay {*}$ring -min 0 $ring_scan_in
+set_output_delay {*}$ring -max 10000 $ring_scan_out
+set_output_delay {*}$ring -min 0 $ring_scan_out
 set_input_delay {*}$core -max 380 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_output_delay {*}$core -max 380 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
