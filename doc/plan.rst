@@ -572,3 +572,95 @@ FF for hold. The macros have only a typical view, so their arcs carry a
 further 10% derate; figures that rest on them are estimates. SLVT is at
 most 25% of cells, with LVT named first so that flops and clock buffers are
 LVT.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered beside its pin, and the top drives or
+samples it from a flop within 150 um. A port's budget is the delay outside
+the partition, counted from the mean clock arrival at the partition's
+registers. The minimum delay is 0 ps on every port. The parts of a port path
+at the slow corner, read from the LVT Liberty and the platform's wire values,
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - delay
+   * - clock to output of a ``DFFHQNx1`` flop
+     - 63 ps
+   * - ``BUFx4`` driving 150 um of M4 or M5 (28 fF)
+     - 72 ps
+   * - 150 um of wire (3.0 kohm and 28 fF, half their product)
+     - 43 ps
+   * - setup of the receiving flop
+     - 16 ps
+
+An input therefore spends about 178 ps outside the partition, or 187 ps with
+the 5% derate. The port registers of each level are clocked within 30 ps of
+their own mean, and both levels are balanced to one root, so up to 60 ps more
+can lie between the top's flop and the partition's. The 247 ps that result
+are rounded up to 280 ps (40% of the period), which leaves the partition
+393 ps (693 - 20 - 280) for its input buffer and the setup of its port
+register. Outputs get the same 280 ps. The top needs about 125 ps of it for
+the wire, the setup and the clock offset, and the partition has 393 ps for
+about 140 ps of clock to output and a buffer that drives the wire.
+
+The ring ports keep 45% of the ring period in each direction, as at the block
+pins, because neighbouring ring nodes are joined by a short wire through the
+top. The ring reset is the exception. It is also sampled by the core side's
+synchronizer in the configuration link, and that crossing is bounded to one
+core period from the pin, which a 9 ns budget would exceed. It therefore keeps
+the 280 ps of a neighbouring flop, as the core reset does.
+
+Scan ports run from the block's north pins to the partitions' north pins
+without a register. Their budget is the block's own scan budget plus 60 ps for
+the top's buffer and up to 130 um of wire (``u_extrap``'s scan pins lie about
+130 um below the north edge), rounded up.
+
+``sector_id`` is tied at the top and is timed as a core input. ``test_mode``
+and ``scan_en`` are held by case analysis in every mode and have no budget.
+
+.. list-table:: Partition port budgets (ps; shift in parentheses where it differs)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input
+     - output
+   * - ``core_rst``, ``frame``, ``str_*``, ``lane_*`` inputs, ``sector_id``,
+       ``lane_mu_*``
+     - ``core_clk``
+     - 280
+     -
+   * - ``res_*``, ``lane_*`` outputs, ``ovl_*``, ``test_bist_busy``
+     - ``core_clk``
+     -
+     - 280
+   * - ``ring_rst``
+     - ``ring_clk``
+     - 280
+     -
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 9000 (1800)
+     - 9000 (1800)
+   * - ``scan_in``, ``scan_out`` of ``ring_clk`` chains
+     - ``ring_clk``
+     - 10000 (2000)
+     - 10000 (2000)
+   * - ``scan_in``, ``scan_out`` of ``core_clk`` chains
+     - ``core_clk``
+     - 380 (2000)
+     - 380 (2000)
+
+Every input is driven by ``BUFx4_ASAP7_75t_R``, as at the block pins, and
+every output drives 30 fF (150 um of wire at 0.19 fF/um and one input pin).
+
+Each scan chain holds one clock. The ``ring_clk`` flops of a level fill its
+lowest-numbered chains: one chain in each sector and in the top, and two in
+``u_extrap``, whose 467 ring flops do not fit one chain of 450. At the block
+pins the top's own chains come first, then those of ``u_extrap`` and of the
+sectors in order, so chains 0, 22, 23, 28, 44, 60 and 76 carry ``ring_clk``.
+The constraints of every level assume this order.
