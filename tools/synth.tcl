@@ -55,7 +55,7 @@ foreach mode {func bist shift} {
   report_checks -from [all_registers -clock_pins] -path_count 100 -format end >> $out/paths_$mode.rpt
   report_checks -path_count 3 >> $out/paths_$mode.rpt
   report_checks -from [all_registers -clock_pins] -path_count 3 >> $out/paths_$mode.rpt
-  dict set slack $mode [list [expr {min(0, [worst_slack -max])}] [total_negative_slack -max]]
+  dict set slack $mode [list [worst_slack -max] [total_negative_slack -max]]
 }
 
 # cells by kind and threshold
@@ -100,7 +100,7 @@ foreach vt {L R SL} {
 }
 puts $summary "slvt_pct [format %.1f [expr {100.0 * [dict get $counts SL] / max(1, $logic_cells)}]]"
 dict for {mode figures} $slack {
-  puts $summary "wns_${mode}_ps [format %.1f [lindex $figures 0]]"
+  puts $summary "worst_slack_${mode}_ps [format %.1f [lindex $figures 0]]"
   puts $summary "tns_${mode}_ps [format %.1f [lindex $figures 1]]"
 }
 close $summary
