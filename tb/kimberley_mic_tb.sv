@@ -1,0 +1,1116 @@
+module kimberley_mic_tb;
+  import mic_pkg::*;
+
+  localparam int NODES = 6;
+  localparam real RING_PERIOD_NS = 20.0;
+  localparam real RING_PHASE_NS = 7.3;
+  localparam real WATCHDOG_NS = 150000.0;
+  localparam longint NEVER_CYCLE = 64'sh3fff_ffff_ffff_ffff;
+
+  logic                   core_clk = 0;
+  logic                   core_rst_n = 0;
+  logic [1535:0]          cal_data = '0;
+  logic                   cal_valid = 0;
+  logic                   cal_frame = 0;
+  logic                   mu_valid = 0;
+  logic [63:0]            mu_data = '0;
+  logic                   res_valid;
+  logic [63:0]            res_data;
+  logic                   ring_clk = 0;
+  logic                   ring_rst_n = 0;
+  logic                   ring_in_valid = 0;
+  logic [15:0]            ring_in_data = '0;
+  logic                   ring_out_valid;
+  logic [15:0]            ring_out_data;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  kimberley_mic dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .cal_data       (cal_data),
+    .cal_valid      (cal_valid),
+    .cal_frame      (cal_frame),
+    .mu_valid       (mu_valid),
+    .mu_data        (mu_data),
+    .res_valid      (res_valid),
+    .res_data       (res_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out)
+  );
+
+  mic_model model (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .cal_data        (cal_data),
+    .cal_valid       (cal_valid),
+    .cal_frame       (cal_frame),
+    .mu_valid        (mu_valid),
+    .mu_data         (mu_data),
+    .res_valid       (res_valid),
+    .res_data        (res_data),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .pred_res_valid  (),
+    .pred_res_data   (),
+    .pred_ring_valid (),
+    .pred_ring_data  ()
+  );
+
+  string  test_name = "workload";
+  int     seed = 1;
+  int     failures = 0;
+  longint cycle = 0;
+  longint ring_edge = 0;
+
+  // clocks
+  initial begin
+    real period_ns = 0.693;
+    real high_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("core_clk period %0.3f ns", period_ns);
+    end
+    high_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    forever begin
+      #(high_ns) core_clk = 1;
+      #(period_ns - high_ns) core_clk = 0;
+    end
+  end
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever begin
+      #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edge <= ring_edge + 1;
+  end
+
+  function automatic void fail(input string text);
+    failures++;
+    if (failures <= 40) begin
+      $display("ERROR %s", text);
+    end
+  endfunction
+
+  // calorimeter source
+  localparam int PLAN = 64;
+
+  bit          source_on = 0;
+  bit          markers_on = 1;
+  bit          restart_frame = 0;
+  int          src_phase = 0;
+  longint      src_frame = 0;
+  int          plan_marker [PLAN];
+  int          plan_extra_marker [PLAN];
+  int          plan_valid_low [PLAN];
+  int          plan_kind [PLAN];
+  bit          plan_has_muons [PLAN];
+  bit          plan_mu_valid [PLAN][36];
+  logic [14:0] plan_mu_data [PLAN][36];
+  bit          auto_muons = 0;
+  longint      quiet_from = -1;
+  longint      quiet_to = -1;
+  longint      direct_mu_cycle = -1;
+  logic [14:0] direct_mu_data = '0;
+
+  function automatic void clear_plan(input int slot);
+    plan_marker[slot] = 0;
+    plan_extra_marker[slot] = -1;
+    plan_valid_low[slot] = -1;
+    plan_kind[slot] = 0;
+    plan_has_muons[slot] = 0;
+    for (int p = 0; p < 36; p++) begin
+      plan_mu_valid[slot][p] = 0;
+      plan_mu_data[slot][p] = '0;
+    end
+  endfunction
+
+  initial begin
+    for (int s = 0; s < PLAN; s++) begin
+      clear_plan(s);
+    end
+  end
+
+  // mostly pedestal noise, with a deposit in one cell of sixteen
+  function automatic logic [15:0] random_cell();
+    logic [31:0] r = $urandom;
+    if (r[3:0] == 4'd0) begin
+      return {4'b0, r[27:16]};
+    end
+    return {10'b0, r[21:16]};
+  endfunction
+
+  function automatic logic [1535:0] random_beat();
+    logic [1535:0] beat;
+    for (int i = 0; i < 96; i++) begin
+      beat[16 * i +: 16] = random_cell();
+    end
+    return beat;
+  endfunction
+
+  always @(negedge core_clk) begin
+    int slot;
+    if (restart_frame) begin
+      restart_frame = 0;
+      clear_plan(int'(src_frame % PLAN));
+      src_frame++;
+      src_phase = 0;
+    end
+    slot = int'(src_frame % PLAN);
+
+    if (source_on) begin
+      cal_frame <= markers_on && (plan_marker[slot] == src_phase || plan_extra_marker[slot] == src_phase);
+      cal_valid <= (src_phase < 32) ? (plan_valid_low[slot] != src_phase) : ($urandom_range(3) != 0);
+      cal_data <= (plan_kind[slot] == 1) ? {1536{1'b1}} : (plan_kind[slot] == 2) ? '0 : random_beat();
+    end else begin
+      cal_frame <= 0;
+      cal_valid <= 0;
+    end
+
+    if (src_phase == 0 && auto_muons && !plan_has_muons[slot]) begin
+      plan_crossing(src_frame);
+    end
+    if (cycle + 1 == direct_mu_cycle) begin
+      mu_valid <= 1;
+      mu_data <= {$urandom, $urandom} & ~64'h7fff | 64'(direct_mu_data);
+    end else if (plan_mu_valid[slot][src_phase] && !(cycle + 1 >= quiet_from && cycle + 1 <= quiet_to)) begin
+      mu_valid <= 1;
+      // unused bits 63:15 carry noise
+      mu_data <= {$urandom, $urandom} & ~64'h7fff | 64'(plan_mu_data[slot][src_phase]);
+    end else begin
+      mu_valid <= 0;
+      mu_data <= {$urandom, $urandom};
+    end
+
+    src_phase++;
+    if (src_phase == FRAME_CYCLES) begin
+      clear_plan(slot);
+      src_phase = 0;
+      src_frame++;
+    end
+  end
+
+  // table entries known to the bench
+  int          loaded_entries[$];
+  logic [127:0] entry_value [512];
+
+  function automatic logic [14:0] muon_word(input int phi, input int entry);
+    return {entry[8], entry[7:3], entry[2:0], 6'(phi)};
+  endfunction
+
+  function automatic int any_entry();
+    return loaded_entries[$urandom_range(loaded_entries.size() - 1)];
+  endfunction
+
+  function automatic int entry_with_eta(input int eta);
+    int choices[$];
+    foreach (loaded_entries[i]) begin
+      if ((loaded_entries[i] & 7) == eta) begin
+        choices.push_back(loaded_entries[i]);
+      end
+    end
+    return choices[$urandom_range(choices.size() - 1)];
+  endfunction
+
+  // four muons a quadrant in a random slot order
+  function automatic void plan_crossing(input longint frame);
+    int slot = int'(frame % PLAN);
+    int order[16];
+    for (int i = 0; i < 16; i++) begin
+      order[i] = i;
+    end
+    for (int i = 15; i > 0; i--) begin
+      int j = $urandom_range(i);
+      int t = order[i];
+      order[i] = order[j];
+      order[j] = t;
+    end
+    for (int i = 0; i < 16; i++) begin
+      int q = i / 4;
+      plan_mu_valid[slot][order[i]] = 1;
+      plan_mu_data[slot][order[i]] = muon_word(16 * q + $urandom_range(15), any_entry());
+    end
+    plan_has_muons[slot] = 1;
+  endfunction
+
+  function automatic void plan_muon(input longint frame, input int phase, input int phi, input int entry);
+    int slot = int'(frame % PLAN);
+    plan_mu_valid[slot][phase] = 1;
+    plan_mu_data[slot][phase] = muon_word(phi, entry);
+    plan_has_muons[slot] = 1;
+  endfunction
+
+  function automatic void plan_silence(input longint frame);
+    plan_has_muons[int'(frame % PLAN)] = 1;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_frame_start();
+    @(negedge core_clk);
+    while (src_phase != 0) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // the frame whose plan can still be changed
+  function automatic longint next_frame();
+    return src_frame + 1;
+  endfunction
+
+  // register ring host
+  typedef struct {
+    logic [15:0] word;
+    int          tag;
+  } ring_tx_t;
+
+  typedef struct {
+    int     tag;
+    longint due;
+  } ring_due_t;
+
+  ring_tx_t    ring_tx[$];
+  ring_due_t   ring_wait[$];
+  logic [16:0] ring_result [int];
+  longint      ring_result_cycle [int];
+  int          ring_tags = 0;
+  longint      last_header_cycle = 0;
+
+  always @(posedge ring_clk) begin
+    #1;
+    if (ring_tx.size() > 0 && ring_rst_n) begin
+      ring_tx_t tx;
+      tx = ring_tx.pop_front();
+      ring_in_valid <= 1;
+      ring_in_data <= tx.word;
+      if (tx.tag >= 0) begin
+        ring_due_t d;
+        d.tag = tx.tag;
+        d.due = ring_edge + 7;
+        ring_wait.push_back(d);
+      end else if (tx.tag == -2) begin
+        last_header_cycle = cycle;
+      end
+    end else begin
+      ring_in_valid <= 0;
+      ring_in_data <= 16'($urandom);
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    while (ring_wait.size() > 0 && ring_wait[0].due == ring_edge) begin
+      ring_result[ring_wait[0].tag] = {ring_out_valid === 1'b1, ring_out_data};
+      ring_result_cycle[ring_wait[0].tag] = cycle;
+      void'(ring_wait.pop_front());
+    end
+  end
+
+  function automatic logic [15:0] header_word(input bit read, input int node, input int addr);
+    return {read, 3'(node), 12'(addr)};
+  endfunction
+
+  task automatic ring_write(input int node, input int addr, input logic [15:0] data);
+    ring_tx_t tx;
+    tx.word = header_word(0, node, addr);
+    tx.tag = -2;
+    ring_tx.push_back(tx);
+    tx.word = data;
+    tx.tag = -1;
+    ring_tx.push_back(tx);
+  endtask
+
+  task automatic ring_flush();
+    while (ring_tx.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    @(posedge ring_clk);
+  endtask
+
+  function automatic int ring_read_start(input int node, input int addr);
+    ring_tx_t tx;
+    int tag = ring_tags++;
+    tx.word = header_word(1, node, addr);
+    tx.tag = -1;
+    ring_tx.push_back(tx);
+    tx.word = 16'($urandom);
+    tx.tag = tag;
+    ring_tx.push_back(tx);
+    return tag;
+  endfunction
+
+  task automatic ring_read_wait(input int tag, output logic [15:0] data);
+    while (!ring_result.exists(tag)) begin
+      @(negedge ring_clk);
+    end
+    if (!ring_result[tag][16]) begin
+      fail($sformatf("ring read %0d got no answer", tag));
+    end
+    data = ring_result[tag][15:0];
+  endtask
+
+  task automatic ring_read(input int node, input int addr, output logic [15:0] data);
+    int tag = ring_read_start(node, addr);
+    ring_read_wait(tag, data);
+  endtask
+
+  task automatic expect_register(input int node, input int addr, input logic [15:0] mask, input logic [15:0] value, input string what);
+    logic [15:0] data;
+    ring_read(node, addr, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: node %0d register 0x%03h reads 0x%04h, expected 0x%04h under mask 0x%04h", what, node, addr, data, value, mask));
+    end
+  endtask
+
+  // status bit of every node at once, with a time limit
+  task automatic wait_status(input int bit_index, input bit level, input int nodes_from, input int nodes_to, input int limit, input string what);
+    logic [15:0] data;
+    int polls = 0;
+    bit done = 0;
+    while (!done) begin
+      done = 1;
+      for (int node = nodes_from; node <= nodes_to; node++) begin
+        ring_read(node, 'h002, data);
+        if (data[bit_index] !== level) begin
+          done = 0;
+        end
+      end
+      polls++;
+      if (!done && polls > limit) begin
+        fail($sformatf("%s: STATUS bit %0d of nodes %0d to %0d not %0b after %0d polls", what, bit_index, nodes_from, nodes_to, level, polls));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_config_ready(input string what);
+    wait_status(2, 1, 0, NODES - 1, 40, what);
+  endtask
+
+  // table entries
+  function automatic logic [127:0] random_entry();
+    logic [127:0] e;
+    e = {$urandom, $urandom, $urandom, $urandom};
+    for (int layer = 0; layer < 6; layer++) begin
+      // bends beyond two columns are rare but must clamp
+      if ($urandom_range(7) != 0) begin
+        e[6 * layer +: 3] = 3'($signed($urandom_range(4)) - 2);
+      end
+    end
+    e[53:48] = 6'b0;
+    e[69:64] = ($urandom_range(3) == 0) ? 6'($urandom) : 6'b0;
+    return e;
+  endfunction
+
+  task automatic table_entry(input int index, input logic [127:0] value);
+    logic [15:0] status;
+    for (int i = 0; i < 5; i++) begin
+      ring_write(1, 'h020 + i, value[16 * i +: 16]);
+    end
+    status = 16'h0010;
+    for (int polls = 0; status[4]; polls++) begin
+      ring_read(1, 'h002, status);
+      if (polls > 40) begin
+        fail($sformatf("table write pending for %0d polls", polls));
+        return;
+      end
+    end
+    ring_write(1, 'h028, 16'(index));
+    entry_value[index] = value;
+  endtask
+
+  task automatic load_table(input int groups);
+    int combos[$];
+    for (int g = 0; g < groups; g++) begin
+      int combo;
+      bit fresh = 0;
+      while (!fresh) begin
+        combo = (g % 2 == 0) ? $urandom_range(31) : 32 + $urandom_range(31);
+        fresh = 1;
+        foreach (combos[i]) begin
+          if (combos[i] == combo) begin
+            fresh = 0;
+          end
+        end
+      end
+      combos.push_back(combo);
+      for (int eta = 0; eta < 8; eta++) begin
+        logic [127:0] value = random_entry();
+        value[127:80] = entry_value[0][127:80];
+        table_entry(combo * 8 + eta, value);
+        loaded_entries.push_back(combo * 8 + eta);
+      end
+    end
+    for (int i = 5; i < 8; i++) begin
+      ring_write(1, 'h020 + i, entry_value[0][16 * i +: 16]);
+    end
+  endtask
+
+  task automatic reload_table();
+    foreach (loaded_entries[i]) begin
+      table_entry(loaded_entries[i], entry_value[loaded_entries[i]]);
+    end
+  endtask
+
+  task automatic set_loaded(input bit value);
+    ring_write(1, 'h029, 16'(value));
+  endtask
+
+  // resets, held from a ring edge or a core edge
+  task automatic core_reset(input int cycles);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1;
+  endtask
+
+  task automatic ring_reset(input int cycles);
+    ring_flush();
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (cycles) @(negedge ring_clk);
+    ring_rst_n = 1;
+  endtask
+
+  int mu_delay_value = 1;
+
+  task automatic configure();
+    ring_write(0, 'h010, 16'(mu_delay_value));
+  endtask
+
+  // both resets, then ring checks, table and traffic
+  task automatic bring_up(input int groups, input bit load);
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1;
+    core_rst_n = 1;
+    wait_cycles(20);
+    source_on = 1;
+    repeat (4) @(posedge ring_clk);
+    for (int node = 0; node < NODES; node++) begin
+      expect_register(node, 'h000, 16'hffff, 16'(node), "node number");
+    end
+    expect_register(0, 'h010, 16'h001f, 16'd1, "mu_delay reset value");
+    expect_register(1, 'h029, 16'h0001, 16'd0, "tables_loaded reset value");
+    for (int node = 2; node < NODES; node++) begin
+      expect_register(node, 'h030, 16'hffff, 16'h0400, "iso_threshold reset value");
+      expect_register(node, 'h031, 16'h00ff, 16'h0000, "iso_threshold reset value");
+      expect_register(node, 'h032, 16'h0007, 16'h0004, "mip_min_layers reset value");
+    end
+    wait_config_ready("after power-up");
+    configure();
+    entry_value[0] = {$urandom, $urandom, $urandom, $urandom};
+    if (groups > 0) begin
+      load_table(groups);
+    end
+    if (load) begin
+      set_loaded(1);
+      expect_register(1, 'h029, 16'h0001, 16'd1, "tables_loaded after the load");
+    end
+  endtask
+
+  // sticky top errors
+  task automatic expect_errors(input logic [1:0] value, input string what);
+    wait_cycles(400);
+    expect_register(0, 'h004, 16'h0003, 16'(value), what);
+  endtask
+
+  task automatic clear_errors();
+    ring_write(0, 'h004, 16'h0003);
+    ring_write(1, 'h004, 16'h0001);
+    ring_flush();
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // run checks on model counters
+  task automatic expect_count(input string what, input int got, input int at_least);
+    if (got < at_least) begin
+      fail($sformatf("%s: %0d seen, at least %0d expected", what, got, at_least));
+    end
+  endtask
+
+  // ring reset state
+  task automatic check_ring_defaults(input string what);
+    expect_register(0, 'h010, 16'h001f, 16'd1, what);
+    expect_register(1, 'h029, 16'h0001, 16'd0, what);
+    for (int node = 2; node < NODES; node++) begin
+      expect_register(node, 'h030, 16'hffff, 16'h0400, what);
+      expect_register(node, 'h032, 16'h0007, 16'h0004, what);
+    end
+  endtask
+
+  // a read in the first ring cycle after reset is either dropped whole or answered
+  task automatic first_ring_access();
+    int tag = ring_read_start(3, 'h000);
+    while (!ring_result.exists(tag)) begin
+      @(negedge ring_clk);
+    end
+    if (ring_result[tag][16] && ring_result[tag][15:0] !== 16'd3) begin
+      fail($sformatf("read in the first ring cycle after reset returned 0x%04h", ring_result[tag][15:0]));
+    end
+    repeat (12) @(posedge ring_clk);
+  endtask
+
+  task automatic run_traffic(input int frames);
+    auto_muons = 1;
+    repeat (frames) wait_frame_start();
+  endtask
+
+  // a core reset placed so that no marker lies within ten cycles of its edges
+  task automatic core_reset_mid_traffic(input int length, input bit first_muon);
+    int start_phase = 3 + $urandom_range(6);
+    while (src_phase != start_phase) begin
+      @(negedge core_clk);
+    end
+    quiet_from = cycle - 1;
+    quiet_to = cycle + length + 12;
+    if (first_muon) begin
+      direct_mu_cycle = cycle + length + 1;
+      direct_mu_data = muon_word($urandom_range(63), any_entry());
+    end
+    core_reset(length);
+  endtask
+
+  // test runs
+  task automatic test_workload();
+    longint first_frame;
+    longint last_frame;
+    int processed_before;
+    realtime from_ns;
+    mu_delay_value = 1 + $urandom_range(17);
+    bring_up(3, 1);
+    wait_config_ready("before traffic");
+    run_traffic(40);
+    first_frame = src_frame;
+    processed_before = model.res_processed;
+    from_ns = $realtime;
+    run_traffic(100);
+    last_frame = src_frame;
+    $display("FIGURE results_per_crossing %0.2f", real'(model.res_processed - processed_before) / real'(last_frame - first_frame));
+    $display("FIGURE latency_cycles %0d", model.worst_latency);
+    $display("FIGURE steady_from_ns %0.1f", from_ns);
+    $display("FIGURE steady_to_ns %0.1f", $realtime);
+    expect_errors(2'b00, "no errors in steady traffic");
+    expect_count("processed results", model.res_processed, 100 * 16);
+  endtask
+
+  task automatic test_mbist();
+    longint start_cycle;
+    longint done_cycle = 0;
+    int tags[$];
+    bit done = 0;
+    logic [15:0] data;
+    int processed_before;
+    mu_delay_value = 18;
+    bring_up(2, 1);
+    wait_config_ready("before traffic");
+    run_traffic(24);
+
+    ring_write(7, 'h001, 16'h0001);
+    ring_flush();
+    start_cycle = last_header_cycle;
+    while (!done) begin
+      tags.push_back(ring_read_start(0, 'h002));
+      repeat (2) @(posedge ring_clk);
+      while (tags.size() > 0 && ring_result.exists(tags[0])) begin
+        if (ring_result[tags[0]][0] && !done) begin
+          done = 1;
+          done_cycle = ring_result_cycle[tags[0]];
+        end
+        void'(tags.pop_front());
+      end
+      if (cycle - start_cycle > 20000) begin
+        fail("BIST did not report done within 20,000 cycles");
+        done = 1;
+      end
+    end
+    while (tags.size() > 0) begin
+      ring_read_wait(tags.pop_front(), data);
+    end
+    $display("FIGURE mbist_cycles %0d", done_cycle - start_cycle);
+
+    // crossings written before the end of BIST stay invalid once tables_loaded is back
+    tags.push_back(ring_read_start(1, 'h029));
+    set_loaded(1);
+    run_traffic(8);
+    auto_muons = 0;
+    ring_read_wait(tags.pop_front(), data);
+    if (data[0] !== 1'b0) begin
+      fail("tables_loaded not cleared by BIST");
+    end
+    for (int node = 0; node < NODES; node++) begin
+      tags.push_back(ring_read_start(node, 'h002));
+      tags.push_back(ring_read_start(node, 'h003));
+    end
+    for (int node = 0; node < NODES; node++) begin
+      ring_read_wait(tags.pop_front(), data);
+      if (node > 0 && data[1:0] !== 2'b01) begin
+        fail($sformatf("node %0d STATUS 0x%04h after BIST, expected done and not busy", node, data));
+      end
+      ring_read_wait(tags.pop_front(), data);
+      if (data !== 16'h0000) begin
+        fail($sformatf("node %0d BIST_FAIL 0x%04h", node, data));
+      end
+    end
+    reload_table();
+    set_loaded(1);
+    processed_before = model.res_processed;
+    run_traffic(30);
+    expect_count("results after the reload", model.res_processed - processed_before, 16 * 10);
+    expect_count("no-data results after BIST", model.res_no_data, 16 * 8);
+  endtask
+
+  task automatic test_lanes();
+    int rank_before;
+    mu_delay_value = 1 + $urandom_range(17);
+    bring_up(2, 1);
+    wait_config_ready("before traffic");
+    run_traffic(mu_delay_value + 2);
+    auto_muons = 0;
+    rank_before = model.res_rank_np;
+    for (int start = 0; start <= 12; start++) begin
+      longint frame = next_frame();
+      int q = $urandom_range(3);
+      int fifth = start + 4 + $urandom_range(11 - start);
+      bit used[16];
+      for (int p = 0; p < 16; p++) begin
+        used[p] = 0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        plan_muon(frame, start + k, 16 * q + $urandom_range(15), any_entry());
+        used[start + k] = 1;
+      end
+      if (fifth <= 15) begin
+        plan_muon(frame, fifth, 16 * q + $urandom_range(15), any_entry());
+        used[fifth] = 1;
+      end
+      // other quadrants fill the free slots, at most four each
+      for (int p = 0; p < 16; p++) begin
+        if (!used[p] && $urandom_range(3) != 0) begin
+          int other = (q + 1 + $urandom_range(2)) % 4;
+          plan_muon(frame, p, 16 * other + $urandom_range(15), any_entry());
+        end
+      end
+      wait_frame_start();
+    end
+
+    // sixteen muons of one quadrant, and runs of one quadrant at every slot
+    for (int k = 0; k < 4; k++) begin
+      longint frame = next_frame();
+      for (int p = 0; p < 16; p++) begin
+        plan_muon(frame, p, 16 * k + $urandom_range(15), any_entry());
+      end
+      wait_frame_start();
+    end
+    for (int k = 0; k < 8; k++) begin
+      longint frame = next_frame();
+      for (int p = 0; p < 16; p++) begin
+        plan_muon(frame, p, 16 * ((p + k) / 4 % 4) + $urandom_range(15), any_entry());
+      end
+      wait_frame_start();
+    end
+    run_traffic(20);
+    wait_cycles(100);
+    expect_count("not-processed by rank", model.res_rank_np - rank_before, 13 + 4 * 12);
+  endtask
+
+  task automatic test_edges();
+    int overlap_before;
+    mu_delay_value = 1 + $urandom_range(17);
+    bring_up(2, 1);
+    wait_config_ready("before traffic");
+    run_traffic(mu_delay_value + 2);
+    auto_muons = 0;
+    overlap_before = model.res_overlap;
+
+    // phi wrap and eta edges, with pairs across the wrap
+    for (int k = 0; k < 12; k++) begin
+      longint frame = next_frame();
+      int slots[16];
+      for (int i = 0; i < 16; i++) begin
+        slots[i] = i;
+      end
+      for (int i = 15; i > 0; i--) begin
+        int j = $urandom_range(i);
+        int t = slots[i];
+        slots[i] = slots[j];
+        slots[j] = t;
+      end
+      for (int i = 0; i < 8; i++) begin
+        int phi = (i < 4) ? i : 56 + i;
+        int eta = (k + i) % 2 == 0 ? 0 : 7;
+        plan_muon(frame, slots[i], phi, entry_with_eta(eta));
+      end
+      begin
+        int shared = entry_with_eta($urandom_range(7));
+        plan_muon(frame, slots[8], 63, shared);
+        plan_muon(frame, slots[9], 1, shared);
+        plan_muon(frame, slots[10], 15, shared);
+        plan_muon(frame, slots[11], 17, shared);
+        plan_muon(frame, slots[12], 47, shared);
+        plan_muon(frame, slots[13], 49, shared);
+      end
+      wait_frame_start();
+    end
+
+    // back-to-back crossings with overlapping pairs in both slot orders
+    for (int k = 0; k < 8; k++) begin
+      longint frame = next_frame();
+      for (int q = 0; q < 4; q++) begin
+        int shared = any_entry();
+        int phi = 16 * q + 2 + $urandom_range(9);
+        bool_order(frame, q, k % 2, phi, shared);
+      end
+      wait_frame_start();
+    end
+
+    // largest energies: every cell at full scale
+    for (int k = 0; k < 3; k++) begin
+      plan_kind[int'((next_frame() + k) % PLAN)] = 1;
+    end
+    run_traffic(mu_delay_value + 8);
+    wait_cycles(100);
+    expect_count("overlap flags", model.res_overlap - overlap_before, 12 * 6 + 8 * 8);
+  endtask
+
+  function automatic void bool_order(input longint frame, input int q, input int order, input int phi, input int entry);
+    int first = 4 * q;
+    plan_muon(frame, first + order, phi, entry);
+    plan_muon(frame, first + 1 - order, phi + 3, entry);
+    plan_muon(frame, first + 2, 16 * ((q + 2) % 4) + $urandom_range(15), any_entry());
+  endfunction
+
+  task automatic test_markers();
+    longint frame;
+    int processed_before;
+    mu_delay_value = 1 + $urandom_range(5);
+    bring_up(1, 1);
+    wait_config_ready("before traffic");
+    run_traffic(mu_delay_value + 4);
+    expect_errors(2'b00, "before marker faults");
+
+    // early: an extra marker at phase 30 and none at the next phase 0
+    frame = next_frame();
+    plan_extra_marker[int'(frame % PLAN)] = 30;
+    plan_marker[int'((frame + 1) % PLAN)] = -1;
+    run_traffic(4);
+    expect_errors(2'b01, "early marker");
+    clear_errors();
+    expect_errors(2'b00, "after clearing");
+
+    // late: marker at phase 3
+    frame = next_frame();
+    plan_marker[int'(frame % PLAN)] = 3;
+    run_traffic(3);
+    expect_errors(2'b01, "late marker");
+    clear_errors();
+
+    // missing marker
+    frame = next_frame();
+    plan_marker[int'(frame % PLAN)] = -1;
+    run_traffic(3);
+    expect_errors(2'b01, "missing marker");
+    clear_errors();
+
+    // cal_valid low in a beat, and low outside the beats, which is allowed
+    frame = next_frame();
+    plan_valid_low[int'(frame % PLAN)] = 17;
+    run_traffic(mu_delay_value + 3);
+    expect_errors(2'b01, "cal_valid low in a beat");
+    clear_errors();
+    run_traffic(mu_delay_value + 3);
+    expect_errors(2'b00, "cal_valid low only in phases 32 to 35");
+
+    // the source changes phase: markers stop, realign is commanded in traffic
+    markers_on = 0;
+    ring_write(0, 'h001, 16'h0002);
+    wait_status(5, 1, 0, 0, 40, "realignment pending");
+    auto_muons = 0;
+    wait_cycles(2 * LATENCY + 10);
+    while (src_phase != 20) begin
+      @(negedge core_clk);
+    end
+    restart_frame = 1;
+    markers_on = 1;
+    wait_frame_start();
+    run_traffic(2);
+    wait_status(5, 0, 0, 0, 40, "realignment done");
+    expect_register(0, 'h002, 16'h0010, 16'h0010, "aligned after realignment");
+    processed_before = model.res_processed;
+    run_traffic(mu_delay_value + 6);
+    wait_cycles(100);
+    expect_count("realignments seen by the model", model.realigns_seen, 1);
+    expect_count("results after realignment", model.res_processed - processed_before, 16 * 4);
+    clear_errors();
+  endtask
+
+  task automatic test_core_reset();
+    int processed_before;
+    mu_delay_value = 1 + $urandom_range(3);
+    bring_up(1, 1);
+    wait_config_ready("before traffic");
+    run_traffic(mu_delay_value + 4);
+    for (int k = 0; k < 3; k++) begin
+      core_reset_mid_traffic(16, 1);
+      wait_config_ready("after core reset");
+      expect_register(1, 'h029, 16'h0001, 16'd1, "tables_loaded kept over core reset");
+      expect_register(0, 'h010, 16'h001f, 16'(mu_delay_value), "mu_delay kept over core reset");
+      processed_before = model.res_processed;
+      run_traffic(mu_delay_value + 30);
+      expect_count("results after core reset", model.res_processed - processed_before, 16 * 4);
+    end
+  endtask
+
+  task automatic test_ring_reset();
+    int processed_before;
+    mu_delay_value = 1 + $urandom_range(3);
+    bring_up(1, 1);
+    for (int node = 2; node < NODES; node++) begin
+      ring_write(node, 'h030, 16'h0200 + 16'(node));
+    end
+    wait_config_ready("before traffic");
+    run_traffic(mu_delay_value + 30);
+
+    // minimum length, and a read in the first ring cycle after it
+    for (int length = 4; length <= 20; length += 16) begin
+      ring_reset(length);
+      first_ring_access();
+      check_ring_defaults("after ring reset");
+      wait_config_ready("after ring reset");
+      run_traffic(4);
+      configure();
+      set_loaded(1);
+      processed_before = model.res_processed;
+      run_traffic(mu_delay_value + 30);
+      expect_count("results after ring reset", model.res_processed - processed_before, 16 * 4);
+    end
+    expect_count("not-processed results", model.res_not_processed, 16);
+  endtask
+
+  task automatic test_both_resets();
+    int processed_before;
+    logic [15:0] data;
+    mu_delay_value = 1 + $urandom_range(3);
+    bring_up(1, 1);
+    wait_config_ready("before traffic");
+    run_traffic(mu_delay_value + 4);
+
+    // both at minimum length from one instant
+    ring_flush();
+    while (src_phase != 5) begin
+      @(negedge core_clk);
+    end
+    quiet_from = cycle - 1;
+    quiet_to = cycle + 16 + 12;
+    direct_mu_cycle = cycle + 16 + 1;
+    direct_mu_data = muon_word($urandom_range(63), any_entry());
+    fork
+      core_reset(16);
+      ring_reset(4);
+    join
+    first_ring_access();
+    check_ring_defaults("after both resets");
+    wait_config_ready("after both resets");
+    configure();
+    set_loaded(1);
+    processed_before = model.res_processed;
+    run_traffic(mu_delay_value + 30);
+    expect_count("results after both resets", model.res_processed - processed_before, 16 * 4);
+
+    // core reset while a threshold is on its way to the core
+    for (int k = 0; k < 6; k++) begin
+      int node = 2 + k % 4;
+      ring_write(node, 'h030, 16'h0100 + 16'($urandom_range(4095)));
+      ring_write(node, 'h032, 16'($urandom_range(6)));
+      ring_flush();
+      repeat (k) @(posedge ring_clk);
+      core_reset_mid_traffic(16, 0);
+      wait_config_ready("after core reset in a transfer");
+      run_traffic(mu_delay_value + 34);
+    end
+
+    // a table load during a long core reset drops writes and sets load_error
+    while (src_phase != 14) begin
+      @(negedge core_clk);
+    end
+    quiet_from = cycle - 1;
+    quiet_to = NEVER_CYCLE;
+    core_rst_n = 0;
+    repeat (4) @(posedge ring_clk);
+    for (int i = 0; i < 3; i++) begin
+      int index = loaded_entries[i];
+      ring_write(1, 'h020, entry_value[index][15:0] ^ 16'h0001);
+      ring_write(1, 'h028, 16'(index));
+    end
+    ring_flush();
+    repeat (4) @(posedge ring_clk);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    quiet_to = cycle + 12;
+    expect_register(1, 'h004, 16'h0001, 16'h0001, "load_error after writes in core reset");
+    set_loaded(0);
+    set_loaded(1);
+    expect_register(1, 'h029, 16'h0001, 16'd0, "tables_loaded refused while load_error is set");
+    wait_config_ready("after the long core reset");
+    clear_errors();
+    expect_register(1, 'h004, 16'h0001, 16'h0000, "load_error cleared");
+    reload_table();
+    set_loaded(1);
+    expect_register(1, 'h029, 16'h0001, 16'd1, "tables_loaded after the reload");
+    processed_before = model.res_processed;
+    run_traffic(mu_delay_value + 30);
+    expect_count("results after the reload", model.res_processed - processed_before, 16 * 4);
+  endtask
+
+  task automatic test_traffic_writes();
+    int hot;
+    int processed_before;
+    logic [127:0] value;
+    mu_delay_value = 1 + $urandom_range(17);
+    bring_up(2, 1);
+    wait_config_ready("before traffic");
+    run_traffic(mu_delay_value + 2);
+
+    // one entry looked up in every slot while it is rewritten
+    hot = any_entry();
+    auto_muons = 0;
+    fork
+      begin
+        for (int k = 0; k < 60; k++) begin
+          longint frame = next_frame();
+          for (int p = 0; p < 16; p++) begin
+            plan_muon(frame, p, 16 * (p % 4) + $urandom_range(15), hot);
+          end
+          wait_frame_start();
+        end
+      end
+      begin
+        wait_cycles(300);
+        value = random_entry();
+        value[37:36] = ~entry_value[hot][37:36];
+        value[127:80] = entry_value[0][127:80];
+        table_entry(hot, value);
+      end
+    join
+
+    // thresholds change in traffic and apply from a frame boundary
+    run_traffic(4);
+    for (int node = 2; node < NODES; node++) begin
+      ring_write(node, 'h030, 16'h0040 + 16'($urandom_range(255)));
+      ring_write(node, 'h032, 16'($urandom_range(3)));
+    end
+    processed_before = model.res_processed;
+    run_traffic(40);
+    ring_write(3, 'h031, 16'h0001);
+    ring_write(4, 'h032, 16'h0007);
+    run_traffic(40);
+    wait_cycles(100);
+    expect_count("results with the new values", model.res_processed - processed_before, 16 * 60);
+  endtask
+
+  task automatic test_no_data();
+    int no_data_before;
+    mu_delay_value = 1 + $urandom_range(5);
+    bring_up(1, 0);
+    wait_config_ready("before traffic");
+
+    // tables not loaded yet
+    no_data_before = model.res_no_data;
+    run_traffic(mu_delay_value + 6);
+    expect_count("no-data before the table load", model.res_no_data - no_data_before, 16 * 4);
+    set_loaded(1);
+    run_traffic(mu_delay_value + 30);
+
+    // muons outside phases 0 to 15
+    auto_muons = 0;
+    expect_errors(2'b00, "before late muons");
+    for (int k = 0; k < 4; k++) begin
+      longint frame = next_frame();
+      for (int p = 16; p < 36; p += 1 + $urandom_range(3)) begin
+        plan_muon(frame, p, $urandom_range(63), any_entry());
+      end
+      plan_muon(frame, $urandom_range(15), $urandom_range(63), any_entry());
+      wait_frame_start();
+    end
+    run_traffic(2);
+    expect_errors(2'b10, "muon_error after late muons");
+    clear_errors();
+    expect_errors(2'b00, "muon_error cleared");
+
+    // after core reset, no data until a crossing is stored again
+    no_data_before = model.res_no_data;
+    core_reset_mid_traffic(16, 1);
+    wait_config_ready("after core reset");
+    run_traffic(mu_delay_value + 30);
+    expect_count("no-data after core reset", model.res_no_data - no_data_before, 4);
+  endtask
+
+  // watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    $display("ERROR watchdog: %s still running at %0.0f ns", test_name, $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    seed = 0;
+    foreach (test_name[i]) begin
+      seed = seed * 31 + int'(test_name[i]);
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run %s seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload": test_workload();
+      "mbist": test_mbist();
+      "lanes": test_lanes();
+      "edges": test_edges();
+      "markers": test_markers();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_resets": test_both_resets();
+      "traffic_writes": test_traffic_writes();
+      "no_data": test_no_data();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    auto_muons = 0;
+    wait_cycles(3 * LATENCY);
+
+    $display("results checked %0d, processed %0d, not-processed %0d (by rank %0d), no-data %0d, dropped %0d, overlap %0d, isolated %0d, mip %0d",
+             model.res_checked, model.res_processed, model.res_not_processed, model.res_rank_np, model.res_no_data,
+             model.res_dropped, model.res_overlap, model.res_isolated, model.res_mip);
+    $display("ring words checked %0d, frame errors %0d, muon errors %0d", model.ring_checked, model.frame_errors_seen, model.muon_errors_seen);
+    $display("mismatches: results %0d, ring %0d, model gaps %0d, bench %0d",
+             model.res_errors, model.ring_errors, model.model_gaps, failures);
+    if (model.res_errors + model.ring_errors + model.model_gaps + failures == 0 && model.res_checked > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
