@@ -51,8 +51,26 @@ foreach bterm [$block getBTerms] {
   }
   lappend ports [list [string trim $index {[]}] $first $last [$bterm getName] [$scan_out_term getName]]
 }
-set ports [lsort -integer -index 0 $ports]
-set chain_count [llength $ports]
+
+# each port's clock is that of its input delay in the SDC
+set written $out/scan_ports.sdc
+write_sdc $written
+set source [open $written]
+set port_clock {}
+foreach line [split [read $source] \n] {
+  if {[regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]} $line -> clock port]} {
+    dict set port_clock $port $clock
+  }
+}
+close $source
+set ports_by_clock {}
+foreach port [lsort -integer -index 0 $ports] {
+  set name [lindex $port 3]
+  if {![dict exists $port_clock $name]} {
+    error "scan: $name has no input delay, so its clock is unknown"
+  }
+  dict lappend ports_by_clock [dict get $port_clock $name] $port
+}
 
 # scan flops by clock
 set domains {}
@@ -79,36 +97,17 @@ foreach inst [$block getInsts] {
   dict lappend flops_by_clock [dict get $domains $inst] $inst
 }
 
-# chains for each clock, shared out so that the longest is as short as the ports allow
+# chains for each clock, as many as it has ports
 set chains_by_clock {}
-set total 0
 dict for {clock flops} $flops_by_clock {
-  if {$clock ni $scan_clock_order} {
-    error "scan: $clock has no place in the chain order"
+  if {![dict exists $ports_by_clock $clock]} {
+    error "scan: [llength $flops] flops on $clock and no scan port for it"
   }
-  dict set chains_by_clock $clock 1
-  incr total
-}
-if {$total > $chain_count} {
-  error "scan: $total clocks and $chain_count scan ports free"
-}
-while {$total < $chain_count} {
-  set longest {}
-  set length 0
-  dict for {clock count} $chains_by_clock {
-    set per_chain [expr {double([llength [dict get $flops_by_clock $clock]]) / $count}]
-    if {$per_chain > $length} {
-      set length $per_chain
-      set longest $clock
-    }
-  }
-  dict incr chains_by_clock $longest
-  incr total
-}
-dict for {clock count} $chains_by_clock {
-  set length [expr {([llength [dict get $flops_by_clock $clock]] + $count - 1) / $count}]
+  set count [llength [dict get $ports_by_clock $clock]]
+  dict set chains_by_clock $clock $count
+  set length [expr {([llength $flops] + $count - 1) / $count}]
   if {$length > $scan_chain_max} {
-    puts "scan: $clock needs [expr {([llength [dict get $flops_by_clock $clock]] + $scan_chain_max - 1) / $scan_chain_max}] chains and has $count, so its chains reach $length flops"
+    puts "scan: $clock needs [expr {([llength $flops] + $scan_chain_max - 1) / $scan_chain_max}] chains and has $count, so its chains reach $length flops"
   }
 }
 
@@ -145,21 +144,16 @@ dict for {clock count} $chains_by_clock {
     set down [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
     set up [lsort -integer -increasing -index 1 [lrange $strip $half end]]
     set order {}
-    set sum 0
     foreach flop [concat $down $up] {
       set inst [lindex $flop 2]
       lappend order $inst
       if {[dict exists $follower $inst]} {
         lappend order [dict get $follower $inst]
       }
-      incr sum [lindex $flop 0]
     }
-    lappend chains [list [lsearch $scan_clock_order $clock] [expr {$sum / max(1, [llength $strip])}] $clock $order]
+    lappend chains [list $clock $order]
   }
 }
-
-# the first ports take the chains of the first clock, the others follow from west to east
-set chains [lsort -integer -index 0 [lsort -integer -index 1 $chains]]
 
 # the chain may pass nets that are kept from repair
 proc join_net {iterm net} {
@@ -170,8 +164,12 @@ proc join_net {iterm net} {
 }
 
 # stitch: scan_in, SI of each flop from QN of the one before, scan_out
-foreach chain $chains port $ports {
-  lassign $chain rank centre clock order
+# Strips and ports of a clock both run from west to east, so they are paired in order.
+set next {}
+foreach chain $chains {
+  lassign $chain clock order
+  dict incr next $clock
+  set port [lindex [dict get $ports_by_clock $clock] [dict get $next $clock]-1]
   lassign $port index previous last scan_in scan_out
   foreach inst $order {
     join_net [$inst findITerm SI] $previous

@@ -12,6 +12,7 @@ gui::show [subst -nocommands {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
   save_image -width 1200 $picture
   exit
 }] false

@@ -62,9 +62,8 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # scan
 set scan_chain_max 450
-set non_scan_flops {}
-# the first chain holds the ring_clk flops
-set scan_clock_order {ring_clk core_clk}
+# the reset synchronizers stay plain flops
+set non_scan_flops {u_core_reset.u_sync.stage* u_ring_reset.u_sync.stage*}
 set sync_stages {{^(.*u_sync\w*)\.meta(.*)$} {\1.q\2}}
 
 # placement

@@ -10,7 +10,7 @@ set utilization_max 0.75
 
 # macros: charge 0 mirrored and charge 1 facing it across the channel, logic below them
 set macro_master fakeram_256x128
-set macro_key {(\d+)\D*$}
+set macro_key {charge\D*(\d+)}
 set macro_width 16.72
 set macro_height 84.0
 set macro_halo 2.0
@@ -46,8 +46,6 @@ set layer_resistance {}
 # scan
 set scan_chain_max 450
 set non_scan_flops {}
-# the first chain holds the ring_clk flops
-set scan_clock_order {ring_clk core_clk}
 set sync_stages {{^(.*u_sync\w*)\.meta(.*)$} {\1.q\2}}
 
 # placement

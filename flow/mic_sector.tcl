@@ -54,8 +54,6 @@ set layer_resistance {}
 # scan
 set scan_chain_max 450
 set non_scan_flops {}
-# the first chain holds the ring_clk flops
-set scan_clock_order {ring_clk core_clk}
 set sync_stages {{^(.*u_sync\w*)\.meta(.*)$} {\1.q\2}}
 
 # placement

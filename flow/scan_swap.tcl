@@ -11,22 +11,22 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
-    if {[regexp {^(DFF|DHL|DLL|SDF)} $master] && ![string match SDFH* $master]} {
-      error "scan: $master of [$inst getName] has no scan twin"
-    }
+  set name [$inst getName]
+  if {![regexp {^(DFF|DHL|DLL)} $master]} {
     continue
   }
-  set name [$inst getName]
-  set skip 0
+  set listed 0
   foreach pattern $non_scan_flops {
     if {[string match $pattern $name]} {
-      set skip 1
+      set listed 1
     }
   }
-  if {$skip} {
+  if {$listed} {
     lappend kept $name
     continue
+  }
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+    error "scan: $master of $name has no scan twin"
   }
   set nets {}
   set held {}
