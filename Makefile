@@ -29,6 +29,7 @@ build/%/synth/synth.v: tools/synth.tcl tools/libraries.tcl $(MODES:%=constraints
 	$(SYNTH_RUN) $* $(@D) '$(blackboxes_$*)' $(THREADS) $(call rtl_files,$*)
 
 # equivalence of the last netlist of a partition with its rtl
+# the flow names its own last netlist in equiv_netlist_LEVEL, else the synthesized one is taken
 equiv_netlist = $(or $(equiv_netlist_$(1)),build/$(1)/synth/synth.v)
 
 equiv: $(PARTITIONS:%=equiv-%)
