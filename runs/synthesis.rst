@@ -44,7 +44,7 @@ Size
      - 0.3%
 
 Cell counts include the macros, and the top's count leaves out its five
-partitions. Every flop is LVT and SLVT stays well under 25% at every level.
+partitions. The table of runs gives the total cell area, macros included. Every flop is LVT and SLVT stays well under 25% at every level.
 The extrapolation partition came out at a quarter of its planned cells.
 
 Timing
