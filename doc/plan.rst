@@ -84,6 +84,9 @@ phase 0 without a marker, sets the sticky ``frame_error`` bit of the top's
 ring node and marks that crossing invalid. The counter is realigned only by
 core reset or by the ring command ``realign`` (see `Realignment`_).
 
+Until the first marker after core reset has aligned the counter there is no
+frame phase, so muons are ignored: they get no result and set no error.
+
 Within a frame, phases 0 to 31 carry the 32 calorimeter beats and phases 0
 to 15 the 16 muon slots. A muon sampled at phase p has input slot p. A muon
 sampled at phases 16 to 35 is ignored and sets the sticky ``muon_error``
@@ -94,7 +97,8 @@ phase 0. The calorimeter data of a frame is stored under its write slot.
 Muons belong to the crossing whose calorimeter data arrived ``mu_delay``
 frames earlier: a muon in a frame with write slot ``W`` reads slot
 ``(W - mu_delay) mod 20``. ``mu_delay`` is a ring register with range 1 to
-18. Since a sector keeps 20 crossings, one slot is always being written and
+18. A new ``mu_delay`` applies at the first frame boundary at least two
+core cycles after it reaches the core side. Since a sector keeps 20 crossings, one slot is always being written and
 19 are readable, and no lane can still be reading a slot when it is next
 overwritten (a lane ends at most 63 cycles after its frame starts, and the
 oldest readable slot is overwritten two frames later, at cycle 72).
@@ -253,7 +257,9 @@ finder may send a crossing's muons in any slots and any order.
 
 A lane takes one muon a crossing. Because the muon of slot 15 is still being
 summed when the same lane's muon of the next crossing arrives (21 cycles
-later), each lane keeps two contexts, chosen by crossing parity.
+later), each lane keeps two contexts, chosen by crossing parity. The crossing
+parity is 0 after core reset and toggles at every frame, so the first
+crossing after reset has parity 1.
 
 Extrapolation
 -------------
@@ -294,7 +300,8 @@ Two muons of one crossing overlap when, on any layer, their window centres
 are at most 4 rows apart in eta and at most 4 columns apart in phi, with
 the phi distance taken modulo 64 (so phi 63 and phi 1 are 2 apart). Each
 overlapping pair sets the overlap flag of both muons, whatever their slot
-order. Muons with the no-data flag take no part. The flags of one crossing
+order. Muons with the no-data flag take no part. Muons flagged
+not-processed take part, because their energy still lies in the windows. The flags of one crossing
 are complete by cycle 30 of its frame, before its first result leaves at
 cycle 48, and two sets are kept, because the next crossing's comparisons
 start while the last results of one crossing are still leaving.
@@ -432,7 +439,9 @@ flag while ``cfg_ready`` is low in any partition. This is the replay of the
 configuration after either reset. One-shot commands (BIST start, realign, a
 table write) ride on the same transfer: each is held in the transfer until
 its acknowledge, so it acts exactly once, or twice if core reset falls
-between its action and its acknowledge, which repeats an identical action.
+between its action and its acknowledge, which repeats an identical action. A transfer takes about six
+``ring_clk`` cycles (120 ns), so ``STATUS`` and ``ERROR`` read through the
+ring can lag the core side by up to two transfers.
 
 Table writes: the host writes the eight data registers, then
 ``table_write`` with the entry index. The node copies the data and index
@@ -451,6 +460,13 @@ the not-processed flag. Once no muon is in flight, the next ``cal_frame``
 sets phase 0, the 20 valid bits are cleared, and lanes start again from the
 first muon of the frame that follows.
 
+A muon is in flight for the 48 cycles after its lookup when it was sent to
+a sector with neither flag set; flagged muons do not hold realignment off.
+The first marker after the lanes drain realigns the counter even when it is
+on time. A muon sampled with that marker belongs to the new frame: it is not
+flagged not-processed, and it gets no-data because the valid bits were just
+cleared.
+
 BIST
 ----
 
@@ -463,6 +479,19 @@ the SRAM wrapper; macro outputs are not gated. While BIST runs, no result
 is produced: the top ignores muons from the command until every partition
 reports done, and BIST clears the crossing valid bits and
 ``tables_loaded``. The tables must be reloaded afterwards.
+
+``bist_start`` is meant to be written to node 7, so that every partition
+starts. The top's window opens when the command reaches the top node and
+stays open for at least 200 cycles, until every partition's busy signal has
+risen and fallen; a start written to node 0 alone therefore keeps muons
+ignored until core reset or a completed broadcast start. A frame in which
+any partition is busy is stored as invalid. A start while a run is busy is
+ignored. A table write that reaches the extrapolation core during BIST is
+discarded, and ``bist_start`` drops one still waiting. A muon whose sector
+enters BIST before the result is released gets no result. The test data are
+all-zero and all-one words, so faults between bits of one word are not
+covered. March C- takes 2,560 operations and a partition's run 2,571 cycles
+from its start to done.
 
 Budget: the command reaches ``u_sector3`` about 4 ring cycles (115 core
 cycles) after ``u_extrap``; start synchronization about 10 core cycles;
