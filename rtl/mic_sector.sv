@@ -47,9 +47,9 @@ module mic_sector
   localparam int CONTEXTS = 2 * LANES;
   localparam int CTX_W = LANES > 2 ? 3 : LANES;
   localparam int QUEUE = 2 ** CTX_W;
-  localparam int ACC_W = 21;
 
   // port registers
+  logic [1:0]   sector_id_q;
   logic         frame_q;
   logic [4:0]   str_slot_q;
   logic [639:0] str_data_q;
@@ -63,6 +63,7 @@ module mic_sector
   end
 
   always_ff @(posedge core_clk) begin
+    sector_id_q <= sector_id;
     str_slot_q <= str_slot;
     str_data_q <= str_data;
   end
@@ -134,10 +135,15 @@ module mic_sector
     .test_bist_busy (test_bist_busy)
   );
 
-  // write schedule
+  // write schedule, with the words held for it one cycle
   logic [BANKS-1:0][4:0] write_word;
   logic [BANKS-1:0][3:0] write_pair;
-  logic [4:0]            write_slot;
+  logic [7:0]            write_base;
+  logic [639:0]          stream;
+
+  always_ff @(posedge core_clk) begin
+    stream <= str_data_q;
+  end
 
   mic_sector_schedule u_schedule (
     .clk        (core_clk),
@@ -146,14 +152,16 @@ module mic_sector
     .str_slot   (str_slot_q),
     .write_word (write_word),
     .write_pair (write_pair),
-    .write_slot (write_slot)
+    .write_base (write_base)
   );
 
   // lanes
-  logic [QUEUE-1:0][CTX_W-1:0]         read_queue;
-  logic [CTX_W:0]                      read_tail;
+  logic [QUEUE-1:0][CTX_W-1:0]         queue_ctx;
+  logic [5:0][QUEUE-1:0][7:0]          queue_base;
+  logic [CTX_W:0]                      queue_tail;
+  logic                                push;
+  logic [5:0][7:0]                     push_base;
   logic [CONTEXTS-1:0]                 ctx_active;
-  logic [5:0][CONTEXTS-1:0][7:0]       read_base;
   logic [5:0][CONTEXTS-1:0]            column_odd;
   logic [5:0][CONTEXTS-1:0][4:0]       eta_centre;
   logic [CONTEXTS-1:0][1:0]            half_width;
@@ -164,8 +172,7 @@ module mic_sector
   logic [CONTEXTS-1:0]                 not_processed;
   logic                                started;
   logic [CTX_W-1:0]                    started_ctx;
-  logic                                launch;
-  logic [CTX_W-1:0]                    launch_ctx;
+  logic [CONTEXTS-1:0]                 launch;
 
   mic_sector_lanes #(
     .CONTEXTS (CONTEXTS),
@@ -176,7 +183,7 @@ module mic_sector
     .rst                (core_rst),
     .flush              (bist_start),
     .gate_test          (gate_test),
-    .sector_id          (sector_id),
+    .sector_id          (sector_id_q),
     .lane_valid         (lane_valid_q),
     .lane_sector        (lane_sector_q),
     .lane_id            (lane_id_q),
@@ -190,10 +197,12 @@ module mic_sector
     .hold               (lane_hold),
     .iso_threshold      (iso_threshold),
     .mip_min_layers     (mip_min_layers),
-    .read_queue         (read_queue),
-    .read_tail          (read_tail),
+    .queue_ctx          (queue_ctx),
+    .queue_base         (queue_base),
+    .queue_tail         (queue_tail),
+    .push               (push),
+    .push_base          (push_base),
     .ctx_active         (ctx_active),
-    .read_base          (read_base),
     .column_odd         (column_odd),
     .eta_centre         (eta_centre),
     .half_width         (half_width),
@@ -204,19 +213,18 @@ module mic_sector
     .not_processed      (not_processed),
     .started            (started),
     .started_ctx        (started_ctx),
-    .launch             (launch),
-    .launch_ctx         (launch_ctx)
+    .launch             (launch)
   );
 
   // banks, k = 2 * layer + parity
-  logic [BANKS-1:0][CONTEXTS-1:0] sum_select;
-  logic [BANKS-1:0]             sum_last;
-  logic [BANKS-1:0][18:0]       sum_core;
-  logic [BANKS-1:0][18:0]       sum_ring;
+  logic [BANKS-1:0][CONTEXTS-1:0] total_select;
+  logic [BANKS-1:0][19:0]         total_core;
+  logic [BANKS-1:0][19:0]         total_ring;
 
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic             capture_valid;
     logic [CTX_W-1:0] capture_ctx;
+    logic             capture_first;
     logic             capture_last;
     logic [127:0]     capture_data;
     logic [7:0]       capture_core;
@@ -234,12 +242,14 @@ module mic_sector
       .gate_test     (gate_test),
       .write_word    (write_word[k]),
       .write_pair    (write_pair[k]),
-      .write_slot    (write_slot),
-      .stream        (str_data_q),
-      .read_queue    (read_queue),
-      .read_tail     (read_tail),
+      .write_base    (write_base),
+      .stream        (stream),
+      .queue_ctx     (queue_ctx),
+      .queue_base    (queue_base[k / 2]),
+      .queue_tail    (queue_tail),
+      .push          (push),
+      .push_base     (push_base[k / 2]),
       .ctx_active    (ctx_active),
-      .read_base     (read_base[k / 2]),
       .column_odd    (column_odd[k / 2]),
       .eta_centre    (eta_centre[k / 2]),
       .half_width    (half_width),
@@ -247,6 +257,7 @@ module mic_sector
       .bist_fail     (bist_fail[k]),
       .capture_valid (capture_valid),
       .capture_ctx   (capture_ctx),
+      .capture_first (capture_first),
       .capture_last  (capture_last),
       .capture_data  (capture_data),
       .capture_core  (capture_core),
@@ -262,55 +273,50 @@ module mic_sector
       .flush         (bist_start),
       .capture_valid (capture_valid),
       .capture_ctx   (capture_ctx),
+      .capture_first (capture_first),
       .capture_last  (capture_last),
       .capture_data  (capture_data),
       .capture_core  (capture_core),
       .capture_ring  (capture_ring),
-      .sum_select    (sum_select[k]),
-      .sum_last      (sum_last[k]),
-      .sum_core      (sum_core[k]),
-      .sum_ring      (sum_ring[k])
+      .total_select  (total_select[k]),
+      .total_core    (total_core[k]),
+      .total_ring    (total_ring[k])
     );
   end
 
-  // layer sums
-  logic [5:0][CONTEXTS-1:0][ACC_W-1:0] core;
-  logic [5:0][CONTEXTS-1:0][ACC_W-1:0] ring;
+  // bank totals by layer and context
+  logic [5:0][1:0][CONTEXTS-1:0][19:0] core;
+  logic [5:0][1:0][CONTEXTS-1:0][19:0] ring;
   logic [5:0][CONTEXTS-1:0]            complete;
 
   for (genvar layer = 0; layer < 6; layer++) begin : g_layer
     mic_sector_layer #(
       .CONTEXTS (CONTEXTS),
-      .CTX_W    (CTX_W),
-      .ACC_W    (ACC_W)
+      .CTX_W    (CTX_W)
     ) u_layer (
-      .clk        (core_clk),
-      .rst        (core_rst),
-      .gate_test  (gate_test),
-      .clear      (started),
-      .clear_ctx  (started_ctx),
-      .sum_select (sum_select[2 * layer +: 2]),
-      .sum_last   (sum_last[2 * layer +: 2]),
-      .sum_core   (sum_core[2 * layer +: 2]),
-      .sum_ring   (sum_ring[2 * layer +: 2]),
-      .core       (core[layer]),
-      .ring       (ring[layer]),
-      .complete   (complete[layer])
+      .clk          (core_clk),
+      .rst          (core_rst),
+      .gate_test    (gate_test),
+      .started      (started),
+      .started_ctx  (started_ctx),
+      .total_select (total_select[2 * layer +: 2]),
+      .total_core   (total_core[2 * layer +: 2]),
+      .total_ring   (total_ring[2 * layer +: 2]),
+      .core         (core[layer]),
+      .ring         (ring[layer]),
+      .complete     (complete[layer])
     );
   end
 
   // result
   mic_sector_result #(
-    .CONTEXTS (CONTEXTS),
-    .CTX_W    (CTX_W),
-    .ACC_W    (ACC_W)
+    .CONTEXTS (CONTEXTS)
   ) u_result (
     .clk            (core_clk),
     .rst            (core_rst),
     .flush          (bist_start),
     .gate_test      (gate_test),
     .launch         (launch),
-    .launch_ctx     (launch_ctx),
     .core           (core),
     .ring           (ring),
     .complete       (complete),

@@ -14,16 +14,18 @@ module mic_sector_bank
   // writes from the stream
   input  logic [4:0]                       write_word,
   input  logic [3:0]                       write_pair,
-  input  logic [4:0]                       write_slot,
+  input  logic [7:0]                       write_base,
   input  logic [4:0][127:0]                stream,
 
   // lanes waiting for reads, oldest first
-  input  logic [QUEUE-1:0][CTX_W-1:0]      read_queue,
-  input  logic [CTX_W:0]                   read_tail,
+  input  logic [QUEUE-1:0][CTX_W-1:0]      queue_ctx,
+  input  logic [QUEUE-1:0][7:0]            queue_base,
+  input  logic [CTX_W:0]                   queue_tail,
+  input  logic                             push,
+  input  logic [7:0]                       push_base,
   input  logic [CONTEXTS-1:0]              ctx_active,
 
   // windows of this layer
-  input  logic [CONTEXTS-1:0][7:0]         read_base,
   input  logic [CONTEXTS-1:0]              column_odd,
   input  logic [CONTEXTS-1:0][4:0]         eta_centre,
   input  logic [CONTEXTS-1:0][1:0]         half_width,
@@ -35,6 +37,7 @@ module mic_sector_bank
   // captured read
   output logic                             capture_valid,
   output logic [CTX_W-1:0]                 capture_ctx,
+  output logic                             capture_first,
   output logic                             capture_last,
   output logic [127:0]                     capture_data,
   output logic [7:0]                       capture_core,
@@ -45,24 +48,39 @@ module mic_sector_bank
 
   // read arbitration
   logic [CTX_W:0]   head;
+  logic [CTX_W:0]   head_next;
   logic [1:0]       pair;
   logic             write_now;
   logic             issue;
   logic [CTX_W-1:0] read_ctx;
 
   assign write_now = |write_word;
-  assign issue = (head != read_tail) && !write_now;
-  assign read_ctx = read_queue[head[CTX_W-1:0]];
+  assign issue = (head != queue_tail) && !write_now;
+  assign read_ctx = queue_ctx[head[CTX_W-1:0]];
+  assign head_next = (issue && pair == 2'd2) ? head + 1'b1 : head;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       head <= '0;
       pair <= 2'd0;
-    end else if (issue) begin
-      pair <= (pair == 2'd2) ? 2'd0 : pair + 2'd1;
-      if (pair == 2'd2) begin
-        head <= head + 1'b1;
+    end else begin
+      head <= head_next;
+      if (issue) begin
+        pair <= (pair == 2'd2) ? 2'd0 : pair + 2'd1;
       end
+    end
+  end
+
+  // first address of the lane at the head
+  // It is kept in a register of its own to keep the queue select off the
+  // address path, and taken from the push itself when that lane arrives now.
+  logic [7:0] head_base;
+
+  always_ff @(posedge clk) begin
+    if (push && head_next == queue_tail) begin
+      head_base <= push_base;
+    end else begin
+      head_base <= queue_base[head_next[CTX_W-1:0]];
     end
   end
 
@@ -74,8 +92,8 @@ module mic_sector_bank
   logic [7:0]   write_address;
   logic [7:0]   read_address;
 
-  assign write_address = 8'(write_slot) * 8'd12 + 8'(write_pair);
-  assign read_address = read_base[read_ctx] + 8'(pair);
+  assign write_address = write_base + 8'(write_pair);
+  assign read_address = head_base + 8'(pair);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -188,6 +206,7 @@ module mic_sector_bank
 
   logic             mask_valid;
   logic [CTX_W-1:0] mask_ctx;
+  logic             mask_first;
   logic             mask_last;
   logic [7:0]       mask_core;
   logic [7:0]       mask_ring;
@@ -203,6 +222,7 @@ module mic_sector_bank
   always_ff @(posedge clk) begin
     if (read_valid) begin
       mask_ctx <= read_ctx_q;
+      mask_first <= read_pair_q == 2'd0;
       mask_last <= read_pair_q == 2'd2;
       mask_core <= core_mask;
       mask_ring <= ring_mask;
@@ -232,6 +252,7 @@ module mic_sector_bank
   always_ff @(posedge capture_clk) begin
     capture_data <= rdata;
     capture_ctx <= mask_ctx;
+    capture_first <= mask_first;
     capture_last <= mask_last;
     capture_core <= mask_core;
     capture_ring <= mask_ring;

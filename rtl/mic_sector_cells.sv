@@ -4,78 +4,90 @@ module mic_sector_cells
   parameter int CONTEXTS = 2 * LANES,
   parameter int CTX_W = LANES > 2 ? 3 : LANES
 ) (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             flush,
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                flush,
 
   // captured read
-  input  logic             capture_valid,
-  input  logic [CTX_W-1:0] capture_ctx,
-  input  logic             capture_last,
-  input  logic [127:0]     capture_data,
-  input  logic [7:0]       capture_core,
-  input  logic [7:0]       capture_ring,
+  input  logic                capture_valid,
+  input  logic [CTX_W-1:0]    capture_ctx,
+  input  logic                capture_first,
+  input  logic                capture_last,
+  input  logic [127:0]        capture_data,
+  input  logic [7:0]          capture_core,
+  input  logic [7:0]          capture_ring,
 
-  // sums of the word
-  output logic [CONTEXTS-1:0] sum_select,
-  output logic                sum_last,
-  output logic [18:0]         sum_core,
-  output logic [18:0]         sum_ring
+  // bank total of a lane, after its third read
+  output logic [CONTEXTS-1:0] total_select,
+  output logic [19:0]         total_core,
+  output logic [19:0]         total_ring
 );
 
-  // masked cells, added in pairs
-  logic [3:0][16:0] core_pair;
-  logic [3:0][16:0] ring_pair;
+  // masked cells, added by column
+  logic [1:0][17:0] core_half;
+  logic [1:0][17:0] ring_half;
 
   always_comb begin
-    logic [15:0] first;
-    logic [15:0] second;
-    for (int j = 0; j < 4; j++) begin
-      first = capture_data[32 * j +: 16];
-      second = capture_data[32 * j + 16 +: 16];
-      core_pair[j] = 17'(first & {16{capture_core[2 * j]}}) + 17'(second & {16{capture_core[2 * j + 1]}});
-      ring_pair[j] = 17'(first & {16{capture_ring[2 * j]}}) + 17'(second & {16{capture_ring[2 * j + 1]}});
-    end
-  end
-
-  logic             pair_valid;
-  logic [CTX_W-1:0] pair_ctx;
-  logic             pair_last;
-  logic [3:0][16:0] pair_core;
-  logic [3:0][16:0] pair_ring;
-
-  always_ff @(posedge clk) begin
-    if (rst || flush) begin
-      pair_valid <= 1'b0;
-    end else begin
-      pair_valid <= capture_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pair_ctx <= capture_ctx;
-    pair_last <= capture_last;
-    pair_core <= core_pair;
-    pair_ring <= ring_pair;
-  end
-
-  // word sums
-  // The context is decoded here so that the accumulators see a flop
-  // for their enable, not a compare.
-  always_ff @(posedge clk) begin
-    if (rst || flush) begin
-      sum_select <= '0;
-    end else begin
-      for (int i = 0; i < CONTEXTS; i++) begin
-        sum_select[i] <= pair_valid && pair_ctx == CTX_W'(i);
+    logic [15:0] energy;
+    for (int c = 0; c < 2; c++) begin
+      core_half[c] = '0;
+      ring_half[c] = '0;
+      for (int r = 0; r < 4; r++) begin
+        energy = capture_data[16 * (4 * c + r) +: 16];
+        core_half[c] = core_half[c] + 18'(energy & {16{capture_core[4 * c + r]}});
+        ring_half[c] = ring_half[c] + 18'(energy & {16{capture_ring[4 * c + r]}});
       end
     end
   end
 
+  logic             half_valid;
+  logic [CTX_W-1:0] half_ctx;
+  logic             half_first;
+  logic             half_last;
+  logic [1:0][17:0] half_core;
+  logic [1:0][17:0] half_ring;
+
   always_ff @(posedge clk) begin
-    sum_last <= pair_last;
-    sum_core <= 19'(pair_core[0]) + 19'(pair_core[1]) + 19'(pair_core[2]) + 19'(pair_core[3]);
-    sum_ring <= 19'(pair_ring[0]) + 19'(pair_ring[1]) + 19'(pair_ring[2]) + 19'(pair_ring[3]);
+    if (rst || flush) begin
+      half_valid <= 1'b0;
+    end else begin
+      half_valid <= capture_valid;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    half_ctx <= capture_ctx;
+    half_first <= capture_first;
+    half_last <= capture_last;
+    half_core <= core_half;
+    half_ring <= ring_half;
+  end
+
+  // running sum over the lane's three reads
+  // A bank serves its queue in order and reads one lane's three pairs
+  // before the next lane's, so one running sum a bank is enough. It is
+  // handed on after the third read with its context decoded.
+  logic [19:0] run_core;
+  logic [19:0] run_ring;
+
+  always_ff @(posedge clk) begin
+    if (half_valid) begin
+      run_core <= (half_first ? 20'd0 : run_core) + 20'(half_core[0]) + 20'(half_core[1]);
+      run_ring <= (half_first ? 20'd0 : run_ring) + 20'(half_ring[0]) + 20'(half_ring[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      total_select <= '0;
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        total_select[i] <= half_valid && half_last && half_ctx == CTX_W'(i);
+      end
+    end
+  end
+
+  assign total_core = run_core;
+  assign total_ring = run_ring;
 
 endmodule

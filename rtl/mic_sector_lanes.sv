@@ -28,13 +28,15 @@ module mic_sector_lanes
   input  logic [SUM_W-1:0]                     iso_threshold,
   input  logic [2:0]                           mip_min_layers,
 
-  // read read_queue
-  output logic [QUEUE-1:0][CTX_W-1:0]          read_queue,
-  output logic [CTX_W:0]                       read_tail,
+  // lanes waiting for reads, with the first address of each layer
+  output logic [QUEUE-1:0][CTX_W-1:0]          queue_ctx,
+  output logic [5:0][QUEUE-1:0][7:0]           queue_base,
+  output logic [CTX_W:0]                       queue_tail,
+  output logic                                 push,
+  output logic [5:0][7:0]                      push_base,
   output logic [CONTEXTS-1:0]                  ctx_active,
 
   // contexts
-  output logic [5:0][CONTEXTS-1:0][7:0]        read_base,
   output logic [5:0][CONTEXTS-1:0]             column_odd,
   output logic [5:0][CONTEXTS-1:0][4:0]        eta_centre,
   output logic [CONTEXTS-1:0][1:0]             half_width,
@@ -49,8 +51,7 @@ module mic_sector_lanes
   output logic [CTX_W-1:0]                     started_ctx,
 
   // result due
-  output logic                                 launch,
-  output logic [CTX_W-1:0]                     launch_ctx
+  output logic [CONTEXTS-1:0]                  launch
 );
 
   // the result pipeline reads the sums 4 edges before the top samples them
@@ -96,7 +97,6 @@ module mic_sector_lanes
       .gated_clk   (load_clk)
     );
 
-    logic [5:0][7:0]  base_q;
     logic [5:0]       odd_q;
     logic [5:0][4:0]  eta_q;
     logic [1:0]       half_q;
@@ -107,7 +107,6 @@ module mic_sector_lanes
     logic             unprocessed_q;
 
     always_ff @(posedge load_clk) begin
-      base_q <= base;
       odd_q <= odd;
       eta_q <= eta;
       half_q <= (lane_half_width == 2'd3) ? 2'd2 : lane_half_width;
@@ -119,7 +118,6 @@ module mic_sector_lanes
     end
 
     for (genvar layer = 0; layer < 6; layer++) begin : g_layer
-      assign read_base[layer][i] = base_q[layer];
       assign column_odd[layer][i] = odd_q[layer];
       assign eta_centre[layer][i] = eta_q[layer];
     end
@@ -132,59 +130,81 @@ module mic_sector_lanes
     assign not_processed[i] = unprocessed_q;
   end
 
-  // read read_queue, in order of arrival
+  // read queue, in order of arrival
+  assign push = start && cfg_ready;
+  assign push_base = base;
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      read_tail <= '0;
-    end else if (start && cfg_ready) begin
-      read_tail <= read_tail + 1'b1;
+      queue_tail <= '0;
+    end else if (push) begin
+      queue_tail <= queue_tail + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start && cfg_ready) begin
-      read_queue[read_tail[CTX_W-1:0]] <= ctx;
+    if (push) begin
+      queue_ctx[queue_tail[CTX_W-1:0]] <= ctx;
+      for (int layer = 0; layer < 6; layer++) begin
+        queue_base[layer][queue_tail[CTX_W-1:0]] <= base[layer];
+      end
     end
   end
 
   // release line
-  logic [RELEASE:1]            line_valid;
-  logic [RELEASE:1][CTX_W-1:0] line_ctx;
+  // The token leaves the line one cycle before the result pipeline reads
+  // the sums, and waits in a one-hot register to keep the context decode
+  // off that read.
+  logic [RELEASE-1:1]            line_valid;
+  logic [RELEASE-1:1][CTX_W-1:0] line_ctx;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       line_valid <= '0;
     end else begin
-      line_valid <= {line_valid[RELEASE-1:1], start};
+      line_valid <= {line_valid[RELEASE-2:1], start};
     end
   end
 
   always_ff @(posedge clk) begin
-    line_ctx <= {line_ctx[RELEASE-1:1], ctx};
+    line_ctx <= {line_ctx[RELEASE-2:1], ctx};
   end
 
   assign started = line_valid[1];
   assign started_ctx = line_ctx[1];
 
+  logic             due;
+  logic [CTX_W-1:0] due_ctx;
+
   always_comb begin
     case (sector_id)
       2'd0: begin
-        launch = line_valid[RELEASE];
-        launch_ctx = line_ctx[RELEASE];
+        due = line_valid[RELEASE - 1];
+        due_ctx = line_ctx[RELEASE - 1];
       end
       2'd1: begin
-        launch = line_valid[RELEASE - 2];
-        launch_ctx = line_ctx[RELEASE - 2];
+        due = line_valid[RELEASE - 3];
+        due_ctx = line_ctx[RELEASE - 3];
       end
       2'd2: begin
-        launch = line_valid[RELEASE - 4];
-        launch_ctx = line_ctx[RELEASE - 4];
+        due = line_valid[RELEASE - 5];
+        due_ctx = line_ctx[RELEASE - 5];
       end
       default: begin
-        launch = line_valid[RELEASE - 6];
-        launch_ctx = line_ctx[RELEASE - 6];
+        due = line_valid[RELEASE - 7];
+        due_ctx = line_ctx[RELEASE - 7];
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      launch <= '0;
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        launch[i] <= due && due_ctx == CTX_W'(i);
+      end
+    end
   end
 
   // contexts in use
@@ -195,7 +215,7 @@ module mic_sector_lanes
       for (int i = 0; i < CONTEXTS; i++) begin
         if (start && ctx == CTX_W'(i)) begin
           ctx_active[i] <= 1'b1;
-        end else if (launch && launch_ctx == CTX_W'(i)) begin
+        end else if (launch[i]) begin
           ctx_active[i] <= 1'b0;
         end
       end

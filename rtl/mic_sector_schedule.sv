@@ -6,10 +6,10 @@ module mic_sector_schedule
   input  logic                  frame,
   input  logic [4:0]            str_slot,
 
-  // write of each bank in this cycle
+  // write of each bank, one cycle behind the port register
   output logic [BANKS-1:0][4:0] write_word,
   output logic [BANKS-1:0][3:0] write_pair,
-  output logic [4:0]            write_slot
+  output logic [7:0]            write_base
 );
 
   localparam int STREAM_WORDS = 5;
@@ -72,50 +72,50 @@ module mic_sector_schedule
   endfunction
 
   // stream cycle counter
-  // The next cycle's writes are decoded from the count a cycle early, and
-  // cycle 0 is patched in when frame reaches the port register. The count
-  // stops at the last cycle, so a stream without its marker writes nothing.
+  // The count stops at the last cycle, so a stream without its marker
+  // writes nothing.
   logic [5:0] count;
   logic [5:0] cycle;
-  logic [5:0] count_next;
 
   assign cycle = frame ? 6'd0 : count;
-  assign count_next = (cycle == 6'(LAST_CYCLE)) ? cycle : cycle + 6'd1;
-
-  logic [BANKS-1:0][4:0] next_word;
-  logic [BANKS-1:0][3:0] next_pair;
-  logic [BANKS-1:0][4:0] planned_word;
-  logic [BANKS-1:0][3:0] planned_pair;
-
-  assign next_word = words_at(count_next);
-  assign next_pair = pairs_at(count_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 6'(LAST_CYCLE);
-      planned_word <= '0;
-      planned_pair <= '0;
-    end else begin
-      count <= count_next;
-      planned_word <= next_word;
-      planned_pair <= next_pair;
+    end else if (cycle != 6'(LAST_CYCLE)) begin
+      count <= cycle + 6'd1;
     end
   end
 
-  assign write_word = frame ? words_at(6'd0) : planned_word;
-  assign write_pair = frame ? pairs_at(6'd0) : planned_pair;
-
-  // write slot of the frame
-  logic [4:0] slot;
-
+  // writes of the words now in the port register
+  // They are registered beside a second stream register, so that the bank
+  // flops see neither frame nor the table decode.
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot <= 5'd0;
-    end else if (frame) begin
+      write_word <= '0;
+    end else begin
+      write_word <= words_at(cycle);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_pair <= pairs_at(cycle);
+  end
+
+  // address of pair 0 in the slot being written
+  logic [4:0] slot;
+  logic [4:0] slot_now;
+
+  assign slot_now = frame ? str_slot : slot;
+
+  always_ff @(posedge clk) begin
+    if (frame) begin
       slot <= str_slot;
     end
   end
 
-  assign write_slot = frame ? str_slot : slot;
+  always_ff @(posedge clk) begin
+    write_base <= 8'(slot_now) * 8'd12;
+  end
 
 endmodule
