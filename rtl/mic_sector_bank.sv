@@ -262,7 +262,7 @@ module mic_sector_bank
   bank_single_write: assert property (@(posedge clk) disable iff (rst)
     $onehot0(write_word));
   bank_single_access: assert property (@(posedge clk) disable iff (rst)
-    !(ram_we && read_valid));
+    ram_we |-> !read_valid);
   bank_read_started: assert property (@(posedge clk) disable iff (rst)
     issue |-> ctx_active[read_ctx]);
 
