@@ -104,8 +104,8 @@ module mic_sector
   assign scan_out = '0;
 
   // configuration, ring node and BIST
-  // A BIST start flushes every lane in flight, because the march overwrites
-  // the words they would read. No lane starts until the run has ended.
+  // a BIST start flushes every lane in flight, because the march overwrites
+  // the words they would read, and no lane starts until the run has ended
   logic                   cfg_ready;
   logic [SUM_W-1:0]       iso_threshold;
   logic [2:0]             mip_min_layers;

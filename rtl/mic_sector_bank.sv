@@ -72,8 +72,8 @@ module mic_sector_bank
   end
 
   // first address of the lane at the head
-  // It is kept in a register of its own to keep the queue select off the
-  // address path, and taken from the push itself when that lane arrives now.
+  // it is kept in a register of its own to keep the queue select off the
+  // address path, and taken from the push itself when that lane arrives now
   logic [7:0] head_base;
 
   always_ff @(posedge clk) begin
@@ -85,6 +85,8 @@ module mic_sector_bank
   end
 
   // macro inputs
+  // writes and reads load the same flops from the same cycle, so a read
+  // granted here can never meet a write at the macro
   logic         ram_ce;
   logic         ram_we;
   logic [7:0]   ram_addr;
@@ -174,8 +176,8 @@ module mic_sector_bank
   end
 
   // window select
-  // Column c of the pair lies 2 * pair + c - 2 - odd columns from the
-  // centre, and row r of this bank 2 * r + parity - eta rows from it.
+  // column c of the pair lies 2 * pair + c - 2 - odd columns from the
+  // centre, and row r of this bank 2 * r + parity - eta rows from it
   logic [1:0] column_window;
   logic [1:0] column_core;
   logic [3:0] row_window;
@@ -231,7 +233,7 @@ module mic_sector_bank
 
   // capture beside the macro
   // rdata goes straight into the capture flops, so they load through a
-  // clock gate instead of an enable mux.
+  // clock gate instead of an enable mux
   logic capture_clk;
 
   mic_clock_gate u_capture_gate (

@@ -64,9 +64,9 @@ module mic_sector_cells
   end
 
   // running sum over the lane's three reads
-  // A bank serves its queue in order and reads one lane's three pairs
-  // before the next lane's, so one running sum a bank is enough. It is
-  // handed on after the third read with its context decoded.
+  // a bank serves its queue in order and reads one lane's three pairs
+  // before the next lane's, so one running sum a bank is enough; it is
+  // handed on after the third read with its context decoded
   logic [19:0] run_core;
   logic [19:0] run_ring;
 

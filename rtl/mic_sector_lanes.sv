@@ -67,8 +67,8 @@ module mic_sector_lanes
   assign ctx = CTX_W'({lane_id, lane_parity});
 
   // window of each layer
-  // The window starts at centre - 2, so its first pair is centre / 2 - 1;
-  // every stored centre is 2 or more.
+  // the window starts at centre - 2, so its first pair is centre / 2 - 1;
+  // every stored centre is 2 or more
   logic [5:0][7:0] base;
   logic [5:0]      odd;
   logic [5:0][4:0] eta;
@@ -152,9 +152,9 @@ module mic_sector_lanes
   end
 
   // release line
-  // The token leaves the line one cycle before the result pipeline reads
+  // the token leaves the line one cycle before the result pipeline reads
   // the sums, and waits in a one-hot register to keep the context decode
-  // off that read.
+  // off that read
   logic [RELEASE-1:1]            line_valid;
   logic [RELEASE-1:1][CTX_W-1:0] line_ctx;
 

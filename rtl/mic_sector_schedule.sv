@@ -72,8 +72,8 @@ module mic_sector_schedule
   endfunction
 
   // stream cycle counter
-  // The count stops at the last cycle, so a stream without its marker
-  // writes nothing.
+  // the count stops at the last cycle, so a stream without its marker
+  // writes nothing
   logic [5:0] count;
   logic [5:0] cycle;
 
@@ -88,8 +88,8 @@ module mic_sector_schedule
   end
 
   // writes of the words now in the port register
-  // They are registered beside a second stream register, so that the bank
-  // flops see neither frame nor the table decode.
+  // they are registered beside a second stream register, so that the bank
+  // flops see neither frame nor the table decode
   always_ff @(posedge clk) begin
     if (rst) begin
       write_word <= '0;
