@@ -407,9 +407,11 @@ Each sector holds a result until its release edge.
 
 The worst case inside a sector is four muons of one quadrant in consecutive
 slots in the densest write cycles. Its stages are: input port register 1,
-read address register 1, read waits and reads up to 18 more (the last read
-of the last lane), macro 1, capture 1, cell sums 2, layer accumulation 1,
-totals and band test 2, output register 1: 28, against the 30 of sector 3.
+context set-up 1, read waits and reads up to 18 more (the last read of the
+last lane), read address register 1, macro 1, capture 1, cell sums 2, bank
+totals 1, layer totals and band test 2, output register 1: 29, against the
+30 of sector 3. The count was taken over all 36 frame phases and agrees
+with an exhaustive model of the arbiter.
 
 Latency budget: top input 2, extrapolation 6, lane bus 1 to 4, sector 30 to
 36 including read waits and hold, result bus 1 to 4, merge and output 2:
