@@ -43,8 +43,12 @@ read_views
 read_def $::env(CHECK_OUTLINE_DEF)
 lassign [cell_and_row_area] cells rows
 set utilization [expr {$cells / $rows}]
-report [expr {abs($utilization - $utilization_target) <= 0.03}] outline_utilization \
-  [format "%.0f um2 of cells in %.0f um2 of rows, %.3f against %.2f" $cells $rows $utilization $utilization_target]
+if {$utilization_target ne ""} {
+  report [expr {abs($utilization - $utilization_target) <= 0.03}] outline_utilization \
+    [format "%.0f um2 of cells in %.0f um2 of rows, %.3f against %.2f" $cells $rows $utilization $utilization_target]
+} else {
+  puts [format "NOTE outline_utilization: %.0f um2 of cells in %.0f um2 of rows, %.3f, no target at this level" $cells $rows $utilization]
+}
 ord::clear
 
 # placed design

@@ -39,7 +39,7 @@ flow_env = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/place PLATFORM_DIR=$(PLATFORM_DIR
 flow_run = $(flow_env) $(PNR) -threads $(PNR_THREADS) -no_init -exit
 
 flow_inputs = flow/flow.mk flow/common.tcl flow/$(1).tcl flow/$(flow_script_$(2)).tcl \
-  $(if $(flow_previous_$(2)),build/$(1)/place/$(flow_previous_$(2)).odb,$(NETLIST_$(1)) $(flow_views_$(1))) \
+  $(if $(flow_previous_$(2)),build/$(1)/place/$(flow_previous_$(2)).odb,$(flow_views_$(1))) \
   $(if $(filter 1_floorplan 2_macros 3_pins 4_pdn 5_taps,$(2)),,$(SDC_$(1)))
 
 .PHONY: FORCE
@@ -47,15 +47,16 @@ FORCE:
 
 # A stage reruns when the content of its inputs changes. The .sum file is rewritten only
 # when the checksums differ, so its date follows the content and not the files' dates.
+# The netlist is summed but is no prerequisite, so placing never starts synthesis.
 define flow_sum
 build/$(1)/place/$(2).sum: $(3) FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(3) > $$@.new
+	@md5sum $(3) $(4) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 define flow_stage
-$(call flow_sum,$(1),$(2),$(call flow_inputs,$(1),$(2)))
+$(call flow_sum,$(1),$(2),$(call flow_inputs,$(1),$(2)),$(if $(flow_previous_$(2)),,$(NETLIST_$(1))))
 
 build/$(1)/place/$(2).odb: build/$(1)/place/$(2).sum
 	$$(call flow_run,$(1)) -log build/$(1)/place/$(2).log flow/$(flow_script_$(2)).tcl

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-puts [format "macros: cells %.0f um2 in rows of %.0f um2, utilization %.3f (target %.2f)" \
-  $cell_area $row_area [expr {$cell_area / $row_area}] $utilization_target]
+puts [format "macros: cells %.0f um2 in rows of %.0f um2, utilization %.3f" \
+  $cell_area $row_area [expr {$cell_area / $row_area}]]
 
 save_stage 2_macros
