@@ -30,8 +30,12 @@ module mic_model
   // results may show either value.
   localparam real CFG_BOUND_NS = 800.0;
 
-  // reset pin to flop: three synchronizer and two distribution stages
-  localparam int RESET_DELAY = 5;
+  // Reset reaches the flops 1 to 6 edges after the pin falls (the synchronizer
+  // may clear asynchronously) and leaves them 4 to 6 edges after it rises.
+  localparam int ASSERT_EARLY = 1;
+  localparam int ASSERT_LATE = 6;
+  localparam int RELEASE_EARLY = 4;
+  localparam int RELEASE_LATE = 6;
   localparam int BIST_MIN_CYCLES = 2560;
   localparam int SETTLE_CYCLES = 100;
   localparam int FRAMES = 64;
@@ -47,6 +51,8 @@ module mic_model
     logic [127:0] value;
     bit           known;
     longint       t;
+    longint       settled;
+    bit           optional;
   } version_t;
 
   typedef struct {
@@ -161,6 +167,7 @@ module mic_model
   int           load_error;
   int           write_pending;
   longint       write_pending_t;
+  int           write_pending_index = 0;
   logic [15:0]  reg_iso_lo [4];
   logic [7:0]   reg_iso_hi [4];
   logic [2:0]   reg_mip [4];
@@ -220,6 +227,8 @@ module mic_model
     v.value = value;
     v.known = known;
     v.t = cycle;
+    v.settled = cycle + bound_cycles();
+    v.optional = 0;
     case (kind)
       MU_DELAY: mu_delay_hist.push_back(v);
       LOADED: loaded_hist.push_back(v);
@@ -372,20 +381,9 @@ module mic_model
 
   // histories and candidates
 
-  function automatic longint last_core_release(input longint at);
-    longint release_t = -1;
-    foreach (core_resets[i]) begin
-      if (core_resets[i].release_t != NEVER && core_resets[i].release_t <= at) begin
-        release_t = core_resets[i].release_t;
-      end
-    end
-    return release_t;
-  endfunction
-
   // versions that may be in use for a muon sampled at cycle n
   function automatic void candidates(input int kind, input int which, input int floor, input longint n,
-                                     input bit replayed, output int lo, output int hi);
-    longint release_t;
+                                     output int lo, output int hi);
     int last = history_size(kind, which) - 1;
     hi = 0;
     for (int i = 0; i <= last; i++) begin
@@ -393,19 +391,16 @@ module mic_model
         hi = i;
       end
     end
+    // a version stays possible until some later one has surely arrived
     lo = hi;
-    for (int i = hi; i >= 0; i--) begin
-      if (i == last || version(kind, which, i + 1).t + bound_cycles() > n) begin
-        lo = i;
-      end
-    end
-    if (replayed) begin
-      release_t = last_core_release(n);
-      if (release_t >= 0) begin
-        for (int i = 0; i <= hi; i++) begin
-          if (version(kind, which, i).t <= release_t && i > lo) begin
-            lo = i;
-          end
+    begin
+      longint first_settled = NEVER;
+      for (int i = last; i >= 0; i--) begin
+        if (i <= hi && first_settled > n) begin
+          lo = i;
+        end
+        if (!version(kind, which, i).optional && version(kind, which, i).settled < first_settled) begin
+          first_settled = version(kind, which, i).settled;
         end
       end
     end
@@ -539,9 +534,9 @@ module mic_model
     foreach (core_resets[i]) begin
       longint fall = core_resets[i].fall;
       longint rise = core_resets[i].rise;
-      if (m.n + LATENCY - 1 >= fall + RESET_DELAY + 1 && m.n <= rise + RESET_DELAY - 1) begin
+      if (m.n + LATENCY - 1 >= fall + ASSERT_LATE && m.n <= rise + RELEASE_EARLY) begin
         state = YES;
-      end else if (m.n + LATENCY - 1 >= fall + RESET_DELAY - 1 && m.n <= rise + RESET_DELAY + 1) begin
+      end else if (m.n + LATENCY - 1 >= fall + ASSERT_EARLY && m.n <= rise + RELEASE_LATE) begin
         state = or3(state, FREE);
       end
     end
@@ -612,8 +607,8 @@ module mic_model
       longint fall = ring_resets[i].fall;
       longint rise = ring_resets[i].rise;
       longint window_end = (ring_resets[i].release_t == NEVER) ? NEVER : ready_after(ring_resets[i].release_t);
-      if (rise != NEVER && life_lo >= fall + ring_cycles(RESET_DELAY + 1) &&
-          life_hi <= rise + longint'((RESET_DELAY - 2) * ring_period / core_period)) begin
+      if (rise != NEVER && life_lo >= fall + ring_cycles(ASSERT_LATE) &&
+          life_hi <= rise + longint'((RELEASE_EARLY - 1) * ring_period / core_period)) begin
         state = YES;
       end else if (life_hi >= fall && life_lo <= window_end) begin
         state = or3(state, FREE);
@@ -708,7 +703,7 @@ module mic_model
         int seen_yes = 0;
         int seen_no = 0;
         int other_entry = entry_index(other.data);
-        candidates(LOADED, 0, 0, other.n, 1, llo, lhi);
+        candidates(LOADED, 0, 0, other.n, llo, lhi);
         for (int l = llo; l <= lhi; l++) begin
           int nd = no_data_state(other, delay_index, l);
           int p = (nd == YES) ? NO : (nd == NO) ? YES : FREE;
@@ -717,7 +712,7 @@ module mic_model
         if (dropped == FREE) begin
           part = and3(part, FREE);
         end
-        candidates(TABLE, other_entry, 0, other.n, 0, lo, hi);
+        candidates(TABLE, other_entry, 0, other.n, lo, hi);
         for (int v = lo; v <= hi; v++) begin
           if (!table_hist[other_entry][v].known) begin
             seen_yes = 1;
@@ -733,6 +728,38 @@ module mic_model
       end
     end
     return state;
+  endfunction
+
+  function automatic string explain(input muon_t m);
+    bit by_rank;
+    int dl;
+    int dh;
+    int ll;
+    int lh;
+    int tl;
+    int th;
+    int sl;
+    int sh;
+    int q = int'(m.data[5:4]);
+    string text;
+    candidates(MU_DELAY, 0, mu_delay_floor, m.n, dl, dh);
+    candidates(LOADED, 0, loaded_floor, m.n, ll, lh);
+    candidates(TABLE, entry_index(m.data), table_floor[entry_index(m.data)], m.n, tl, th);
+    candidates(SECTOR, q, sector_floor[q], m.n, sl, sh);
+    text = $sformatf("[frame %0d, drop %0d, np %0d, crossing %0d valid %0d, loaded %0d..%0d, entry %0d versions %0d..%0d",
+                     m.frame, drop_state(m), np_state(m, by_rank), m.frame - longint'(mu_delay_hist[dh].value[4:0]),
+                     crossing_valid(m.frame - longint'(mu_delay_hist[dh].value[4:0]), m.n),
+                     loaded_state(ll), loaded_state(lh), entry_index(m.data), tl, th);
+    for (int s = sl; s <= sh; s++) begin
+      text = {text, $sformatf(", sector %0d iso %0d mip %0d", q, sector_hist[q][s].value[23:0], sector_hist[q][s].value[26:24])};
+      if (sector_hist[q][s].known && table_hist[entry_index(m.data)][th].known) begin
+        logic [63:0] word = '0;
+        word[55:0] = processed(frame_slot(m.frame - longint'(mu_delay_hist[dh].value[4:0])),
+                               table_hist[entry_index(m.data)][th].value, m.data, sector_hist[q][s].value);
+        text = {text, " gives ", fields(word)};
+      end
+    end
+    return {text, "]"};
   endfunction
 
   function automatic string fields(input logic [63:0] w);
@@ -760,10 +787,10 @@ module mic_model
       return 0;
     end
     np = np_state(m, by_rank);
-    candidates(MU_DELAY, 0, mu_delay_floor, m.n, 1, dl, dh);
-    candidates(LOADED, 0, loaded_floor, m.n, 1, ll, lh);
-    candidates(TABLE, entry, table_floor[entry], m.n, 0, tl, th);
-    candidates(SECTOR, q, sector_floor[q], m.n, 1, sl, sh);
+    candidates(MU_DELAY, 0, mu_delay_floor, m.n, dl, dh);
+    candidates(LOADED, 0, loaded_floor, m.n, ll, lh);
+    candidates(TABLE, entry, table_floor[entry], m.n, tl, th);
+    candidates(SECTOR, q, sector_floor[q], m.n, sl, sh);
     nd = no_data_state(m, dh, lh);
     word[62:59] = m.slot[3:0];
     if (np != NO || nd != NO) begin
@@ -819,8 +846,8 @@ module mic_model
       if (dropped == NO) begin
         res_errors++;
         void'(preferred(m, expected));
-        note($sformatf("missing result at edge %0d for the muon of edge %0d (slot %0d, phi %0d, eta %0d), expected %s",
-                       edge_n, n, m.slot, m.data[5:0], m.data[8:6], fields(expected)));
+        note($sformatf("missing result at edge %0d for the muon of edge %0d (slot %0d, phi %0d, eta %0d), expected %s %s",
+                       edge_n, n, m.slot, m.data[5:0], m.data[8:6], fields(expected), explain(m)));
       end else begin
         res_dropped++;
       end
@@ -839,10 +866,10 @@ module mic_model
     q = int'(m.data[5:4]);
     entry = entry_index(m.data);
     np = np_state(m, by_rank);
-    candidates(MU_DELAY, 0, mu_delay_floor, m.n, 1, dl, dh);
-    candidates(LOADED, 0, loaded_floor, m.n, 1, ll, lh);
-    candidates(TABLE, entry, table_floor[entry], m.n, 0, tl, th);
-    candidates(SECTOR, q, sector_floor[q], m.n, 1, sl, sh);
+    candidates(MU_DELAY, 0, mu_delay_floor, m.n, dl, dh);
+    candidates(LOADED, 0, loaded_floor, m.n, ll, lh);
+    candidates(TABLE, entry, table_floor[entry], m.n, tl, th);
+    candidates(SECTOR, q, sector_floor[q], m.n, sl, sh);
 
     if (got[63] || (!m.unaligned && got[62:59] != m.slot[3:0])) begin
       res_errors++;
@@ -853,8 +880,8 @@ module mic_model
     if ((np == YES && !got[57]) || (np == NO && got[57])) begin
       res_errors++;
       void'(preferred(m, expected));
-      note($sformatf("not-processed at edge %0d for the muon of edge %0d (slot %0d, phi %0d): expected %s got %s",
-                     edge_n, n, m.slot, m.data[5:0], fields(expected), fields(got)));
+      note($sformatf("not-processed at edge %0d for the muon of edge %0d (slot %0d, phi %0d): expected %s got %s %s",
+                     edge_n, n, m.slot, m.data[5:0], fields(expected), fields(got), explain(m)));
       return;
     end
 
@@ -902,9 +929,9 @@ module mic_model
         model_gaps++;
       end
       void'(preferred(m, expected));
-      note($sformatf("result at edge %0d for the muon of edge %0d (slot %0d, phi %0d, eta %0d, pt %0d, charge %0d%s): expected %s got %s",
+      note($sformatf("result at edge %0d for the muon of edge %0d (slot %0d, phi %0d, eta %0d, pt %0d, charge %0d%s): expected %s got %s %s",
                      edge_n, n, m.slot, m.data[5:0], m.data[8:6], m.data[13:9], m.data[14],
-                     gap ? ", table entry unknown to the model" : "", fields(expected), fields(got)));
+                     gap ? ", table entry unknown to the model" : "", fields(expected), fields(got), explain(m)));
       return;
     end
 
@@ -980,11 +1007,16 @@ module mic_model
     end
     if (core_rst_n && core_pin_low[0] && core_resets.size() > 0) begin
       core_resets[core_resets.size() - 1].rise = cycle - 1;
-      core_resets[core_resets.size() - 1].release_t = cycle - 1 + RESET_DELAY + 2;
+      core_resets[core_resets.size() - 1].release_t = cycle + RELEASE_LATE;
     end
     core_pin_low = {core_pin_low[6:0], !core_rst_n};
-    in_reset = core_pin_low[RESET_DELAY];
-    maybe_reset = |core_pin_low[RESET_DELAY + 1 -: 3];
+    in_reset = |core_pin_low[5:2];
+    maybe_reset = |core_pin_low[ASSERT_LATE:ASSERT_EARLY] && !(core_pin_low[ASSERT_LATE] && core_pin_low[RELEASE_EARLY]);
+
+    if (maybe_reset && (cal_frame || mu_valid)) begin
+      model_gaps++;
+      note($sformatf("marker or muon at edge %0d near a core reset edge; the model cannot place it", cycle));
+    end
 
     if (in_reset) begin
       if (aligned) begin
@@ -1011,10 +1043,6 @@ module mic_model
       if (core_clear_open) begin
         clears[core_clear_index].hi = cycle;
         core_clear_open = 0;
-      end
-      if (maybe_reset && (cal_frame || mu_valid)) begin
-        model_gaps++;
-        note($sformatf("marker or muon at edge %0d within a cycle of the core reset edge; the model cannot place it", cycle));
       end
       frame_step();
       muon_step();
@@ -1096,7 +1124,7 @@ module mic_model
     m.valid = 1;
     m.n = cycle;
     m.data = mu_data[14:0];
-    m.reset_drop = |core_pin_low[RESET_DELAY + 1 -: 3] ? FREE : NO;
+    m.reset_drop = |core_pin_low[ASSERT_LATE:ASSERT_EARLY] ? FREE : NO;
     m.unaligned = !aligned;
     m.frame = frame_index;
     m.slot = aligned ? phase : 0;
@@ -1115,8 +1143,9 @@ module mic_model
     muon[cycle % MUONS] = m;
   endfunction
 
+  // outputs count once the first core reset has surely reached every flop
   always @(negedge core_clk) begin
-    if (cycle > 0) begin
+    if (core_resets.size() > 0 && cycle >= core_resets[0].fall + ASSERT_LATE) begin
       judge(cycle + 1, res_valid === 1'b1, res_data);
       if (res_valid !== 1'b0 && res_valid !== 1'b1 && cycle > 64) begin
         res_errors++;
@@ -1151,8 +1180,17 @@ module mic_model
     for (int i = 0; i < 8; i++) begin
       entry[16 * i +: 16] = reg_table_data[i];
     end
-    if (write_pending == YES || (in_reset && sure)) begin
+    if (write_pending == YES || (in_reset && sure && write_pending == FREE)) begin
       load_error = YES;
+    end else if (in_reset && sure) begin
+      // The specification can be read either way for a write that finds the
+      // core side in reset with nothing pending: dropped, or held until the
+      // core side is back. Both outcomes are accepted until the next write.
+      load_error = (load_error == YES) ? YES : FREE;
+      write_pending = FREE;
+      write_pending_t = cycle;
+      push_version(TABLE, index, entry, 1);
+      table_hist[index][table_hist[index].size() - 1].optional = 1;
     end else if (write_pending == FREE || in_reset) begin
       load_error = (load_error == YES) ? YES : FREE;
       write_pending = FREE;
@@ -1160,6 +1198,7 @@ module mic_model
     end else begin
       write_pending = YES;
       write_pending_t = cycle;
+      write_pending_index = index;
       push_version(TABLE, index, entry, 1);
     end
   endfunction
@@ -1386,6 +1425,10 @@ module mic_model
       end
       if (expected.node == 1 && !got[4] && write_pending != NO && expected.entered > write_pending_t) begin
         write_pending = NO;
+        if (!table_hist[write_pending_index][table_hist[write_pending_index].size() - 1].optional &&
+            table_hist[write_pending_index][table_hist[write_pending_index].size() - 1].settled > cycle + SETTLE_CYCLES) begin
+          table_hist[write_pending_index][table_hist[write_pending_index].size() - 1].settled = cycle + SETTLE_CYCLES;
+        end
       end
     end
     if (expected.node == 1 && expected.addr == 'h029 && !reg_loaded_known) begin
@@ -1419,14 +1462,14 @@ module mic_model
     end
     if (ring_rst_n && ring_pin_low[0] && ring_resets.size() > 0) begin
       ring_resets[ring_resets.size() - 1].rise = cycle;
-      ring_resets[ring_resets.size() - 1].release_t = cycle + ring_cycles(RESET_DELAY + 2);
-      ring_dont_care_until = ring_cycle + RESET_DELAY + 10;
+      ring_resets[ring_resets.size() - 1].release_t = cycle + ring_cycles(RELEASE_LATE + 1);
+      ring_dont_care_until = ring_cycle + RELEASE_LATE + 10;
     end
     if (!ring_rst_n) begin
       ring_dont_care_until = NEVER;
     end
     ring_pin_low = {ring_pin_low[6:0], !ring_rst_n};
-    rst_now = ring_pin_low[RESET_DELAY];
+    rst_now = |ring_pin_low[5:2];
 
     word.valid = 0;
     word.data = '0;

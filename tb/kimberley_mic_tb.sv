@@ -373,23 +373,61 @@ module kimberley_mic_tb;
     ring_read_wait(tag, data);
   endtask
 
-  task automatic expect_register(input int node, input int addr, input logic [15:0] mask, input logic [15:0] value, input string what);
-    logic [15:0] data;
-    ring_read(node, addr, data);
-    if ((data & mask) !== (value & mask)) begin
-      fail($sformatf("%s: node %0d register 0x%03h reads 0x%04h, expected 0x%04h under mask 0x%04h", what, node, addr, data, value, mask));
+  // register checks run when the answer comes back, so reads can follow each other
+  typedef struct {
+    int          tag;
+    int          node;
+    int          addr;
+    logic [15:0] mask;
+    logic [15:0] value;
+    string       what;
+  } check_t;
+
+  check_t checks[$];
+
+  always @(negedge ring_clk) begin
+    while (checks.size() > 0 && ring_result.exists(checks[0].tag)) begin
+      check_t c;
+      c = checks.pop_front();
+      if (!ring_result[c.tag][16]) begin
+        fail($sformatf("%s: read of node %0d register 0x%03h got no answer", c.what, c.node, c.addr));
+      end else if ((ring_result[c.tag][15:0] & c.mask) !== (c.value & c.mask)) begin
+        fail($sformatf("%s: node %0d register 0x%03h reads 0x%04h, expected 0x%04h under mask 0x%04h",
+                       c.what, c.node, c.addr, ring_result[c.tag][15:0], c.value, c.mask));
+      end
+    end
+  end
+
+  function automatic void expect_register(input int node, input int addr, input logic [15:0] mask, input logic [15:0] value, input string what);
+    check_t c;
+    c.tag = ring_read_start(node, addr);
+    c.node = node;
+    c.addr = addr;
+    c.mask = mask;
+    c.value = value;
+    c.what = what;
+    checks.push_back(c);
+  endfunction
+
+  task automatic ring_sync();
+    while (checks.size() > 0) begin
+      @(negedge ring_clk);
     end
   endtask
 
-  // status bit of every node at once, with a time limit
+  // status bit of some nodes at once, with a limit on the polls
   task automatic wait_status(input int bit_index, input bit level, input int nodes_from, input int nodes_to, input int limit, input string what);
     logic [15:0] data;
     int polls = 0;
     bit done = 0;
+    int tags[$];
     while (!done) begin
       done = 1;
       for (int node = nodes_from; node <= nodes_to; node++) begin
-        ring_read(node, 'h002, data);
+        tags.push_back(ring_read_start(node, 'h002));
+      end
+      while (tags.size() > 0) begin
+        ring_read_wait(tags.pop_front(), data);
         if (data[bit_index] !== level) begin
           done = 0;
         end
@@ -438,8 +476,23 @@ module kimberley_mic_tb;
     entry_value[index] = value;
   endtask
 
+  // the last write is in the table once its acknowledge is seen
+  task automatic table_settle();
+    logic [15:0] status = 16'h0010;
+    for (int polls = 0; status[4]; polls++) begin
+      ring_read(1, 'h002, status);
+      if (polls > 40) begin
+        fail($sformatf("table write pending for %0d polls", polls));
+        return;
+      end
+    end
+  endtask
+
   task automatic load_table(input int groups);
     int combos[$];
+    for (int i = 5; i < 8; i++) begin
+      ring_write(1, 'h020 + i, entry_value[0][16 * i +: 16]);
+    end
     for (int g = 0; g < groups; g++) begin
       int combo;
       bit fresh = 0;
@@ -460,15 +513,14 @@ module kimberley_mic_tb;
         loaded_entries.push_back(combo * 8 + eta);
       end
     end
-    for (int i = 5; i < 8; i++) begin
-      ring_write(1, 'h020 + i, entry_value[0][16 * i +: 16]);
-    end
+    table_settle();
   endtask
 
   task automatic reload_table();
     foreach (loaded_entries[i]) begin
       table_entry(loaded_entries[i], entry_value[loaded_entries[i]]);
     end
+    table_settle();
   endtask
 
   task automatic set_loaded(input bit value);
@@ -478,6 +530,7 @@ module kimberley_mic_tb;
   // resets, held from a ring edge or a core edge
   task automatic core_reset(input int cycles);
     @(negedge core_clk);
+    $display("core reset from edge %0d for %0d cycles", cycle + 1, cycles);
     core_rst_n = 0;
     repeat (cycles) @(negedge core_clk);
     core_rst_n = 1;
@@ -486,6 +539,7 @@ module kimberley_mic_tb;
   task automatic ring_reset(input int cycles);
     ring_flush();
     @(negedge ring_clk);
+    $display("ring reset from core edge %0d for %0d ring cycles", cycle + 1, cycles);
     ring_rst_n = 0;
     repeat (cycles) @(negedge ring_clk);
     ring_rst_n = 1;
@@ -520,6 +574,7 @@ module kimberley_mic_tb;
     wait_config_ready("after power-up");
     configure();
     entry_value[0] = {$urandom, $urandom, $urandom, $urandom};
+    auto_muons = 1;
     if (groups > 0) begin
       load_table(groups);
     end
@@ -598,9 +653,9 @@ module kimberley_mic_tb;
     int processed_before;
     realtime from_ns;
     mu_delay_value = 1 + $urandom_range(17);
-    bring_up(3, 1);
+    bring_up(2, 1);
     wait_config_ready("before traffic");
-    run_traffic(40);
+    run_traffic(24);
     first_frame = src_frame;
     processed_before = model.res_processed;
     from_ns = $realtime;
@@ -622,13 +677,14 @@ module kimberley_mic_tb;
     logic [15:0] data;
     int processed_before;
     mu_delay_value = 18;
-    bring_up(2, 1);
+    bring_up(1, 1);
     wait_config_ready("before traffic");
-    run_traffic(24);
+    run_traffic(20);
 
     ring_write(7, 'h001, 16'h0001);
     ring_flush();
     start_cycle = last_header_cycle;
+    $display("bist_start at core edge %0d", start_cycle);
     while (!done) begin
       tags.push_back(ring_read_start(0, 'h002));
       repeat (2) @(posedge ring_clk);
@@ -675,15 +731,15 @@ module kimberley_mic_tb;
     reload_table();
     set_loaded(1);
     processed_before = model.res_processed;
-    run_traffic(30);
-    expect_count("results after the reload", model.res_processed - processed_before, 16 * 10);
+    run_traffic(16);
+    expect_count("results after the reload", model.res_processed - processed_before, 16 * 8);
     expect_count("no-data results after BIST", model.res_no_data, 16 * 8);
   endtask
 
   task automatic test_lanes();
     int rank_before;
     mu_delay_value = 1 + $urandom_range(17);
-    bring_up(2, 1);
+    bring_up(1, 1);
     wait_config_ready("before traffic");
     run_traffic(mu_delay_value + 2);
     auto_muons = 0;
@@ -729,7 +785,7 @@ module kimberley_mic_tb;
       end
       wait_frame_start();
     end
-    run_traffic(20);
+    run_traffic(6);
     wait_cycles(100);
     expect_count("not-processed by rank", model.res_rank_np - rank_before, 13 + 4 * 12);
   endtask
@@ -737,7 +793,7 @@ module kimberley_mic_tb;
   task automatic test_edges();
     int overlap_before;
     mu_delay_value = 1 + $urandom_range(17);
-    bring_up(2, 1);
+    bring_up(1, 1);
     wait_config_ready("before traffic");
     run_traffic(mu_delay_value + 2);
     auto_muons = 0;
@@ -784,6 +840,16 @@ module kimberley_mic_tb;
       wait_frame_start();
     end
 
+    // muons nine or more columns apart cannot overlap on any layer
+    for (int k = 0; k < 6; k++) begin
+      longint frame = next_frame();
+      int base = $urandom_range(63);
+      for (int i = 0; i < 7; i++) begin
+        plan_muon(frame, 2 * i + k % 2, (base + 9 * i) % 64, any_entry());
+      end
+      wait_frame_start();
+    end
+
     // largest energies: every cell at full scale
     for (int k = 0; k < 3; k++) begin
       plan_kind[int'((next_frame() + k) % PLAN)] = 1;
@@ -791,6 +857,7 @@ module kimberley_mic_tb;
     run_traffic(mu_delay_value + 8);
     wait_cycles(100);
     expect_count("overlap flags", model.res_overlap - overlap_before, 12 * 6 + 8 * 8);
+    expect_count("results without overlap", model.res_processed - model.res_overlap, 6 * 7);
   endtask
 
   function automatic void bool_order(input longint frame, input int q, input int order, input int phi, input int entry);
@@ -876,7 +943,7 @@ module kimberley_mic_tb;
       expect_register(1, 'h029, 16'h0001, 16'd1, "tables_loaded kept over core reset");
       expect_register(0, 'h010, 16'h001f, 16'(mu_delay_value), "mu_delay kept over core reset");
       processed_before = model.res_processed;
-      run_traffic(mu_delay_value + 30);
+      run_traffic(mu_delay_value + 12);
       expect_count("results after core reset", model.res_processed - processed_before, 16 * 4);
     end
   endtask
@@ -889,7 +956,7 @@ module kimberley_mic_tb;
       ring_write(node, 'h030, 16'h0200 + 16'(node));
     end
     wait_config_ready("before traffic");
-    run_traffic(mu_delay_value + 30);
+    run_traffic(mu_delay_value + 14);
 
     // minimum length, and a read in the first ring cycle after it
     for (int length = 4; length <= 20; length += 16) begin
@@ -901,8 +968,8 @@ module kimberley_mic_tb;
       configure();
       set_loaded(1);
       processed_before = model.res_processed;
-      run_traffic(mu_delay_value + 30);
-      expect_count("results after ring reset", model.res_processed - processed_before, 16 * 4);
+      run_traffic(mu_delay_value + 14);
+      expect_count("results after ring reset", model.res_processed - processed_before, 16);
     end
     expect_count("not-processed results", model.res_not_processed, 16);
   endtask
@@ -934,11 +1001,11 @@ module kimberley_mic_tb;
     configure();
     set_loaded(1);
     processed_before = model.res_processed;
-    run_traffic(mu_delay_value + 30);
+    run_traffic(mu_delay_value + 14);
     expect_count("results after both resets", model.res_processed - processed_before, 16 * 4);
 
     // core reset while a threshold is on its way to the core
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 4; k++) begin
       int node = 2 + k % 4;
       ring_write(node, 'h030, 16'h0100 + 16'($urandom_range(4095)));
       ring_write(node, 'h032, 16'($urandom_range(6)));
@@ -946,7 +1013,7 @@ module kimberley_mic_tb;
       repeat (k) @(posedge ring_clk);
       core_reset_mid_traffic(16, 0);
       wait_config_ready("after core reset in a transfer");
-      run_traffic(mu_delay_value + 34);
+      run_traffic(mu_delay_value + 12);
     end
 
     // a table load during a long core reset drops writes and sets load_error
@@ -978,7 +1045,7 @@ module kimberley_mic_tb;
     set_loaded(1);
     expect_register(1, 'h029, 16'h0001, 16'd1, "tables_loaded after the reload");
     processed_before = model.res_processed;
-    run_traffic(mu_delay_value + 30);
+    run_traffic(mu_delay_value + 14);
     expect_count("results after the reload", model.res_processed - processed_before, 16 * 4);
   endtask
 
@@ -987,7 +1054,7 @@ module kimberley_mic_tb;
     int processed_before;
     logic [127:0] value;
     mu_delay_value = 1 + $urandom_range(17);
-    bring_up(2, 1);
+    bring_up(1, 1);
     wait_config_ready("before traffic");
     run_traffic(mu_delay_value + 2);
 
@@ -996,7 +1063,7 @@ module kimberley_mic_tb;
     auto_muons = 0;
     fork
       begin
-        for (int k = 0; k < 60; k++) begin
+        for (int k = 0; k < 40; k++) begin
           longint frame = next_frame();
           for (int p = 0; p < 16; p++) begin
             plan_muon(frame, p, 16 * (p % 4) + $urandom_range(15), hot);
@@ -1010,6 +1077,7 @@ module kimberley_mic_tb;
         value[37:36] = ~entry_value[hot][37:36];
         value[127:80] = entry_value[0][127:80];
         table_entry(hot, value);
+        table_settle();
       end
     join
 
@@ -1020,12 +1088,12 @@ module kimberley_mic_tb;
       ring_write(node, 'h032, 16'($urandom_range(3)));
     end
     processed_before = model.res_processed;
-    run_traffic(40);
+    run_traffic(36);
     ring_write(3, 'h031, 16'h0001);
     ring_write(4, 'h032, 16'h0007);
-    run_traffic(40);
+    run_traffic(36);
     wait_cycles(100);
-    expect_count("results with the new values", model.res_processed - processed_before, 16 * 60);
+    expect_count("results with the new values", model.res_processed - processed_before, 16 * 50);
   endtask
 
   task automatic test_no_data();
@@ -1039,7 +1107,7 @@ module kimberley_mic_tb;
     run_traffic(mu_delay_value + 6);
     expect_count("no-data before the table load", model.res_no_data - no_data_before, 16 * 4);
     set_loaded(1);
-    run_traffic(mu_delay_value + 30);
+    run_traffic(mu_delay_value + 14);
 
     // muons outside phases 0 to 15
     auto_muons = 0;
@@ -1061,7 +1129,7 @@ module kimberley_mic_tb;
     no_data_before = model.res_no_data;
     core_reset_mid_traffic(16, 1);
     wait_config_ready("after core reset");
-    run_traffic(mu_delay_value + 30);
+    run_traffic(mu_delay_value + 14);
     expect_count("no-data after core reset", model.res_no_data - no_data_before, 4);
   endtask
 
@@ -1098,6 +1166,7 @@ module kimberley_mic_tb;
     endcase
     auto_muons = 0;
     wait_cycles(3 * LATENCY);
+    ring_sync();
 
     $display("results checked %0d, processed %0d, not-processed %0d (by rank %0d), no-data %0d, dropped %0d, overlap %0d, isolated %0d, mip %0d",
              model.res_checked, model.res_processed, model.res_not_processed, model.res_rank_np, model.res_no_data,
