@@ -1,0 +1,109 @@
+{
+  "top": "mic_sector",
+  "files": [
+    "rtl/mic_pkg.sv",
+    "rtl/mic_sync.sv",
+    "rtl/mic_reset_sync.sv",
+    "rtl/mic_clock_gate.sv",
+    "rtl/mic_sram.sv",
+    "rtl/mic_bist_ctrl.sv",
+    "rtl/mic_ring_node.sv",
+    "rtl/mic_cfg_link.sv",
+    "rtl/mic_sector_schedule.sv",
+    "rtl/mic_sector_bank.sv",
+    "rtl/mic_sector_cells.sv",
+    "rtl/mic_sector_layer.sv",
+    "rtl/mic_sector_lanes.sv",
+    "rtl/mic_sector_result.sv",
+    "rtl/mic_sector_config.sv",
+    "rtl/mic_sector.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.693,
+      "target_ns": 0.693
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst",
+    "active": "high",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst",
+      "active": "high",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "kimberley_mic_tb",
+    "files": [
+      "rtl/mic_extrap_regs.sv",
+      "rtl/mic_extrap_table.sv",
+      "rtl/mic_extrap_window.sv",
+      "rtl/mic_extrap_overlap.sv",
+      "rtl/mic_extrap_assign.sv",
+      "rtl/mic_extrap.sv",
+      "rtl/mic_top_reset.sv",
+      "rtl/mic_top_frame.sv",
+      "rtl/mic_top_stream.sv",
+      "rtl/mic_top_edge_link.sv",
+      "rtl/mic_top_muon.sv",
+      "rtl/mic_top_lane_bus.sv",
+      "rtl/mic_top_result_bus.sv",
+      "rtl/mic_top_merge.sv",
+      "rtl/mic_top_bist_watch.sv",
+      "rtl/mic_top_registers.sv",
+      "rtl/kimberley_mic.sv",
+      "model/mic_model.sv",
+      "tb/kimberley_mic_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=lanes",
+      "+test=edges",
+      "+test=markers",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=traffic_writes",
+      "+test=no_data"
+    ],
+    "instance": "dut.u_sector0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mic_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mic_sector.tcl",
+    "sdc": [
+      "constraints/mic_sector/func.sdc",
+      "constraints/mic_sector/bist.sdc",
+      "constraints/mic_sector/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,13 @@
+include = ["signoff/mic_extrap.limits.toml"]
+design = "designs/mic_extrap.json"
+
+# corrected macro model: a write replaces the word, and a read in the same cycle returns the old one
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# activity of the steady window of the sustained workload
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
