@@ -38,7 +38,8 @@ foreach block $blocks {
   lappend libs $root/build/$block/place/${block}_ss.lib
 }
 
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
+# scan flops stay free, so that repair can size them
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
 
 proc read_libraries {} {
   foreach lib $::libs {

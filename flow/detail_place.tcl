@@ -5,10 +5,13 @@ read_timing
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
-
 detailed_placement
 optimize_mirroring
+
+# timing repair on legal places, so that legalizing moves nothing on the repaired paths
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 check_placement
 
 estimate_parasitics -placement
