@@ -2,10 +2,10 @@ set top kimberley_mic
 set blocks {mic_sector mic_extrap}
 
 # partition outlines, as in their own settings
-set sector_width 140.0
-set sector_height 290.0
-set extrap_width 75.0
-set extrap_height 170.0
+set sector_width 120.5
+set sector_height 281.5
+set extrap_width 51.7
+set extrap_height 118.5
 
 # outline: a 48 um strip along the south edge, the partitions in a row above it
 set edge 5.0
@@ -16,7 +16,7 @@ set sector_x0 [expr {$edge + $extrap_width + $gap}]
 set die_width [expr {$sector_x0 + 4 * $sector_width + 3 * $gap + $edge + 2.0}]
 set die_height [expr {$partition_y + $sector_height + $gap}]
 set core_margin 1.08
-set utilization_target 0.63
+set utilization_target {}
 set utilization_max 0.75
 
 # partitions placed as blocks
@@ -46,7 +46,8 @@ lappend pin_groups {top M5 {ring_* test_* scan_*}}
 set scan_side {top M5}
 set scan_in_ports {}
 set scan_out_ports {}
-for {set chain 0} {$chain < 22} {incr chain} {
+# the top's own chains (TOP_CHAINS) come first
+for {set chain 0} {$chain < 23} {incr chain} {
   lappend scan_in_ports "scan_in\[$chain\]"
   lappend scan_out_ports "scan_out\[$chain\]"
 }

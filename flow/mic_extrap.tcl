@@ -2,8 +2,8 @@ set top mic_extrap
 set blocks {}
 
 # outline
-set die_width 75.0
-set die_height 170.0
+set die_width 51.7
+set die_height 118.5
 set core_margin 1.08
 set utilization_target 0.63
 set utilization_max 0.75
@@ -26,8 +26,8 @@ set macro_site(1) [list [expr {$macro_edge + $macro_width + $channel}] $macro_y 
 set clock_pin core_clk
 set pin_groups {
   {bottom M5 {lane_* ovl_* frame core_rst}}
-  {left M4 {ring_in_* ring_clk ring_rst} {1.5 60.0}}
-  {right M4 {ring_out_*} {1.5 60.0}}
+  {left M4 {ring_in_* ring_clk ring_rst} {1.5 28.0}}
+  {right M4 {ring_out_*} {1.5 28.0}}
   {top M5 {test_* scan_en}}
 }
 set scan_side {top M5}

@@ -2,8 +2,8 @@ set top mic_sector
 set blocks {}
 
 # outline
-set die_width 140.0
-set die_height 290.0
+set die_width 120.5
+set die_height 281.5
 set core_margin 1.08
 set utilization_target 0.63
 set utilization_max 0.75
@@ -16,7 +16,7 @@ set macro_height 84.0
 set macro_halo 2.0
 set macro_edge 2.0
 set channel [expr {($die_width - 2 * $macro_edge - 4 * $macro_width) / 2}]
-set band 30.0
+set band 21.5
 set row_gap 2.5
 set slot_x [list $macro_edge \
   [expr {$macro_edge + $macro_width + $channel}] \
@@ -34,8 +34,8 @@ for {set bank 0} {$bank < 12} {incr bank} {
 set clock_pin core_clk
 set pin_groups {
   {bottom M5 {str_* lane_* res_* frame sector_id* core_rst}}
-  {left M4 {ring_in_* ring_clk ring_rst} {1.5 28.0}}
-  {right M4 {ring_out_*} {1.5 28.0}}
+  {left M4 {ring_in_* ring_clk ring_rst} {1.5 19.0}}
+  {right M4 {ring_out_*} {1.5 19.0}}
   {top M5 {test_* scan_en}}
 }
 set scan_side {top M5}
