@@ -122,7 +122,7 @@ foreach inst [$block getInsts] {
 }
 report [expr {$intruders == 0}] macro_halo "$intruders cells within $macro_halo um of a macro $example"
 
-# pins: side, layer and range
+# pins: side, layer and range, within the 0.048 um track pitch that pins snap to
 proc pin_side {bterm} {
   set die [[ord::get_db_block] getDieArea]
   foreach bpin [$bterm getBPins] {
@@ -181,7 +181,7 @@ foreach bterm [$block getBTerms] {
   set ok [expr {$side eq $want_side && $layer eq $want_layer}]
   if {$ok && $range ne ""} {
     lassign $range low high
-    set ok [expr {$position >= $low - 0.001 && $position <= $high + 0.001}]
+    set ok [expr {$position >= $low - 0.05 && $position <= $high + 0.05}]
   }
   if {!$ok} {
     report 0 pin/$name "placed $side $layer at $position, settings $want_side $want_layer $range"
@@ -316,9 +316,10 @@ foreach bterm [$block getBTerms] {
     }
     set found [readers [[$inst findITerm QN] getNet]]
     set step [lsearch -inline -index 0 $found si]
-    set port [lsearch -inline -index 0 $found port]
-    if {$step eq "" && $port ne ""} {
-      set end [[lindex $port 1] getName]
+    foreach port [lsearch -inline -all -index 0 $found port] {
+      if {$step eq "" && ($end eq "" || [matches $scan_out_ports [[lindex $port 1] getName]])} {
+        set end [[lindex $port 1] getName]
+      }
     }
   }
   if {$length == 0} {
@@ -396,7 +397,7 @@ if {[dict size $depths] > 0} {
   set over 0
   set spread {}
   foreach count [lsort -integer [dict keys $depths]] {
-    lappend spread "$count cells: [dict get $depths $count]"
+    lappend spread "[expr {$count < 99 ? $count : {over 5}}] cells: [dict get $depths $count]"
     if {$count > 1} {
       incr over [dict get $depths $count]
     }
