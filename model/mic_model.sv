@@ -24,14 +24,15 @@ module mic_model
   output logic [15:0]   pred_ring_data
 );
 
-  // The specification leaves the ring-to-core transfer time open. A register
-  // written on the ring is taken to be in use at the core within 40 ring
-  // cycles (two handshakes, the ring and a frame, with margin); until then
-  // results may show either value.
+  // the ring-to-core transfer has no stated bound, so a register written on
+  // the ring is taken to be in use at the core within 40 ring cycles, which
+  // covers two handshakes, the ring and a frame with margin. until then a
+  // result may show either value.
   localparam real CFG_BOUND_NS = 800.0;
 
-  // Reset reaches the flops 1 to 6 edges after the pin falls (the synchronizer
-  // may clear asynchronously) and leaves them 4 to 6 edges after it rises.
+  // reset reaches the flops 1 to 6 edges after the pin falls, because the
+  // synchronizer may clear asynchronously, and leaves them 4 to 6 edges after
+  // the pin rises
   localparam int ASSERT_EARLY = 1;
   localparam int ASSERT_LATE = 6;
   localparam int RELEASE_EARLY = 4;
@@ -177,7 +178,7 @@ module mic_model
   longint       error_unknown[2][$];
   longint       error_clear[2];
 
-  // status observations: cycle a read left the ring, and when it entered
+  // status reads seen: the cycle a read left the ring, and when it entered
   longint       ready_seen [6];
   longint       ready_entered [6];
 
@@ -212,7 +213,7 @@ module mic_model
     return longint'(count * ring_period / core_period) + 3;
   endfunction
 
-  // defaults from the interface specification
+  // register defaults
   function automatic logic [127:0] sector_word(input int q);
     return {101'b0, reg_mip[q], reg_iso_hi[q], reg_iso_lo[q]};
   endfunction
@@ -1183,9 +1184,9 @@ module mic_model
     if (write_pending == YES || (in_reset && sure && write_pending == FREE)) begin
       load_error = YES;
     end else if (in_reset && sure) begin
-      // The specification can be read either way for a write that finds the
-      // core side in reset with nothing pending: dropped, or held until the
-      // core side is back. Both outcomes are accepted until the next write.
+      // a write that finds the core side in reset with nothing pending may be
+      // dropped or held until the core side is back, so both outcomes are
+      // accepted until the next write of the entry
       load_error = (load_error == YES) ? YES : FREE;
       write_pending = FREE;
       write_pending_t = cycle;
@@ -1533,7 +1534,7 @@ module mic_model
     pred_ring_data <= guess(ring_pipe[(ring_cycle + 1 + PIPE - 7) % PIPE]);
   end
 
-  // the loopback stand-in needs some value for status reads
+  // a plausible status word for the predicted ring output
   function automatic logic [15:0] guess(input ring_word_t w);
     if (w.known || !w.is_read) begin
       return w.data;

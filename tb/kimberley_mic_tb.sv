@@ -835,7 +835,7 @@ module kimberley_mic_tb;
       for (int q = 0; q < 4; q++) begin
         int shared = any_entry();
         int phi = 16 * q + 2 + $urandom_range(9);
-        bool_order(frame, q, k % 2, phi, shared);
+        overlap_pair(frame, q, k % 2, phi, shared);
       end
       wait_frame_start();
     end
@@ -860,7 +860,7 @@ module kimberley_mic_tb;
     expect_count("results without overlap", model.res_processed - model.res_overlap, 6 * 7);
   endtask
 
-  function automatic void bool_order(input longint frame, input int q, input int order, input int phi, input int entry);
+  function automatic void overlap_pair(input longint frame, input int q, input int order, input int phi, input int entry);
     int first = 4 * q;
     plan_muon(frame, first + order, phi, entry);
     plan_muon(frame, first + 1 - order, phi + 3, entry);
@@ -1096,6 +1096,29 @@ module kimberley_mic_tb;
     expect_count("results with the new values", model.res_processed - processed_before, 16 * 50);
   endtask
 
+  // register map corners: ignored values, masked bits, unmapped addresses, node 7 reads
+  task automatic register_map();
+    ring_write(0, 'h010, 16'd0);
+    ring_write(0, 'h010, 16'd19);
+    expect_register(0, 'h010, 16'hffff, 16'(mu_delay_value), "mu_delay keeps its value for 0 and 19");
+    ring_write(0, 'h000, 16'h0005);
+    expect_register(0, 'h000, 16'hffff, 16'h0000, "NODE_ID is read-only");
+    expect_register(0, 'h001, 16'hffff, 16'h0000, "COMMAND reads 0");
+    expect_register(2, 'h123, 16'hffff, 16'h0000, "unmapped address");
+    ring_write(3, 'h031, 16'hff00);
+    expect_register(3, 'h031, 16'hffff, 16'h0000, "ISO_THRESHOLD_HI keeps bits 7:0");
+    ring_write(5, 'h032, 16'hfff8);
+    expect_register(5, 'h032, 16'hffff, 16'h0000, "MIP_MIN_LAYERS keeps bits 2:0");
+    ring_write(7, 'h032, 16'h0004);
+    ring_write(7, 'h031, 16'h0000);
+    for (int node = 2; node < NODES; node++) begin
+      expect_register(node, 'h032, 16'hffff, 16'h0004, "broadcast write");
+    end
+    void'(ring_read_start(7, 'h000));
+    void'(ring_read_start(6, 'h002));
+    ring_sync();
+  endtask
+
   task automatic test_no_data();
     int no_data_before;
     mu_delay_value = 1 + $urandom_range(5);
@@ -1106,6 +1129,7 @@ module kimberley_mic_tb;
     no_data_before = model.res_no_data;
     run_traffic(mu_delay_value + 6);
     expect_count("no-data before the table load", model.res_no_data - no_data_before, 16 * 4);
+    register_map();
     set_loaded(1);
     run_traffic(mu_delay_value + 14);
 
