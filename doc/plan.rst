@@ -541,8 +541,8 @@ reset.
 Floorplan
 ---------
 
-The outline is about 695 by 360 um, long edge south. Origins are at the
-south-west die corner.
+The outline is 593.7 by 351.5 um, long edge south, and follows from the
+partition outlines derived below. Origins are at the south-west die corner.
 
 .. list-table::
    :header-rows: 1
@@ -553,34 +553,159 @@ south-west die corner.
      - contents
    * - top strip
      - y = 5 to 53 um, full width
-     - 685 x 48 um
+     - 583.7 x 48 um
      - calorimeter pin registers, stream builders, edge links, lane bus,
        result bus, merge, muon and result registers at the west end
    * - ``u_extrap``
      - x = 5, y = 58
-     - 75 x 170 um
-     - two macros facing a logic channel
+     - 51.7 x 118.5 um
+     - two macros facing a logic channel, logic band below them
    * - top north-west
      - above ``u_extrap``
-     - 75 x 115 um
+     - 51.7 x 175 um
      - ring node, reset synchronizers, test control
    * - ``u_sector0`` to ``u_sector3``
-     - x = 92, 244, 396, 548; y = 58
-     - 140 x 290 um each, 12 um channels
+     - x = 68.7, 201.2, 333.7, 466.2; y = 58
+     - 120.5 x 281.5 um each, 12 um channels
      - three rows of four macros
 
 A sector row holds two layers: [even bank, MY] [channel] [odd bank, R0]
 [even bank, MY] [channel] [odd bank, R0]. Each layer's two banks face one
-logic channel of about 33 um, and the middle pair is back to back. A band
-of about 30 um at the sector's south edge holds the stream and lane
-registers, the cross-layer sums and the results. Macro pins are on the left
-edge in M4, so only R0 and MY are used.
+logic channel of 24.8 um, and the middle pair is back to back. Bank k lies
+in row k div 4 (row 0 at the south) and column k mod 4. The rows are 2.5 um
+apart and 3 um from the north edge, and the outer macros are 2 um from the
+west and east edges. A band of 21.5 um at the sector's south edge holds the
+stream and lane registers, the cross-layer sums and the results. Macro pins
+are on the left edge in M4, so only R0 and MY are used.
 
-Partition utilization is 63% of the area left after macros and halos:
-a sector has 140 x 290 = 40,600 um2, of which 16,850 um2 are macros.
+In ``u_extrap`` both macros lie 3 um below the north edge, charge 0 (MY) at
+the west and charge 1 (R0) at the east, facing a channel of 14.3 um. The
+band of 31.5 um below them holds the lookup, window and overlap logic.
+
+Every macro and partition has a halo of 2 um without rows. Macro y
+coordinates are multiples of 0.048 um, so that the M4 pins sit on tracks.
+
+Pins lie on these edges and layers. North and south pins are on M5, west
+and east pins on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - ports
+   * - ``mic_sector``
+     - south
+     - ``core_clk`` (at the centre), ``core_rst``, ``sector_id``,
+       ``frame``, ``str_*``, ``lane_*``, ``res_*``
+   * - ``mic_sector``
+     - west, y = 1.5 to 19 um
+     - ``ring_clk``, ``ring_rst``, ``ring_in_*``
+   * - ``mic_sector``
+     - east, y = 1.5 to 19 um
+     - ``ring_out_*``
+   * - ``mic_sector``
+     - north
+     - ``scan_*`` in index order from west to east, ``test_*``
+   * - ``mic_extrap``
+     - south
+     - ``core_clk`` (at the centre), ``core_rst``, ``frame``,
+       ``lane_mu_*``, ``lane_*``, ``ovl_*``
+   * - ``mic_extrap``
+     - west, y = 1.5 to 28 um
+     - ``ring_clk``, ``ring_rst``, ``ring_in_*``
+   * - ``mic_extrap``
+     - east, y = 1.5 to 28 um
+     - ``ring_out_*``
+   * - ``mic_extrap``
+     - north
+     - ``scan_*`` in index order from west to east, ``test_*``
+   * - ``kimberley_mic``
+     - south
+     - ``core_clk`` (at the centre), ``cal_data[384q +: 384]`` under
+       ``u_sector``\ q, ``cal_valid``, ``cal_frame`` and ``core_rst_n``
+       within 40 um of the centre
+   * - ``kimberley_mic``
+     - west, y = 5 to 53 um
+     - ``mu_*``, ``res_*``
+   * - ``kimberley_mic``
+     - north
+     - ``ring_*``, ``test_*``, ``scan_*`` (the top's own chains in index
+       order from west to east)
 
 Routing layers: partitions M1 to M6, with power pins on M6; the top to M7
 (over partitions, M7 only) with its mesh on M8 and M9.
+
+Partition outlines
+~~~~~~~~~~~~~~~~~~
+
+Partition utilization is 63% of the area left after macros and halos,
+counted as the area of the placement rows once they are cut at the halos.
+The outlines keep the shapes above. The core sits 1.08 um inside the die,
+and the outer macros are 2 um from the die edge, so no rows lie beside
+them. With macro width w = 16.72 um, macro height h = 84 um, channel c and
+band b, a sector measures
+
+.. code-block:: text
+
+   W = 4 + 4w + 2c
+   H = b + 3h + 8
+
+and its rows lie in the band and the two channels:
+
+.. code-block:: text
+
+   A = (W - 2.16)(b - 3.08) + 2(c - 4)(H - b + 0.92)
+
+The extrapolation partition has one channel and one macro row:
+
+.. code-block:: text
+
+   W = 4 + 2w + c
+   H = b + h + 3
+   A = (W - 2.16)(b - 3.08) + (c - 4)(H - b + 0.92)
+
+The first outlines (a sector of 140 x 290 um with c = 34.6 um and b = 30 um,
+and 75 x 170 um with c = 37.6 um and b = 83 um for ``u_extrap``) leave
+19,615 um2 and 8,750 um2 of rows. Channel and band are
+scaled by one factor, so that the shape stays, until the synthesized cells
+fill 63% of A. The cell areas are those of the netlists synthesized from
+the RTL at commit 6ff8984, with scan flops not yet swapped in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - cell area
+     - scale
+     - c
+     - b
+     - outline
+     - rows
+     - utilization
+   * - ``mic_sector``
+     - 8,209 um2
+     - 0.718
+     - 24.8 um
+     - 21.5 um
+     - 120.5 x 281.5 um
+     - 13,003 um2
+     - 63.1%
+   * - ``mic_extrap``
+     - 1,445 um2
+     - 0.379
+     - 14.3 um
+     - 31.5 um
+     - 51.7 x 118.5 um
+     - 2,299 um2
+     - 62.8%
+
+The top follows. Its width is 5 + 51.7 + 12 + 4 x 120.5 + 3 x 12 + 7 =
+593.7 um, and its height 5 + 48 + 5 + 281.5 + 12 = 351.5 um. The strip keeps
+its 48 um, which the routing of its buses sets, not its cell area.
+
+Scan flops and placement repair add about ten points, so a placed partition
+must stay at or below 75% of its rows.
 
 Clocks and power
 ----------------
