@@ -22,7 +22,7 @@ set macro_y [expr {round(($die_height - $north_gap - $macro_height) / 0.048) * 0
 set macro_site(0) [list $macro_edge $macro_y MY]
 set macro_site(1) [list [expr {$macro_edge + $macro_width + $channel}] $macro_y R0]
 
-# pins: side, layer, ports; core_clk goes to the middle of the south edge
+# pins by side and layer, core_clk in the middle of the south edge
 set clock_pin core_clk
 set pin_groups {
   {bottom M5 {lane_* ovl_* frame core_rst}}

@@ -30,7 +30,7 @@ for {set bank 0} {$bank < 12} {incr bank} {
   set macro_site($bank) [list $x $y $orient]
 }
 
-# pins: side, layer, ports; core_clk goes to the middle of the south edge
+# pins by side and layer, core_clk in the middle of the south edge
 set clock_pin core_clk
 set pin_groups {
   {bottom M5 {str_* lane_* res_* frame sector_id* core_rst}}

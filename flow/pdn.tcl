@@ -31,7 +31,7 @@ if {$supply_top_layer eq "M9"} {
 }
 
 # SRAM supply pins on M4, joined to the M5 straps
-if {$macro_master in $blocks || [llength $blocks] == 0} {
+if {[llength $blocks] == 0} {
   define_pdn_grid -name srams -macro -cells $macro_master -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
   add_pdn_connect -grid srams -layers {M4 M5}
 }
