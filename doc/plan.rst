@@ -818,6 +818,6 @@ Each scan chain holds one clock. The ``ring_clk`` flops of a level fill its
 lowest-numbered chains: one chain in each sector and in the top, and two in
 ``u_extrap``, whose 467 ring flops do not fit one chain of 450. At the block
 pins the top's own chains come first, then those of ``u_extrap`` and of the
-sectors in order, so chains 0, 23, 24, 31, 61, 91 and 121 of the 151 carry
+sectors in order, so chains 0, 23, 24, 31, 65, 99 and 133 of the 167 carry
 ``ring_clk``.
 The constraints of every level assume this order.
