@@ -553,6 +553,29 @@ module mic_model
     return state;
   endfunction
 
+  // whether a muon belongs to its crossing: a muon whose result is lost in
+  // flight still held its lane and took part in the overlap test
+  function automatic int member_state(input muon_t m);
+    int state = YES;
+    if (m.ignored) begin
+      return NO;
+    end
+    if (m.reset_drop == FREE) begin
+      state = FREE;
+    end
+    foreach (bists[i]) begin
+      longint command = bists[i].command;
+      longint done_t = bists[i].done_seen;
+      if (m.n >= command + bound_cycles() && m.n <= command + BIST_MIN_CYCLES) begin
+        return NO;
+      end
+      if (m.n >= command && (done_t == NEVER || m.n <= done_t + SETTLE_CYCLES)) begin
+        state = FREE;
+      end
+    end
+    return state;
+  endfunction
+
   // end of the replay after a reset, from the status reads that saw cfg_ready
   function automatic longint ready_after(input longint release_t);
     longint latest = -1;
@@ -575,11 +598,11 @@ module mic_model
     for (int i = 0; i < fr_muons[slot]; i++) begin
       muon_t other = muon[fr_muon_n[slot][i] % MUONS];
       if (other.n < m.n && other.data[5:4] == m.data[5:4]) begin
-        int dropped = drop_state(other);
-        if (dropped == NO) begin
+        int member = member_state(other);
+        if (member == YES) begin
           sure++;
         end
-        if (dropped != YES) begin
+        if (member != NO) begin
           maybe++;
         end
       end
@@ -693,8 +716,8 @@ module mic_model
     centres_t mine = centres(entry, m.data);
     for (int i = 0; i < fr_muons[slot]; i++) begin
       muon_t other = muon[fr_muon_n[slot][i] % MUONS];
-      int dropped = drop_state(other);
-      if (other.n != m.n && dropped != YES) begin
+      int member = member_state(other);
+      if (other.n != m.n && member != NO) begin
         int lo;
         int hi;
         int llo;
@@ -710,7 +733,7 @@ module mic_model
           int p = (nd == YES) ? NO : (nd == NO) ? YES : FREE;
           part = (l == llo) ? p : ((part == p) ? p : FREE);
         end
-        if (dropped == FREE) begin
+        if (member == FREE) begin
           part = and3(part, FREE);
         end
         candidates(TABLE, other_entry, 0, other.n, lo, hi);
@@ -1076,11 +1099,13 @@ module mic_model
       end
     end
 
+    // the crossing whose marker aligns the counter may be stored or not
     if (!aligned) begin
       if (cal_frame) begin
         aligned = 1;
         phase = 0;
         start_frame();
+        fr_fuzzy[frame_slot(frame_index)] = 1;
       end
     end else if (realign_now) begin
       clear_t c;
@@ -1094,6 +1119,7 @@ module mic_model
       c.inside_hi = NEVER;
       clears.push_back(c);
       start_frame();
+      fr_fuzzy[frame_slot(frame_index)] = 1;
     end else begin
       phase++;
       if (phase == FRAME_CYCLES) begin

@@ -563,6 +563,8 @@ module kimberley_mic_tb;
     repeat (4) @(posedge ring_clk);
     for (int node = 0; node < NODES; node++) begin
       expect_register(node, 'h000, 16'hffff, 16'(node), "node number");
+      expect_register(node, 'h002, 16'h0003, 16'h0000, "BIST done and busy reset values");
+      expect_register(node, 'h003, 16'hffff, 16'h0000, "BIST_FAIL reset value");
     end
     expect_register(0, 'h010, 16'h001f, 16'd1, "mu_delay reset value");
     expect_register(1, 'h029, 16'h0001, 16'd0, "tables_loaded reset value");
@@ -1031,7 +1033,9 @@ module kimberley_mic_tb;
     end
     ring_flush();
     repeat (4) @(posedge ring_clk);
-    @(negedge core_clk);
+    while (src_phase != 4) begin
+      @(negedge core_clk);
+    end
     core_rst_n = 1;
     quiet_to = cycle + 12;
     expect_register(1, 'h004, 16'h0001, 16'h0001, "load_error after writes in core reset");
