@@ -179,7 +179,7 @@ module kimberley_mic_tb;
     if (source_on) begin
       cal_frame <= markers_on && (plan_marker[slot] == src_phase || plan_extra_marker[slot] == src_phase);
       cal_valid <= (src_phase < 32) ? (plan_valid_low[slot] != src_phase) : ($urandom_range(3) != 0);
-      cal_data <= (plan_kind[slot] == 1) ? {1536{1'b1}} : (plan_kind[slot] == 2) ? '0 : random_beat();
+      cal_data <= (plan_kind[slot] == 1) ? {1536{1'b1}} : random_beat();
     end else begin
       cal_frame <= 0;
       cal_valid <= 0;
@@ -256,10 +256,6 @@ module kimberley_mic_tb;
     plan_mu_valid[slot][phase] = 1;
     plan_mu_data[slot][phase] = muon_word(phi, entry);
     plan_has_muons[slot] = 1;
-  endfunction
-
-  function automatic void plan_silence(input longint frame);
-    plan_has_muons[int'(frame % PLAN)] = 1;
   endfunction
 
   task automatic wait_cycles(input int count);
