@@ -37,4 +37,17 @@ equiv: $(PARTITIONS:%=equiv-%)
 $(PARTITIONS:%=equiv-%): equiv-%: $$(call equiv_netlist,$$*)
 	$(EQUIV_RUN) $* $< build/$*/synth/stages build/$*/equiv $(call rtl_files,$*)
 
-ci: synth equiv
+# function checks of the sign-off command: the bench at every level, mutants once for all modules at the top
+SIGNOFF = signoff
+function_checks_kimberley_mic = lock,design,bench,mutants
+function_checks_mic_sector = lock,design,bench
+function_checks_mic_extrap = lock,design,bench
+
+.PHONY: function $(LEVELS:%=function-%)
+function: $(LEVELS:%=function-%)
+
+$(LEVELS:%=function-%): function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(function_checks_$*) --out build/signoff/$*.function
+
+# the whole CI run: function checks, synthesis, the layout flow at every level, equivalence
+ci: function synth flow-ci equiv
