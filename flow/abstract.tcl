@@ -4,7 +4,8 @@ open_stage 8_detail
 
 # the timing view is written without the port drivers, which would be counted into every arc
 set source [open $sdc]
-set view_sdc $out/abstract.sdc
+set view ${level}_[string tolower $corner]
+set view_sdc $out/$view.sdc
 set target [open $view_sdc w]
 foreach line [split [read $source] \n] {
   if {![regexp {^\s*set_driving_cell} $line]} {
@@ -17,5 +18,8 @@ read_sdc $view_sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $out/$level.lef
-write_timing_model -library_name ${level}_ss $out/${level}_ss.lib
+# one corner a session, so that each view keeps its own clock to output
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}
+write_timing_model -library_name $view $out/$view.lib

@@ -1,7 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
-set root [file dirname $flow_dir]
 set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_OUT)
+set build [file dirname [file dirname $out]]
 set platform $::env(PLATFORM_DIR)
 set netlist $::env(FLOW_NETLIST)
 set sdc $::env(FLOW_SDC)
@@ -21,21 +21,26 @@ foreach vt {L R SL} {
 }
 lappend cell_lefs $platform/lef/fakeram_256x128.lef
 foreach block $blocks {
-  lappend cell_lefs $root/build/$block/place/$block.lef
+  lappend cell_lefs $build/$block/place/$block.lef
 }
 
 # the first library read sets the units, so ps and fF come from the cells
+# The flow runs at SS. The partitions' views for the other corners are written one corner a session.
+set corner SS
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner [string toupper $::env(FLOW_CORNER)]
+}
 set libs {}
 foreach vt {LVT RVT SLVT} {
-  lappend libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  lappend libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  lappend libs $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  lappend libs $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  lappend libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  lappend libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  lappend libs $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  lappend libs $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
 }
 lappend libs $platform/lib/NLDM/fakeram_256x128.lib
 foreach block $blocks {
-  lappend libs $root/build/$block/place/${block}_ss.lib
+  lappend libs $build/$block/place/${block}_[string tolower $corner].lib
 }
 
 # scan flops stay free, so that repair can size them

@@ -2,10 +2,13 @@ PNR ?= openroad
 PNR_THREADS ?= 4
 IMAGE_TOOL ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# placed designs go to FLOW_BUILD/LEVEL/place, so that a clean run can go beside the usual one
+FLOW_BUILD ?= build
 
 FLOW_LEVELS := mic_sector mic_extrap kimberley_mic
 FLOW_PARTITIONS := mic_sector mic_extrap
 FLOW_MODES := func bist shift
+FLOW_VIEW_CORNERS := ss tt ff
 FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_taps 6_scan 7_global 8_detail
 
 flow_script_1_floorplan := floorplan
@@ -32,14 +35,14 @@ $(foreach level,$(FLOW_LEVELS),\
   $(eval NETLIST_$(level) ?= build/$(level)/synth/synth.v)\
   $(eval SDC_$(level) ?= constraints/$(level)/func.sdc))
 flow_views_kimberley_mic := $(foreach block,$(FLOW_PARTITIONS),\
-  build/$(block)/place/$(block).lef build/$(block)/place/$(block)_ss.lib)
+  $(FLOW_BUILD)/$(block)/place/$(block).lef $(FLOW_BUILD)/$(block)/place/$(block)_ss.lib)
 
-flow_env = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1)/place PLATFORM_DIR=$(PLATFORM_DIR) \
+flow_env = FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1)/place PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1))
 flow_run = $(flow_env) $(PNR) -threads $(PNR_THREADS) -no_init -exit
 
 flow_inputs = flow/flow.mk flow/common.tcl flow/$(1).tcl flow/$(flow_script_$(2)).tcl \
-  $(if $(flow_previous_$(2)),build/$(1)/place/$(flow_previous_$(2)).odb,$(flow_views_$(1))) \
+  $(if $(flow_previous_$(2)),$(FLOW_BUILD)/$(1)/place/$(flow_previous_$(2)).odb,$(flow_views_$(1))) \
   $(if $(filter 1_floorplan 2_macros 3_pins 4_pdn 5_taps,$(2)),,$(SDC_$(1)))
 
 .PHONY: FORCE
@@ -49,7 +52,7 @@ FORCE:
 # when the checksums differ, so its date follows the content and not the files' dates.
 # The netlist is summed but is no prerequisite, so placing never starts synthesis.
 define flow_sum
-build/$(1)/place/$(2).sum: $(3) FORCE
+$(FLOW_BUILD)/$(1)/place/$(2).sum: $(3) FORCE
 	@mkdir -p $$(@D)
 	@md5sum $(3) $(4) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -58,11 +61,11 @@ endef
 define flow_stage
 $(call flow_sum,$(1),$(2),$(call flow_inputs,$(1),$(2)),$(if $(flow_previous_$(2)),,$(NETLIST_$(1))))
 
-build/$(1)/place/$(2).odb: build/$(1)/place/$(2).sum
-	$$(call flow_run,$(1)) -log build/$(1)/place/$(2).log flow/$(flow_script_$(2)).tcl
+$(FLOW_BUILD)/$(1)/place/$(2).odb: $(FLOW_BUILD)/$(1)/place/$(2).sum
+	$$(call flow_run,$(1)) -log $(FLOW_BUILD)/$(1)/place/$(2).log flow/$(flow_script_$(2)).tcl
 
 .PHONY: $(1)-$(flow_script_$(2))
-$(1)-$(flow_script_$(2)): build/$(1)/place/$(2).odb
+$(1)-$(flow_script_$(2)): $(FLOW_BUILD)/$(1)/place/$(2).odb
 endef
 
 $(foreach level,$(FLOW_LEVELS),\
@@ -73,66 +76,68 @@ $(foreach level,$(FLOW_LEVELS),\
 .PHONY: place $(addsuffix -place,$(FLOW_LEVELS))
 place: $(addsuffix -place,$(FLOW_LEVELS))
 $(foreach level,$(FLOW_LEVELS),\
-  $(eval $(level)-place: build/$(level)/place/8_detail.odb))
+  $(eval $(level)-place: $(FLOW_BUILD)/$(level)/place/8_detail.odb))
 
-# partition views for the top
+# partition views for the top, one corner a session; the LEF comes with the slow view
 define flow_abstract
-$(call flow_sum,$(1),abstract,$(call flow_inputs,$(1),abstract) $(SDC_$(1)))
+$(call flow_sum,$(1),abstract_$(2),$(call flow_inputs,$(1),abstract) $(SDC_$(1)))
 
-build/$(1)/place/$(1).lef build/$(1)/place/$(1)_ss.lib &: build/$(1)/place/abstract.sum
-	$$(call flow_run,$(1)) -log build/$(1)/place/abstract.log flow/abstract.tcl
-
-.PHONY: $(1)-abstract
-$(1)-abstract: build/$(1)/place/$(1).lef
+$(FLOW_BUILD)/$(1)/place/$(1)_$(2).lib $(if $(filter ss,$(2)),$(FLOW_BUILD)/$(1)/place/$(1).lef) &: $(FLOW_BUILD)/$(1)/place/abstract_$(2).sum
+	FLOW_CORNER=$(2) $$(call flow_run,$(1)) -log $(FLOW_BUILD)/$(1)/place/abstract_$(2).log flow/abstract.tcl
 endef
-$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_abstract,$(level))))
+$(foreach level,$(FLOW_PARTITIONS),\
+  $(foreach corner,$(FLOW_VIEW_CORNERS),\
+    $(eval $(call flow_abstract,$(level),$(corner)))))
+.PHONY: $(addsuffix -abstract,$(FLOW_PARTITIONS))
+$(foreach level,$(FLOW_PARTITIONS),\
+  $(eval $(level)-abstract: $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_BUILD)/$(level)/place/$(level)_$(corner).lib)))
 
 # placed timing in every mode
 define flow_timing
 $(call flow_sum,$(1),timing_$(2),flow/flow.mk flow/common.tcl flow/$(1).tcl flow/timing.tcl \
-  build/$(1)/place/8_detail.odb constraints/$(1)/$(2).sdc)
+  $(FLOW_BUILD)/$(1)/place/8_detail.odb constraints/$(1)/$(2).sdc)
 
-build/$(1)/place/timing_$(2).rpt: build/$(1)/place/timing_$(2).sum
+$(FLOW_BUILD)/$(1)/place/timing_$(2).rpt: $(FLOW_BUILD)/$(1)/place/timing_$(2).sum
 	$$(call flow_env,$(1)) FLOW_MODE=$(2) FLOW_SDC=constraints/$(1)/$(2).sdc \
-	  $(PNR) -threads $(PNR_THREADS) -no_init -exit -log build/$(1)/place/timing_$(2).log flow/timing.tcl
+	  $(PNR) -threads $(PNR_THREADS) -no_init -exit -log $(FLOW_BUILD)/$(1)/place/timing_$(2).log flow/timing.tcl
 endef
 $(foreach level,$(FLOW_LEVELS),\
   $(foreach mode,$(FLOW_MODES),\
     $(eval $(call flow_timing,$(level),$(mode)))))
 .PHONY: $(addsuffix -timing,$(FLOW_LEVELS))
 $(foreach level,$(FLOW_LEVELS),\
-  $(eval $(level)-timing: $(foreach mode,$(FLOW_MODES),build/$(level)/place/timing_$(mode).rpt)))
+  $(eval $(level)-timing: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$(level)/place/timing_$(mode).rpt)))
 
 # layout picture, drawn from the placed DEF
 .PHONY: $(addsuffix -image,$(FLOW_LEVELS))
 $(foreach level,$(FLOW_LEVELS),\
-  $(eval $(level)-image: build/$(level)/place/8_detail.odb ; \
+  $(eval $(level)-image: $(FLOW_BUILD)/$(level)/place/8_detail.odb ; \
     $(call flow_env,$(level)) QT_QPA_PLATFORM=offscreen \
-      $(IMAGE_TOOL) -no_init -exit -log build/$(level)/place/image.log flow/image.tcl))
+      $(IMAGE_TOOL) -no_init -exit -log $(FLOW_BUILD)/$(level)/place/image.log flow/image.tcl))
 
 # floorplan and scan rules on the placed design
 .PHONY: $(addsuffix -check,$(FLOW_LEVELS)) check-cases
 $(foreach level,$(FLOW_LEVELS),\
-  $(eval $(level)-check: build/$(level)/place/8_detail.odb ; \
-    $(call flow_env,$(level)) CHECK_DEF=build/$(level)/place/placed.def CHECK_OUTLINE_DEF=build/$(level)/place/2_macros.def \
+  $(eval $(level)-check: $(FLOW_BUILD)/$(level)/place/8_detail.odb ; \
+    $(call flow_env,$(level)) CHECK_DEF=$(FLOW_BUILD)/$(level)/place/placed.def CHECK_OUTLINE_DEF=$(FLOW_BUILD)/$(level)/place/2_macros.def \
       CHECK_LIMITS=signoff/$(level).limits.toml \
       $(PNR) -threads $(PNR_THREADS) -no_init -exit flow/check_floorplan.tcl))
 
 # the check must fail on a bad layout, with exactly the failures listed beside it
 check-cases:
-	@mkdir -p build/cases
+	@mkdir -p $(FLOW_BUILD)/cases
 	@for case in tests/cases/floorplan_*; do \
 	  name=$$(basename $$case); \
-	  FLOW_LEVEL=$$name FLOW_OUT=build/cases/$$name PLATFORM_DIR=$(PLATFORM_DIR) FLOW_NETLIST=none \
+	  FLOW_LEVEL=$$name FLOW_OUT=$(FLOW_BUILD)/cases/$$name PLATFORM_DIR=$(PLATFORM_DIR) FLOW_NETLIST=none \
 	    FLOW_SDC=$$case/func.sdc FLOW_SETTINGS=$$case/settings.tcl CHECK_DEF=$$case/placed.def \
 	    CHECK_OUTLINE_DEF=$$case/placed.def CHECK_LIMITS=$$case/limits.toml \
-	    $(PNR) -no_init -exit flow/check_floorplan.tcl > build/cases/$$name.log 2>&1; \
+	    $(PNR) -no_init -exit flow/check_floorplan.tcl > $(FLOW_BUILD)/cases/$$name.log 2>&1; \
 	  status=$$?; \
-	  grep -o '^FAIL [^:]*' build/cases/$$name.log | sort > build/cases/$$name.found; \
-	  sort $$case/expected.txt > build/cases/$$name.expected; \
-	  if [ $$status -ne 1 ] || ! cmp -s build/cases/$$name.expected build/cases/$$name.found; then \
+	  grep -o '^FAIL [^:]*' $(FLOW_BUILD)/cases/$$name.log | sort > $(FLOW_BUILD)/cases/$$name.found; \
+	  sort $$case/expected.txt > $(FLOW_BUILD)/cases/$$name.expected; \
+	  if [ $$status -ne 1 ] || ! cmp -s $(FLOW_BUILD)/cases/$$name.expected $(FLOW_BUILD)/cases/$$name.found; then \
 	    echo "$$case: exit $$status, failures differ from the list"; \
-	    diff build/cases/$$name.expected build/cases/$$name.found; \
+	    diff $(FLOW_BUILD)/cases/$$name.expected $(FLOW_BUILD)/cases/$$name.found; \
 	    exit 1; \
 	  fi; \
 	  echo "$$case: fails as listed"; \
