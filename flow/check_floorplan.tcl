@@ -248,7 +248,7 @@ foreach clock [all_clocks] {
     dict lappend clock_of [sta::sta_to_db_inst $cell] [get_name $clock]
   }
 }
-# buffers and inverters that repair puts on a chain
+# buffers and inverters that repair puts on a chain, and the gate before scan_out
 proc single_input {inst} {
   set inputs 0
   set outputs 0
@@ -268,7 +268,7 @@ proc readers {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list si $inst]
-      } elseif {[single_input $inst]} {
+      } elseif {[single_input $inst] || [string match scan_out_gate_* [$inst getName]]} {
         foreach reader [readers_of_buffer $inst] {
           lappend found $reader
         }
@@ -290,8 +290,15 @@ proc readers_of_buffer {inst} {
   }
   return {}
 }
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc gap {one two} {
+  return [um [expr {abs([lindex $one 0] - [lindex $two 0]) + abs([lindex $one 1] - [lindex $two 1])}]]
+}
+
 set on_chain {}
-set chains 0
+set followed {}
 foreach bterm [$block getBTerms] {
   if {![matches $scan_in_ports [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
@@ -308,6 +315,10 @@ foreach bterm [$block getBTerms] {
       break
     }
     dict set on_chain $inst [$bterm getName]
+    if {$length == 0} {
+      set first $inst
+    }
+    set last $inst
     incr length
     foreach clock [expr {[dict exists $clock_of $inst] ? [dict get $clock_of $inst] : "none"}] {
       if {$clock ni $clocks} {
@@ -322,12 +333,58 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
-  if {$length == 0} {
-    continue
+  if {$length > 0} {
+    lappend followed [list $bterm $length $clocks $end $first $last]
   }
+}
+
+# chain ends against the nearest flop of their clock that is no other chain end
+# A chain must start and end within this margin of that flop, because a far end puts a long
+# wire on the scan port paths, which are timed in the function mode too.
+set end_margin 25.0
+set chain_ends {}
+foreach chain $followed {
+  lassign $chain bterm length clocks end first last
+  dict set chain_ends $first "[$bterm getName] first"
+  dict set chain_ends $last "[$bterm getName] last"
+}
+set scan_points {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && [dict exists $clock_of $inst]} {
+    set owner [expr {[dict exists $chain_ends $inst] ? [dict get $chain_ends $inst] : ""}]
+    dict lappend scan_points [lindex [dict get $clock_of $inst] 0] [list [centre [$inst getBBox]] $owner]
+  }
+}
+proc nearest {clock point end} {
+  set best 1e9
+  foreach flop [dict get $::scan_points $clock] {
+    lassign $flop place owner
+    if {$owner eq "" || $owner eq $end} {
+      set best [expr {min($best, [gap $place $point])}]
+    }
+  }
+  return $best
+}
+set chains 0
+foreach chain $followed {
+  lassign $chain bterm length clocks end first last
   incr chains
+  set name [$bterm getName]
   set ok [expr {$length <= $scan_chain_max && [llength $clocks] == 1 && [matches $scan_out_ports $end]}]
-  report $ok scan_chain/[$bterm getName] "$length flops, clocks $clocks, ends at [expr {$end eq {} ? {no port} : $end}]"
+  set ends ""
+  if {$ok} {
+    set clock [lindex $clocks 0]
+    set in_point [centre [$bterm getBBox]]
+    set out_point [centre [[$block findBTerm $end] getBBox]]
+    set in_gap [gap [centre [$first getBBox]] $in_point]
+    set out_gap [gap [centre [$last getBBox]] $out_point]
+    set in_best [nearest $clock $in_point "$name first"]
+    set out_best [nearest $clock $out_point "$name last"]
+    set ok [expr {$in_gap <= $in_best + $end_margin && $out_gap <= $out_best + $end_margin}]
+    set ends [format ", first flop %.1f um from its pin (nearest free %.1f), last %.1f um (nearest free %.1f)" \
+      $in_gap $in_best $out_gap $out_best]
+  }
+  report $ok scan_chain/$name "$length flops, clocks $clocks, ends at [expr {$end eq {} ? {no port} : $end}]$ends"
 }
 set loose 0
 set example ""

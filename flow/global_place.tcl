@@ -3,8 +3,11 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage 6_scan
 read_timing
 
-# first placement, for the flop locations
-global_placement -density $place_density
+# placement, timing driven, and legal places for the flops that the chains are stitched by
+# Flops that float over a macro in global placement are moved to a channel by legalizing, so the
+# chains are stitched on legal places, and nothing is placed again after stitching.
+global_placement -timing_driven -routability_driven -density $place_density
+detailed_placement
 
 # scan ports that nothing uses yet, port buffers included
 proc open_input {net} {
@@ -32,6 +35,10 @@ proc tied_load {load net} {
   }
   return ""
 }
+proc pin_point {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set block [ord::get_db_block]
 set ports {}
 foreach bterm [$block getBTerms] {
@@ -49,7 +56,8 @@ foreach bterm [$block getBTerms] {
   if {$first eq "" || $last eq ""} {
     continue
   }
-  lappend ports [list [string trim $index {[]}] $first $last [$bterm getName] [$scan_out_term getName]]
+  lappend ports [list [string trim $index {[]}] $first $last [$bterm getName] [$scan_out_term getName] \
+    [pin_point $bterm] [pin_point $scan_out_term]]
 }
 
 # each port's clock is that of its input delay in the SDC
@@ -125,33 +133,92 @@ foreach inst [$block getInsts] {
 }
 set second_stages [dict values $follower]
 
-# each chain takes a strip of its clock's flops in x, down its west half and up its east half,
-# so it starts and ends near the scan ports on the north edge
-set chains {}
-dict for {clock count} $chains_by_clock {
-  set flops {}
-  foreach inst [dict get $flops_by_clock $clock] {
-    if {$inst ni $second_stages} {
-      lassign [$inst getLocation] x y
-      lappend flops [list $x $y $inst]
+# chain ends
+# Each chain's last flop is the free flop of its clock nearest its scan_out pin, and its first
+# the one nearest its scan_in pin, so that the port paths stay short in every mode. The closest
+# pairs of all pins are taken first, and synchronizer stages never end a chain.
+proc pick_nearest {flops ports point} {
+  set depth [llength $ports]
+  set pairs {}
+  foreach port $ports {
+    lassign [lindex $port $point] port_x port_y
+    set distances {}
+    foreach flop $flops {
+      lassign $flop x y
+      lappend distances [list [expr {abs($x - $port_x) + abs($y - $port_y)}] $flop]
+    }
+    foreach pair [lrange [lsort -integer -index 0 $distances] 0 $depth] {
+      lappend pairs [list [lindex $pair 0] [lindex $port 0] [lindex $pair 1]]
     }
   }
-  set flops [lsort -integer -index 0 $flops]
+  set picked {}
+  set taken {}
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance index flop
+    if {![dict exists $picked $index] && ![dict exists $taken [lindex $flop 2]]} {
+      dict set picked $index $flop
+      dict set taken [lindex $flop 2] 1
+    }
+  }
+  return $picked
+}
+
+proc without {flops picked} {
+  set taken {}
+  foreach flop [dict values $picked] {
+    dict set taken [lindex $flop 2] 1
+  }
+  set left {}
+  foreach flop $flops {
+    if {![dict exists $taken [lindex $flop 2]]} {
+      lappend left $flop
+    }
+  }
+  return $left
+}
+
+# middles: a strip of the clock's other flops in x, down its west half and up its east half
+set dbu [$block getDbUnitsPerMicron]
+set chains {}
+dict for {clock count} $chains_by_clock {
+  set clock_ports [dict get $ports_by_clock $clock]
+  set free {}
+  set stages {}
+  foreach inst [dict get $flops_by_clock $clock] {
+    lassign [$inst getLocation] x y
+    if {[dict exists $follower $inst]} {
+      lappend stages [list $x $y $inst]
+    } elseif {$inst ni $second_stages} {
+      lappend free [list $x $y $inst]
+    }
+  }
+  set last_flops [pick_nearest $free $clock_ports 6]
+  set free [without $free $last_flops]
+  set first_flops [pick_nearest $free $clock_ports 5]
+  set flops [lsort -integer -index 0 [concat [without $free $first_flops] $stages]]
   set size [llength $flops]
   for {set index 0} {$index < $count} {incr index} {
+    set port [lindex $clock_ports $index]
     set strip [lrange $flops [expr {$index * $size / $count}] [expr {($index + 1) * $size / $count - 1}]]
     set half [expr {[llength $strip] / 2}]
     set down [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
     set up [lsort -integer -increasing -index 1 [lrange $strip $half end]]
+    set first [dict get $first_flops [lindex $port 0]]
+    set last [dict get $last_flops [lindex $port 0]]
     set order {}
-    foreach flop [concat $down $up] {
+    foreach flop [concat [list $first] $down $up [list $last]] {
       set inst [lindex $flop 2]
       lappend order $inst
       if {[dict exists $follower $inst]} {
         lappend order [dict get $follower $inst]
       }
     }
-    lappend chains [list $clock $order]
+    set gaps {}
+    foreach {flop point} [list $first 5 $last 6] {
+      lassign [lindex $port $point] port_x port_y
+      lappend gaps [expr {(abs([lindex $flop 0] - $port_x) + abs([lindex $flop 1] - $port_y)) / double($dbu)}]
+    }
+    lappend chains [list $clock $port $order $gaps]
   }
 }
 
@@ -164,12 +231,12 @@ proc join_net {iterm net} {
 }
 
 # stitch: scan_in, SI of each flop from QN of the one before, scan_out
-# Strips and ports of a clock both run from west to east, so they are paired in order.
-set next {}
+# Where the level names a gate, scan_out is the AND of the last QN and scan_en, which keeps the
+# RTL's tied 0 outside shift.
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
 foreach chain $chains {
-  lassign $chain clock order
-  dict incr next $clock
-  set port [lindex [dict get $ports_by_clock $clock] [dict get $next $clock]-1]
+  lassign $chain clock port order gaps
   lassign $port index previous last scan_in scan_out
   foreach inst $order {
     join_net [$inst findITerm SI] $previous
@@ -178,6 +245,15 @@ foreach chain $chains {
       set previous [odb::dbNet_create $block [$inst getName]_scan]
       [$inst findITerm QN] connect $previous
     }
+  }
+  if {$scan_out_gate ne ""} {
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$index]
+    $gate setLocation {*}[[lindex $order end] getLocation]
+    $gate setPlacementStatus PLACED
+    join_net [$gate findITerm A] $previous
+    [$gate findITerm B] connect $scan_enable
+    set previous [odb::dbNet_create $block scan_out_gate_$index]
+    [$gate findITerm Y] connect $previous
   }
   set tied [$last getNet]
   $last disconnect
@@ -188,10 +264,8 @@ foreach chain $chains {
     }
     odb::dbNet_destroy $tied
   }
-  puts "scan: chain $scan_in to $scan_out, $clock, [llength $order] flops"
+  puts [format "scan: chain %s to %s, %s, %d flops, first %.1f um from its input pin, last %.1f um from its output pin" \
+    $scan_in $scan_out $clock [llength $order] {*}$gaps]
 }
-
-# placement with the chains in, timing driven
-global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
 
 save_stage 7_global

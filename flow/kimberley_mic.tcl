@@ -63,6 +63,8 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # scan
 set scan_chain_max 450
+# scan_out stays low outside shift, because no top flop lies within reach of the north pins
+set scan_out_gate AND2x2_ASAP7_75t_L
 # the reset synchronizers stay plain flops
 set non_scan_flops {u_core_reset.u_sync.stage* u_ring_reset.u_sync.stage*}
 set sync_stages {{^(.*u_sync\w*)\.meta(.*)$} {\1.q\2}}

@@ -53,6 +53,7 @@ set layer_resistance {}
 
 # scan
 set scan_chain_max 450
+set scan_out_gate {}
 set non_scan_flops {}
 set sync_stages {{^(.*u_sync\w*)\.meta(.*)$} {\1.q\2}}
 
