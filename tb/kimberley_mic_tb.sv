@@ -166,6 +166,14 @@ module kimberley_mic_tb;
     return beat;
   endfunction
 
+  function automatic logic [1535:0] full_range_beat();
+    logic [1535:0] beat;
+    for (int i = 0; i < 48; i++) begin
+      beat[32 * i +: 32] = $urandom;
+    end
+    return beat;
+  endfunction
+
   always @(negedge core_clk) begin
     int slot;
     if (restart_frame) begin
@@ -179,7 +187,7 @@ module kimberley_mic_tb;
     if (source_on) begin
       cal_frame <= markers_on && (plan_marker[slot] == src_phase || plan_extra_marker[slot] == src_phase);
       cal_valid <= (src_phase < 32) ? (plan_valid_low[slot] != src_phase) : ($urandom_range(3) != 0);
-      cal_data <= (plan_kind[slot] == 1) ? {1536{1'b1}} : random_beat();
+      cal_data <= (plan_kind[slot] == 1) ? {1536{1'b1}} : (plan_kind[slot] == 2) ? full_range_beat() : random_beat();
     end else begin
       cal_frame <= 0;
       cal_valid <= 0;
@@ -441,12 +449,15 @@ module kimberley_mic_tb;
   endtask
 
   // table entries
-  function automatic logic [127:0] random_entry();
+  function automatic logic [127:0] random_entry(input int index);
     logic [127:0] e;
+    logic [2:0] beyond [3] = '{3'b100, 3'b101, 3'b011};
     e = {$urandom, $urandom, $urandom, $urandom};
     for (int layer = 0; layer < 6; layer++) begin
-      // bends beyond two columns are rare but must clamp
-      if ($urandom_range(7) != 0) begin
+      // one bend in four lies beyond two columns and must clamp
+      if ((index + layer) % 4 == 0) begin
+        e[6 * layer +: 3] = beyond[$urandom_range(2)];
+      end else begin
         e[6 * layer +: 3] = 3'($signed($urandom_range(4)) - 2);
       end
     end
@@ -503,7 +514,7 @@ module kimberley_mic_tb;
       end
       combos.push_back(combo);
       for (int eta = 0; eta < 8; eta++) begin
-        logic [127:0] value = random_entry();
+        logic [127:0] value = random_entry(combo * 8 + eta);
         value[127:80] = entry_value[0][127:80];
         table_entry(combo * 8 + eta, value);
         loaded_entries.push_back(combo * 8 + eta);
@@ -848,11 +859,11 @@ module kimberley_mic_tb;
       wait_frame_start();
     end
 
-    // largest energies: every cell at full scale
-    for (int k = 0; k < 3; k++) begin
-      plan_kind[int'((next_frame() + k) % PLAN)] = 1;
+    // largest energies: every cell at full scale, then cells over the full range
+    for (int k = 0; k < 12; k++) begin
+      plan_kind[int'((next_frame() + k) % PLAN)] = (k < 4) ? 1 : 2;
     end
-    run_traffic(mu_delay_value + 8);
+    run_traffic(mu_delay_value + 16);
     wait_cycles(100);
     expect_count("overlap flags", model.res_overlap - overlap_before, 12 * 6 + 8 * 8);
     expect_count("results without overlap", model.res_processed - model.res_overlap, 6 * 7);
@@ -1073,7 +1084,7 @@ module kimberley_mic_tb;
       end
       begin
         wait_cycles(300);
-        value = random_entry();
+        value = random_entry(hot);
         value[37:36] = ~entry_value[hot][37:36];
         value[127:80] = entry_value[0][127:80];
         table_entry(hot, value);
