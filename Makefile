@@ -51,3 +51,21 @@ $(LEVELS:%=function-%): function-%:
 
 # the whole CI run: function checks, synthesis, the layout flow at every level, equivalence
 ci: function synth flow-ci equiv
+
+# floorplan and scan rules: every failing rule must stand in signoff/pending as floorplan/LEVEL/RULE,
+# and a check that ends without its summary line fails
+.PHONY: floorplan $(LEVELS:%=floorplan-%)
+floorplan: $(LEVELS:%=floorplan-%)
+
+$(LEVELS:%=floorplan-%): floorplan-%: %-place
+	mkdir -p build/$*/check
+	$(MAKE) -s $*-check > build/$*/check/floorplan.log 2>&1 || true
+	grep -q '^check: [0-9]* failed' build/$*/check/floorplan.log
+	for rule in $$(grep -o '^FAIL [^:]*' build/$*/check/floorplan.log | cut -d' ' -f2 | cut -d/ -f1 | sort -u); do \
+	  grep -q "^floorplan/$*/$$rule " signoff/pending || { echo "$*: $$rule fails and is not pending"; exit 1; }; \
+	done
+	grep -c '^FAIL' build/$*/check/floorplan.log | sed 's/^/$*: failing floorplan items (pending): /'
+
+# the layout flow of CI: every level placed, its rules checked, and the check seen to fail on its bad case
+.PHONY: flow-ci
+flow-ci: floorplan check-cases
