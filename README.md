@@ -59,8 +59,8 @@ The test command is
 
 which `.ci/run` calls in CI. It runs the sign-off command's function checks
 at every level, synthesizes every level, places every level through detailed
-placement, checks the floorplan and scan targets, runs the early sign-off on
-each placed design, and proves the partition netlists equal to the RTL.
+placement, checks the floorplan and scan targets against `signoff/pending`,
+and proves the synthesized partition netlists equal to the RTL.
 
 The project needs the sign-off command `signoff` (its checks are the
 project's sign-off; only SIGNOFF PASS is signed off), the OpenROAD flow
