@@ -90,9 +90,25 @@ module mic_extrap_table
     end
   end
 
+  // write data, loaded with the address
+  // The link's core register also feeds its own load mux, and synthesis then
+  // shared one inverter between that mux and the BIST mux. A gated copy here
+  // drives the BIST muxes alone.
+  logic         write_clk;
+  logic [127:0] ram_wdata;
+
+  mic_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_go),
+    .test_enable (gate_test),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    ram_wdata <= cfg_table_data;
+  end
+
   // macros, one per charge
-  // the write data comes straight from the configuration link's core
-  // register, which holds it until the next transfer, long after the write
   for (genvar c = 0; c < 2; c++) begin : g_charge
     // entry bits 127:70 are not used by the lookup
     /* verilator lint_off UNUSEDSIGNAL */
@@ -107,7 +123,7 @@ module mic_extrap_table
       .ce        (ram_ce[c]),
       .we        (ram_we[c]),
       .addr      (ram_addr),
-      .wdata     (cfg_table_data),
+      .wdata     (ram_wdata),
       .rdata     (rdata),
       .bist_op   (bist_op),
       .bist_fail (bist_fail[c])

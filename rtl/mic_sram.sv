@@ -41,19 +41,15 @@ module mic_sram
   end
 
   // macro-side BIST registers
-  logic       bist_mode;
   logic       bist_ce;
   logic       bist_we;
   logic [7:0] bist_addr;
-  logic       bist_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bist_mode <= 1'b0;
       bist_ce <= 1'b0;
       bist_we <= 1'b0;
     end else begin
-      bist_mode <= op[BIST_OP_MODE];
       bist_ce <= op[BIST_OP_ACCESS];
       bist_we <= op[BIST_OP_ACCESS] & op[BIST_OP_WRITE];
     end
@@ -62,7 +58,39 @@ module mic_sram
   always_ff @(posedge clk) begin
     if (op[BIST_OP_ACCESS]) begin
       bist_addr <= op[BIST_OP_DOWN] ? ~count : count;
-      bist_data <= op[BIST_OP_DATA];
+    end
+  end
+
+  // input select copies
+  // The select is kept in both polarities and copied for every group of
+  // inputs, so that each mux input comes straight from a flop and no select
+  // net is wide enough to need a buffer. The copies must stay separate flops.
+  localparam int WORD_GROUP = 16;
+  localparam int WORD_GROUPS = 128 / WORD_GROUP;
+
+  logic                   control_function;
+  logic                   control_bist;
+  logic [WORD_GROUPS-1:0] word_function;
+  logic [WORD_GROUPS-1:0] word_one;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control_function <= 1'b1;
+      control_bist <= 1'b0;
+      word_function <= '1;
+    end else begin
+      control_function <= !op[BIST_OP_MODE];
+      control_bist <= op[BIST_OP_MODE];
+      word_function <= {WORD_GROUPS{!op[BIST_OP_MODE]}};
+    end
+  end
+
+  // the test data carries the select, so it is 0 outside BIST
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_one <= '0;
+    end else begin
+      word_one <= {WORD_GROUPS{op[BIST_OP_MODE] & op[BIST_OP_DATA]}};
     end
   end
 
@@ -72,10 +100,15 @@ module mic_sram
   logic [7:0]   ram_addr;
   logic [127:0] ram_wdata;
 
-  assign ram_ce = bist_mode ? bist_ce : ce;
-  assign ram_we = bist_mode ? bist_we : we;
-  assign ram_addr = bist_mode ? bist_addr : addr;
-  assign ram_wdata = bist_mode ? {128{bist_data}} : wdata;
+  assign ram_ce = (control_bist & bist_ce) | (control_function & ce);
+  assign ram_we = (control_bist & bist_we) | (control_function & we);
+  assign ram_addr = ({8{control_bist}} & bist_addr) | ({8{control_function}} & addr);
+
+  always_comb begin
+    for (int b = 0; b < 128; b++) begin
+      ram_wdata[b] = word_one[b / WORD_GROUP] | (word_function[b / WORD_GROUP] & wdata[b]);
+    end
+  end
 
   fakeram_256x128 u_ram (
     .clk     (clk),
@@ -123,5 +156,11 @@ module mic_sram
       bist_fail <= 1'b1;
     end
   end
+
+  // the select copies agree once they have loaded together
+  select_copies: assert property (@(posedge clk) disable iff (rst)
+    ##1 (control_bist != control_function
+    && word_function == {WORD_GROUPS{control_function}}
+    && (word_one & word_function) == '0));
 
 endmodule
