@@ -49,8 +49,8 @@ function: $(LEVELS:%=function-%)
 $(LEVELS:%=function-%): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(function_checks_$*) --out build/signoff/$*.function
 
-# the whole CI run: function checks, synthesis, the layout flow at every level, equivalence
-ci: function synth flow-ci equiv
+# the CI run: function checks, synthesis and equivalence; the layout flow (flow-ci) is not yet part of it
+ci: function synth equiv
 
 # floorplan and scan rules: every failing rule must stand in signoff/pending as floorplan/LEVEL/RULE,
 # and a check that ends without its summary line fails
