@@ -43,7 +43,7 @@ equivalence of the partitions; constraints of every mode at every level;
 placement of every level.
 
 Open: the cells on the macro inputs (an inverter behind the QN-only flops and
-buffers on the BIST select), the mutant score (25 of 30 caught), the early
+buffers on the BIST select), the early
 sign-off of each placed level, which CI does not run yet because the layout
 part of the sign-off configurations is not complete, equivalence of the
 placed netlist (CI proves the synthesized one), and everything from the
@@ -58,9 +58,11 @@ The test command is
     make ci
 
 which `.ci/run` calls in CI. It runs the sign-off command's function checks
-at every level, synthesizes every level, places every level through detailed
-placement, checks the floorplan and scan targets against `signoff/pending`,
-and proves the synthesized partition netlists equal to the RTL.
+at every level (bench at every level, mutants at the top), synthesizes every
+level and proves the synthesized partition netlists equal to the RTL. The
+layout flow through detailed placement and the floorplan and scan check of
+every level run with `make flow-ci`, which is not yet part of `make ci`: its
+run time in CI has not been measured.
 
 The project needs the sign-off command `signoff` (its checks are the
 project's sign-off; only SIGNOFF PASS is signed off), the OpenROAD flow
