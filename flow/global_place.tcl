@@ -252,7 +252,7 @@ foreach chain $chains {
     $gate setPlacementStatus PLACED
     join_net [$gate findITerm A] $previous
     [$gate findITerm B] connect $scan_enable
-    set previous [odb::dbNet_create $block scan_out_gate_$index]
+    set previous [odb::dbNet_create $block scan_out_gated_$index]
     [$gate findITerm Y] connect $previous
   }
   set tied [$last getNet]
