@@ -1,4 +1,4 @@
-include = ["signoff/mic_extrap.limits.toml"]
+include = ["signoff/mic_extrap.limits.toml", "signoff/mic_extrap.layout.toml"]
 design = "designs/mic_extrap.json"
 
 # corrected macro model: a write replaces the word, and a read in the same cycle returns the old one

@@ -1,4 +1,4 @@
-include = ["signoff/mic_sector.limits.toml"]
+include = ["signoff/mic_sector.limits.toml", "signoff/mic_sector.layout.toml"]
 design = "designs/mic_sector.json"
 
 # corrected macro model: a write replaces the word, and a read in the same cycle returns the old one

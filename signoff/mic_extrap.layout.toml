@@ -1,0 +1,96 @@
+# the flow's build folder, which a clean run can move with -D flow_build=FOLDER
+[vars]
+flow_build = "build"
+
+# the placed layout stands for the routed one until the flow routes
+[files]
+synth = "build/mic_extrap/synth/synth.v"
+def = "$flow_build/mic_extrap/place/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mic_extrap/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/mic_extrap/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mic_extrap/shift.sdc"]
+
+# port budgets from the mean clock arrival at the partition's registers
+# muons, lane bus, overlap flags and resets: the top's flop within 150 um, 280 ps outside
+[[timing.port]]
+name = ["core_rst", "ring_rst", "frame", "lane_mu_*"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = ["lane_*", "ovl_*", "test_bist_busy"]
+modes = ["func", "bist", "shift"]
+output_ns = [0.0, 0.280]
+
+# register ring: 45% of the ring period, as at the block pins
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func", "bist", "shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# scan chains 0 and 1 hold the 467 ring_clk flops and keep half the ring period
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]"]
+modes = ["func", "bist", "shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# the core_clk chains: the block's scan budget, the top's buffer and 130 um of wire
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# every port is driven by BUFx4 and loaded by 150 um of wire and one pin
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 30.0
+
+# test_mode has no load here, because the partition's resets and clock gates take it from the top
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's resets arrive registered from the top, which applies the test bypass there"
+
+# scan is stitched after placement, through ports that the RTL ties off
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after placement, with scan_en low outside shift"
+
+# configuration link: request and acknowledge by two-flop synchronizers, data held across
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.request", "u_link.acknowledge"]
+reason = "four-phase handshake of the configuration transfer"
+
+# ring_rst is a ring_clk signal, and the core side takes it through a synchronizer of its own
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst"]
+to = ["u_link.u_sync_ring_rst.meta"]
+reason = "the synchronized ring reset holds cfg_ready low until the next transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.snapshot", "u_link.status_hold"]
+reason = "held from the request until the acknowledge has fallen, and captured on the synchronized request or acknowledge"
