@@ -372,7 +372,7 @@ foreach chain $followed {
   set name [$bterm getName]
   set ok [expr {$length <= $scan_chain_max && [llength $clocks] == 1 && [matches $scan_out_ports $end]}]
   set ends ""
-  if {$ok} {
+  if {[llength $clocks] == 1 && [matches $scan_out_ports $end]} {
     set clock [lindex $clocks 0]
     set in_point [centre [$bterm getBBox]]
     set out_point [centre [[$block findBTerm $end] getBBox]]
@@ -380,7 +380,7 @@ foreach chain $followed {
     set out_gap [gap [centre [$last getBBox]] $out_point]
     set in_best [nearest $clock $in_point "$name first"]
     set out_best [nearest $clock $out_point "$name last"]
-    set ok [expr {$in_gap <= $in_best + $end_margin && $out_gap <= $out_best + $end_margin}]
+    set ok [expr {$ok && $in_gap <= $in_best + $end_margin && $out_gap <= $out_best + $end_margin}]
     set ends [format ", first flop %.1f um from its pin (nearest free %.1f), last %.1f um (nearest free %.1f)" \
       $in_gap $in_best $out_gap $out_best]
   }
