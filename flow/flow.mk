@@ -116,12 +116,12 @@ $(foreach level,$(FLOW_LEVELS),\
       $(IMAGE_TOOL) -no_init -exit -log $(FLOW_BUILD)/$(level)/place/image.log flow/image.tcl))
 
 # floorplan and scan rules on the placed design
+flow_check = $(call flow_env,$(1)) CHECK_DEF=$(FLOW_BUILD)/$(1)/place/placed.def \
+  CHECK_OUTLINE_DEF=$(FLOW_BUILD)/$(1)/place/2_macros.def CHECK_LIMITS=signoff/$(1).limits.toml \
+  $(PNR) -threads $(PNR_THREADS) -no_init -exit flow/check_floorplan.tcl
 .PHONY: $(addsuffix -check,$(FLOW_LEVELS)) check-cases
 $(foreach level,$(FLOW_LEVELS),\
-  $(eval $(level)-check: $(FLOW_BUILD)/$(level)/place/8_detail.odb ; \
-    $(call flow_env,$(level)) CHECK_DEF=$(FLOW_BUILD)/$(level)/place/placed.def CHECK_OUTLINE_DEF=$(FLOW_BUILD)/$(level)/place/2_macros.def \
-      CHECK_LIMITS=signoff/$(level).limits.toml \
-      $(PNR) -threads $(PNR_THREADS) -no_init -exit flow/check_floorplan.tcl))
+  $(eval $(level)-check: $(FLOW_BUILD)/$(level)/place/8_detail.odb ; $(call flow_check,$(level))))
 
 # the check must fail on a bad layout, with exactly the failures listed beside it
 check-cases:
@@ -142,3 +142,32 @@ check-cases:
 	  fi; \
 	  echo "$$case: fails as listed"; \
 	done
+
+# CI: every level placed and timed, its floorplan checked and its constraints and taps judged by
+# the early sign-off, with one line for each level. A floorplan rule may fail only where
+# signoff/pending lists it as floorplan/LEVEL/RULE, and the early run must end SIGNOFF PARTIAL.
+# The early run reads the level's configuration with its layout part included, which the top's
+# leaves out until its design description lists the partitions as macros.
+# Placing never starts synthesis, so a clean run is make synth, then make -j2 flow-ci. Each level's
+# runs stay under 1 GB, so levels go side by side.
+SIGNOFF ?= signoff
+flow_ci_views_kimberley_mic := $(foreach block,$(FLOW_PARTITIONS),\
+  $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_BUILD)/$(block)/place/$(block)_$(corner).lib))
+
+define flow_ci
+flow-ci-$(1): $(FLOW_BUILD)/$(1)/place/8_detail.odb $(flow_ci_views_$(1)) \
+  $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/$(1)/place/timing_$(mode).rpt)
+	@$(call flow_check,$(1)) > $(FLOW_BUILD)/$(1)/place/check.log 2>&1 || true
+	@mkdir -p $(FLOW_BUILD)/signoff/config
+	@sed '1s|^include = \[\(.*\)\]$$$$|include = [\1, "signoff/$(1).layout.toml"]|' signoff/$(1).toml \
+	  | sed '1s|, "signoff/$(1).layout.toml", "signoff/$(1).layout.toml"|, "signoff/$(1).layout.toml"|' \
+	  > $(FLOW_BUILD)/signoff/config/$(1).toml
+	@$(SIGNOFF) run $(FLOW_BUILD)/signoff/config/$(1).toml -j $(PNR_THREADS) -D flow_build=$(FLOW_BUILD) \
+	  --early $(FLOW_BUILD)/$(1)/place/placed.def --out $(FLOW_BUILD)/signoff/$(1).early \
+	  > $(FLOW_BUILD)/$(1)/place/early.log 2>&1 || true
+	@sh flow/ci_summary.sh $(1) $(FLOW_BUILD)/$(1)/place signoff/pending
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_ci,$(level))))
+
+.PHONY: flow-ci $(addprefix flow-ci-,$(FLOW_LEVELS))
+flow-ci: $(addprefix flow-ci-,$(FLOW_LEVELS))
