@@ -4,45 +4,80 @@ Placement of every level
 Every level was placed at full size on the outlines derived in the
 specification (Kimberley-MIC specification, Floorplan). The netlists were
 synthesized with the project's synthesis script from the RTL of commit
-``6ff8984``, and the flow ran at commit ``31d211f`` with
-``make <level>-place <level>-timing`` on four threads, the two partitions side
-by side and then the top on their placed views. Timing is at the slow corner
-with the function, BIST and shift constraints, 5% derates and the macro's
-further 10%, ideal clocks and wires estimated from placement.
+``8c157d3``, with 34 sector scan chains and 167 at the block pins. The flow
+ran at commit ``2c9dd09`` with ``make -j2 flow-ci`` on four threads a run, in
+an empty build folder (``FLOW_BUILD``). Timing is at the slow corner with the
+function, BIST and shift constraints, 5% derates and the macro's further 10%,
+ideal clocks and wires estimated from placement.
 
-Sector timing repair
---------------------
+Scan chain ends at the top
+--------------------------
 
-The first sector run at the derived outline ended at -175 ps. The report
-showed a scan flop of the smallest size driving a long wire into the full
-adder of the ring total, with slews of 181 and 272 ps:
+The previous top placement missed by 17.5 ps on a scan output in function
+mode (``u_bist_watch.busy_pin[0]`` to ``scan_out[2]``). On that layout the
+floorplan check, which now holds each chain end to the nearest flop of its
+clock that ends no other chain, fails 21 of the 23 chains:
 
 .. code-block:: text
 
-   u_result.layer_ring[103]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)  13.8 fF  181.1  125.6
-   _060000_/SN (FAx1_ASAP7_75t_L)                              7.7 fF  272.6  261.2
-   -175.0   slack (VIOLATED)
+   FAIL scan_chain/scan_in[2]: 436 flops, clocks core_clk, ends at scan_out[2],
+     first flop 316.9 um from its pin (nearest free 234.0), last 350.2 um (nearest free 238.1)
 
-Two causes were found. The scan flops were in the list of cells that repair
-may not use, so no SDFH could be sized up. Timing repair also ran before the
-first legalization, which then moved cells by up to 19.4 um in rows that
-were 81% full, and the repaired paths lost their gain. The scan flops are
-now free to size, and timing repair runs on legal places, after which the
-second legalization moved no cell. Repair keeps the logic as synthesized,
-and the nets into the SRAMs with four loads or fewer stay out of its reach.
+Chains were then stitched to end at the flop nearest their ``scan_out`` pin
+and start at the one nearest ``scan_in``. With the second, timing-driven
+placement that followed the stitching, the top became worse:
 
-.. list-table:: Worst setup slack in function mode (ps)
+.. code-block:: text
+
+   u_bist_watch.busy_pin[0]$_DFF_P_/QN (SDFHx2_ASAP7_75t_SL)  68.9   68.9
+   ...
+   rebuffer1775/Y (BUFx2_ASAP7_75t_SL)                         85.1  444.5
+                                                                     -95.6   slack (VIOLATED)
+   u_bist_watch.busy_pin[4]$_DFF_P_/D                                -64.1   slack (VIOLATED)
+
+The flops nearest the north pins are loosely tied ones, such as the BIST busy
+registers. The second placement pulled them towards the pins, over the
+sectors, and legalizing dropped them into the 12 um channels
+(``busy_pin[0]`` moved from (144.4, 167.7) to (191.8, 159.6) um), which
+lengthened both their scan and their function paths. Every ``core_clk`` flop
+of the top lies in the strip or in the channels. The nearest lies 98 um from a
+north pin and most lie about 300 um away, a length that does not fit the
+function-mode output budget of 312 ps. A 300 um scan output path took 446.6 ps
+through eleven buffers against the 361 ps available.
+
+Two changes mend this. The chains are now stitched on legal places after one
+timing-driven placement, and nothing is placed again after stitching. The
+top's own scan outputs pass an AND gate with ``scan_en``, so that outside
+shift they hold the RTL's tied 0, and the function and BIST modes carry no
+path to them. In shift they keep their budget of 1.8 ns. The partitions need
+no gate, because their chain ends lie next to their pins.
+
+.. list-table:: Worst setup slack (ps)
    :header-rows: 1
 
    * - level
-     - before
+     - mode
+     - before (commit ``31d211f``)
      - after
+   * - ``kimberley_mic``
+     - function, BIST
+     - -17.5 (TNS -17.5)
+     - +11.0
+   * - ``kimberley_mic``
+     - shift
+     - +75.1
+     - +36.6
    * - ``mic_sector``
-     - -175.0 (TNS -2,009)
-     - +0.2 (TNS 0)
+     - function, BIST
+     - +0.2
+     - +15.8
    * - ``mic_extrap``
-     - +59.8
+     - function, BIST
      - +67.5
+     - +42.5
+
+The partitions were synthesized from newer RTL than before (SRAM input
+registers, 34 sector chains), so their change is not the stitching alone.
 
 Results
 -------
@@ -51,88 +86,129 @@ Results
    :header-rows: 1
 
    * - level
-     - outline
      - rows filled, synthesized / placed
      - cells placed
      - function
      - BIST
      - shift
    * - ``mic_sector``
-     - 120.5 x 281.5 um
-     - 63.1% / 74.8%
-     - 56,768 and 12 SRAMs
-     - +0.2
-     - +0.2
-     - +139.1
+     - 63.4% / 75.0%
+     - 55,438 and 12 SRAMs
+     - +15.8
+     - +15.8
+     - +158.4
    * - ``mic_extrap``
-     - 51.7 x 118.5 um
-     - 62.8% / 73.2%
-     - 9,668 and 2 SRAMs
-     - +67.5
-     - +67.5
-     - +235.1
+     - 65.2% / 75.8%
+     - 9,734 and 2 SRAMs
+     - +42.5
+     - +42.5
+     - +152.3
    * - ``kimberley_mic``
-     - 593.7 x 351.5 um
      - 5.8% / 7.6%
-     - 23,783 and 5 partitions
-     - -17.5 (TNS -17.5)
-     - -17.5 (TNS -17.5)
-     - +75.1
+     - 23,541 and 5 partitions
+     - +11.0
+     - +11.0
+     - +36.6
 
-Slacks are the worst setup slack in ps, and TNS is 0 where none is given.
-Every level is within the -35 ps target in every mode. The worst sector
-paths run from the per-bank word sums into the running totals
-(``g_bank[0].u_cells.half_core[19]`` to ``run_core[18]``, +0.2 ps), the worst
-extrapolation path from the window centres into the overlap flags
-(``u_window.centre_phi[30]`` to ``u_overlap.near[11]``). At the top the only
-miss is a scan output in function mode:
+Slacks are the worst setup slack in ps, and TNS is 0 in every mode. Cells
+exclude taps. The worst paths are ``g_bank[2].u_cells.half_core[16]`` in the
+sector, ``u_overlap.near[78]`` in the extrapolation partition and
+``u_bist_watch.busy_pin[1]`` at the top. In shift the worst ends are the
+``ring_rst`` inputs of the partitions' core-side synchronizers.
 
-.. code-block:: text
+.. list-table:: Scan chains
+   :header-rows: 1
 
-   Startpoint: u_bist_watch.busy_pin[0]$_DFF_P_
-   Endpoint: scan_out[2] (output port clocked by core_clk)
-   ... nine BUFx6f_ASAP7_75t_SL ...
-                     -312.0  361.0   output external delay
-                             -17.5   slack (VIOLATED)
+   * - level
+     - ``ring_clk`` chains
+     - ``core_clk`` chains
+     - last ``core_clk`` flop to its ``scan_out`` pin
+   * - ``mic_sector``
+     - 1 of 124
+     - 33 of 454 to 456
+     - 1.8 to 22.0 um
+   * - ``mic_extrap``
+     - 2 of 233 and 234
+     - 6 of 404 to 407
+     - 1.7 to 19.1 um
+   * - ``kimberley_mic``
+     - 1 of 84
+     - 22 of 433 to 436
+     - 97.6 to 329.3 um
 
-The last flop of that chain sits in the strip, about 300 um from its pin on
-the north edge, and the function-mode budget of the scan outputs (45% of the
-period) leaves no time for that wire. It needs a shorter budget or a chain
-end near the north edge, not a placement change.
+The sector's ``ring_clk`` chain starts and ends about 340 um from its pins,
+because its flops sit at the west edge beside the ring pins. Its ports keep
+half the ring period.
 
-Global routing of the placed designs (M2 to M6 in the partitions, to M7 at
-the top) ended without overflow at every level. The router's own estimate
-puts 16.9% of the sector above what detailed routing can fill, tightest at
-(43.3, 196.1) um beside the pins of bank 9, and 0.8% of the top, tightest in
-the strip below the channel between ``u_sector2`` and ``u_sector3``. The estimated congestion of the sector
-(``mic_sector_rudy.png``) stays under 60% in the channels. The pictures of
-the placed levels are ``mic_sector_placed.png``, ``mic_extrap_placed.png`` and
-``kimberley_mic_placed.png``.
+The partitions' timing views were written at SS, TT and FF, each in a session
+of its own. The pictures of the placed levels are ``mic_sector_placed.png``,
+``mic_extrap_placed.png`` and ``kimberley_mic_placed.png``, and the estimated
+congestion of the sector is ``mic_sector_rudy.png``.
+
+Early sign-off
+--------------
+
+The layout part of each level's sign-off configuration names the placed DEF,
+the three modes, the partition port budgets of the specification (Partition
+port budgets), scan as inserted with ``scan_en`` at 0, every crossing and
+reset pin with its scheme, and at the top the partitions' LEF and Liberty
+views. The early run gave these results on the placed DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lock, taps, sdc, constrained, exceptions
+     - verdict
+     - time
+   * - ``mic_sector``
+     - all pass
+     - SIGNOFF PARTIAL
+     - 8 min 44 s
+   * - ``mic_extrap``
+     - all pass
+     - SIGNOFF PARTIAL
+     - 1 min 40 s
+   * - ``kimberley_mic``
+     - all pass
+     - SIGNOFF PARTIAL
+     - 3 min 6 s
+
+No early item needed a pending row. The top's configuration does not yet
+include its layout part, because the design description does not list
+``mic_sector`` and ``mic_extrap`` as macros, so the design check fails with
+it. ``flow-ci`` therefore reads a copy of each configuration with the layout
+part added. The crossings and structure checks, run alone on the placed
+layouts, pass at every level. Resets are checked as resets in the function and
+BIST modes only, since the test bypass drives them from the pins in shift.
+
+Run time
+--------
+
+``make -j2 flow-ci`` took 10 min 3 s, and no process used more than 1.0 GB.
+The partitions were placed side by side (51 s for the sector and 13 s for
+the extrapolation partition, with 21 s more for the sector's timing and views),
+then the top (38 s). The sector's early run, 8 min 44 s, is most of it. Synthesis is
+not part of the target.
 
 Misses and what was not checked
 -------------------------------
 
-The floorplan check passes every rule at the top. It fails these at the
-partitions:
+The floorplan check fails these rules, each listed in the pending list:
 
-- Sector scan chains: 14,805 ``core_clk`` flops need 33 chains of at most
-  450, and the 29 ``core_clk`` ports of the sector give chains of 511.
-  Thirty-four sector chains (one on ``ring_clk``) are needed.
-- SRAM inputs: the synthesized netlists already have two or three cells
-  between a flop and each SRAM input, because a flop gives only QN (an
-  inverter before the OAI22 that forms the BIST mux) and the BIST select and
-  data fan out to 128 to 138 mux inputs. After placement, repair has
-  buffered those wide nets, so most inputs see four or five cells (sector:
-  12 with 2, 103 with 3, 576 with 4, 554 with 5, 411 with more). A copy of
-  the BIST select and data register for every few inputs, beside each
-  macro, is needed in the RTL.
+- Sector scan chains: the sector has 14,997 ``core_clk`` flops (the count of
+  14,805 came from an older synthesis report), which need 34 chains of at
+  most 450. Its 33 ``core_clk`` chains hold 454 to 456 flops, so the package
+  needs 35 sector chains.
+- Placed rows: 75.0% in the sector (75.04%) and 75.8% in the extrapolation
+  partition, against at most 75%. The extrapolation netlist has grown to
+  65.2% of its rows before placement, against the 63% that set its outline.
+- SRAM inputs: most macro inputs still see two or more cells after their
+  flops (sector: 90 with one, 1,499 with two, 59 with three and 8 with four;
+  extrapolation partition: 36 with one, 224 with two and 16 with three).
 
-``signoff run --early`` on the placed DEFs passed the tap rule and the
-constraints and exceptions checks of both partitions. Their ``sdc`` item
-failed on the sign-off configuration, which declares no modes or port
-limits yet. The top's early run could not load the layout, because its
-configuration does not yet name the partitions' LEF views.
-
-Hold was not repaired and not judged (ideal clocks, -13 ps at worst). Clock
-tree, routing and the partitions' fast-corner views are not part of these
-runs.
+The clean-folder run was made in a second checkout of the same commit, where
+the lock check had nothing to compare and gave N/A. In the project folder it
+passes. Hold was not repaired and not judged (ideal clocks, -11.6 ps at
+worst). Clock tree, routing, global-route overflow and the scan chains'
+shift behaviour in simulation are not part of these runs.
