@@ -21,17 +21,17 @@ This is the trial netlist: the RTL at full size, its reference model and
 testbench, the constraints of every mode, and synthesis and placement of every
 level on its designed floorplan. Clock trees, routing, GDS and the whole
 sign-off have not been run yet, so nothing is signed off. Figures below come
-from the runs recorded in `runs/` (synthesis at `b6c845e`, placement at `9318c78`, bench on the RTL of `55b35ff`).
+from the runs recorded in `runs/` (synthesis at `b6c845e`, placement at `8a9cc22`, bench on the RTL of `55b35ff`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | results per crossing (sustained) | 16 | 16.00 | bench `workload` |
 | muon-to-result latency | at most 54 cycles | 48 for every muon | bench `workload` |
 | memory BIST, all 50 macros | under 6,000 cycles | 3,274, every macro passing | bench `mbist` (RTL) |
-| placed setup slack at SS, every mode | at least -35 ps | sector +0.2, extrapolation +67.5, top +11.0 ps (function mode) | placement, `runs/placement.rst` |
+| placed setup slack at SS, every mode | at least -35 ps | sector +15.8, extrapolation +42.5, top +11.0 ps in function and BIST mode, positive in shift | placement, `runs/placement.rst` |
 | SLVT share | at most 25% | 14.8% sector, 4.3% extrapolation, 0.3% top | synthesis, `runs/synthesis.rst` |
 | partition utilization at freeze | 63% | outlines derived at 63% of the rows | `doc/plan.rst`, Partition outlines |
-| scan chain length | at most 500 (450 by design) | up to 455 in the sector placed with 30 chains; 34 chains now, not yet placed | placement |
+| scan chain length | at most 500 (450 by design) | 454 to 456 in the sector (34 chains, one too few), at most 436 in the top and 407 in the extrapolation partition | placement |
 | cells on a macro input | at most the BIST mux | 2 to 4 cells on most inputs: open | floorplan check |
 | clock insertion, skew | 640 ps, 120 ps | not measured: no clock tree yet | |
 | static IR drop | 3% per rail | not measured | |
