@@ -818,6 +818,11 @@ Each scan chain holds one clock. The ``ring_clk`` flops of a level fill its
 lowest-numbered chains: one chain in each sector and in the top, and two in
 ``u_extrap``, whose 467 ring flops do not fit one chain of 450. At the block
 pins the top's own chains come first, then those of ``u_extrap`` and of the
-sectors in order, so chains 0, 23, 24, 31, 65, 99 and 133 of the 167 carry
+sectors in order, so chains 0, 23, 24, 31, 66, 101 and 136 of the 171 carry
 ``ring_clk``.
 The constraints of every level assume this order.
+
+The chain counts follow from the synthesized flops. A sector holds 14,997
+``core_clk`` scan flops, which fill 34 chains of 441 or 442, so with its
+ring chain it has 35 (``SECTOR_CHAINS``). Thirty-four chains of the same
+flops would hold 454 to 456 each, above the 450 of the plan.
