@@ -16,8 +16,8 @@ source $platform/openRoad/make_tracks.tcl
 
 # keep the macro inputs free of repair
 # Nets from the driving flops to each SRAM input are marked dont_touch, because the SRAM hold
-# is met by clock arrival and a buffer there breaks it. Nets with more than four loads (the BIST
-# select) are left to repair, which would otherwise leave their slew broken.
+# is met by clock arrival and a buffer there breaks it. The BIST select copies drive 16 SRAM
+# inputs each and are kept too. Only wider nets, which no SRAM input is on, are left to repair.
 set registers {}
 foreach cell [all_registers -cells] {
   dict set registers [sta::sta_to_db_inst $cell] 1
@@ -27,7 +27,7 @@ proc keep_cone {net depth} {
   if {$driver eq "NULL" || $depth > 4} {
     return
   }
-  if {[llength [$net getITerms]] > 5} {
+  if {[llength [$net getITerms]] > 17} {
     incr ::wide
     return
   }
