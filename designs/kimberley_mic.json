@@ -86,7 +86,9 @@
   "spec": "doc/plan.rst",
   "model": "model/mic_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "mic_sector",
+    "mic_extrap"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,4 +1,4 @@
-include = ["signoff/kimberley_mic.limits.toml"]
+include = ["signoff/kimberley_mic.limits.toml", "signoff/kimberley_mic.layout.toml"]
 design = "designs/kimberley_mic.json"
 
 # corrected macro model: a write replaces the word, and a read in the same cycle returns the old one
