@@ -44,7 +44,11 @@ The resets ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously at
 the block pins. Each is synchronized once in the top (three flops on its own
 clock) and then reaches every partition as a registered, active-high
 synchronous reset (``core_rst``, ``ring_rst``) through two further pipeline
-flops, so that all partitions leave reset in the same cycle. Every functional
+flops, so that all partitions leave reset in the same cycle. The first of
+these is in the top. The second stands beside each level's reset pins: a
+partition registers its ``core_rst`` and ``ring_rst`` ports, and the top's
+own logic takes its own copy, so no reset path crosses the strip and each
+level spreads its reset in a cycle of its own. Every functional
 flop uses a synchronous reset, because no ASAP7 scan flop has an asynchronous
 one. The reset synchronizers are the only non-scan flops. In ``test_mode``
 the synchronizer outputs are replaced by the inverted reset pins, so that

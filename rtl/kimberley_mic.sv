@@ -39,19 +39,23 @@ module kimberley_mic
   // resets
   logic core_rst;
   logic ring_rst;
+  logic core_rst_partition;
+  logic ring_rst_partition;
 
   mic_top_reset u_core_reset (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .rst       (core_rst)
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .rst           (core_rst),
+    .rst_partition (core_rst_partition)
   );
 
   mic_top_reset u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n     (ring_rst_n),
-    .test_mode (test_mode),
-    .rst       (ring_rst)
+    .clk           (ring_clk),
+    .rst_n         (ring_rst_n),
+    .test_mode     (test_mode),
+    .rst           (ring_rst),
+    .rst_partition (ring_rst_partition)
   );
 
   // clock gates stay open in scan shift and in test mode
@@ -252,8 +256,8 @@ module kimberley_mic
   mic_extrap u_extrap (
     .core_clk              (core_clk),
     .ring_clk              (ring_clk),
-    .core_rst              (core_rst),
-    .ring_rst              (ring_rst),
+    .core_rst              (core_rst_partition),
+    .ring_rst              (ring_rst_partition),
     .frame                 (extrap_frame),
     .lane_mu_valid         (lane_mu_valid),
     .lane_mu_data          (lane_mu_data),
@@ -329,8 +333,8 @@ module kimberley_mic
   mic_sector u_sector0 (
     .core_clk        (core_clk),
     .ring_clk        (ring_clk),
-    .core_rst        (core_rst),
-    .ring_rst        (ring_rst),
+    .core_rst        (core_rst_partition),
+    .ring_rst        (ring_rst_partition),
     .sector_id       (2'd0),
     .frame           (str_frame[0]),
     .str_slot        (str_slot[0]),
@@ -360,8 +364,8 @@ module kimberley_mic
   mic_sector u_sector1 (
     .core_clk        (core_clk),
     .ring_clk        (ring_clk),
-    .core_rst        (core_rst),
-    .ring_rst        (ring_rst),
+    .core_rst        (core_rst_partition),
+    .ring_rst        (ring_rst_partition),
     .sector_id       (2'd1),
     .frame           (str_frame[1]),
     .str_slot        (str_slot[1]),
@@ -391,8 +395,8 @@ module kimberley_mic
   mic_sector u_sector2 (
     .core_clk        (core_clk),
     .ring_clk        (ring_clk),
-    .core_rst        (core_rst),
-    .ring_rst        (ring_rst),
+    .core_rst        (core_rst_partition),
+    .ring_rst        (ring_rst_partition),
     .sector_id       (2'd2),
     .frame           (str_frame[2]),
     .str_slot        (str_slot[2]),
@@ -422,8 +426,8 @@ module kimberley_mic
   mic_sector u_sector3 (
     .core_clk        (core_clk),
     .ring_clk        (ring_clk),
-    .core_rst        (core_rst),
-    .ring_rst        (ring_rst),
+    .core_rst        (core_rst_partition),
+    .ring_rst        (ring_rst_partition),
     .sector_id       (2'd3),
     .frame           (str_frame[3]),
     .str_slot        (str_slot[3]),

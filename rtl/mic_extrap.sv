@@ -51,6 +51,18 @@ module mic_extrap
   output logic                     test_bist_busy
 );
 
+  // reset port registers, the second distribution stage of each reset
+  logic core_rst_q;
+  logic ring_rst_q;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_q <= core_rst;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_rst_q <= ring_rst;
+  end
+
   // ring node and register block
   logic        reg_write;
   logic [11:0] reg_addr;
@@ -59,7 +71,7 @@ module mic_extrap
 
   mic_ring_node u_node (
     .ring_clk       (ring_clk),
-    .ring_rst       (ring_rst),
+    .ring_rst       (ring_rst_q),
     .node_id        (NODE_EXTRAP),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -78,7 +90,7 @@ module mic_extrap
 
   mic_extrap_regs u_regs (
     .ring_clk  (ring_clk),
-    .ring_rst  (ring_rst),
+    .ring_rst  (ring_rst_q),
     .reg_write (reg_write),
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
@@ -105,13 +117,13 @@ module mic_extrap
     .STAT_W (EXTRAP_STAT_W)
   ) u_link (
     .ring_clk    (ring_clk),
-    .ring_rst    (ring_rst),
+    .ring_rst    (ring_rst_q),
     .ring_cfg    (ring_cfg),
     .ring_done   (ring_done),
     .ring_sent   (ring_sent),
     .ring_stat   (ring_stat),
     .core_clk    (core_clk),
-    .core_rst    (core_rst),
+    .core_rst    (core_rst_q),
     .core_strobe (cfg_strobe),
     .core_cfg    (cfg),
     .core_ready  (cfg_ready),
@@ -128,7 +140,7 @@ module mic_extrap
   logic        port_not_processed;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst_q) begin
       port_frame <= 1'b0;
       port_valid <= 1'b0;
     end else begin
@@ -151,7 +163,7 @@ module mic_extrap
 
   mic_extrap_table u_table (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (core_rst_q),
     .gate_test       (scan_en),
     .lookup          (port_valid),
     .lookup_addr     (port_data[13:6]),
@@ -176,7 +188,7 @@ module mic_extrap
 
   mic_extrap_assign u_assign (
     .clk                 (core_clk),
-    .rst                 (core_rst),
+    .rst                 (core_rst_q),
     .frame               (port_frame),
     .valid               (port_valid),
     .quadrant            (port_data[5:4]),
@@ -205,7 +217,7 @@ module mic_extrap
   logic [4:2]       stage_parity;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst_q) begin
       stage_valid <= '0;
       stage_frame <= '0;
     end else begin
@@ -258,7 +270,7 @@ module mic_extrap
 
   mic_extrap_overlap u_overlap (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (core_rst_q),
     .gate_test  (scan_en),
     .frame      (stage_frame[4]),
     .valid      (participates),
@@ -277,7 +289,7 @@ module mic_extrap
   assign routed = stage_valid[4] && !stage_no_data[4] && !stage_not_processed[4];
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst_q) begin
       lane_valid <= 1'b0;
       lane_sector <= 4'd0;
       lane_id <= 2'd0;
@@ -293,7 +305,7 @@ module mic_extrap
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst_q) begin
       lane_xing <= 5'd0;
       lane_parity <= 1'b0;
       lane_slot <= 4'd0;
@@ -322,7 +334,7 @@ module mic_extrap
 
   // test
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst_q) begin
       test_bist_busy <= 1'b0;
     end else begin
       test_bist_busy <= bist_busy;

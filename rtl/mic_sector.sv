@@ -48,6 +48,18 @@ module mic_sector
   localparam int CTX_W = LANES > 2 ? 3 : LANES;
   localparam int QUEUE = 2 ** CTX_W;
 
+  // reset port registers, the second distribution stage of each reset
+  logic core_rst_q;
+  logic ring_rst_q;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_q <= core_rst;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_rst_q <= ring_rst;
+  end
+
   // port registers
   logic [1:0]   sector_id_q;
   logic         frame_q;
@@ -55,7 +67,7 @@ module mic_sector
   logic [639:0] str_data_q;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst_q) begin
       frame_q <= 1'b0;
     end else begin
       frame_q <= frame;
@@ -79,7 +91,7 @@ module mic_sector
   logic [15:0] lane_band_high_q;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst_q) begin
       lane_valid_q <= 1'b0;
     end else begin
       lane_valid_q <= lane_valid;
@@ -117,8 +129,8 @@ module mic_sector
   mic_sector_config u_config (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
-    .core_rst       (core_rst),
-    .ring_rst       (ring_rst),
+    .core_rst       (core_rst_q),
+    .ring_rst       (ring_rst_q),
     .sector_id      (sector_id),
     .frame          (frame_q),
     .ring_in_valid  (ring_in_valid),
@@ -147,7 +159,7 @@ module mic_sector
 
   mic_sector_schedule u_schedule (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (core_rst_q),
     .frame      (frame_q),
     .str_slot   (str_slot_q),
     .write_word (write_word),
@@ -180,7 +192,7 @@ module mic_sector
     .QUEUE    (QUEUE)
   ) u_lanes (
     .clk                (core_clk),
-    .rst                (core_rst),
+    .rst                (core_rst_q),
     .flush              (bist_start),
     .gate_test          (gate_test),
     .sector_id          (sector_id_q),
@@ -237,7 +249,7 @@ module mic_sector
       .QUEUE    (QUEUE)
     ) u_bank (
       .clk           (core_clk),
-      .rst           (core_rst),
+      .rst           (core_rst_q),
       .flush         (bist_start),
       .gate_test     (gate_test),
       .write_word    (write_word[k]),
@@ -269,7 +281,7 @@ module mic_sector
       .CTX_W    (CTX_W)
     ) u_cells (
       .clk           (core_clk),
-      .rst           (core_rst),
+      .rst           (core_rst_q),
       .flush         (bist_start),
       .capture_valid (capture_valid),
       .capture_ctx   (capture_ctx),
@@ -295,7 +307,7 @@ module mic_sector
       .CTX_W    (CTX_W)
     ) u_layer (
       .clk          (core_clk),
-      .rst          (core_rst),
+      .rst          (core_rst_q),
       .gate_test    (gate_test),
       .started      (started),
       .started_ctx  (started_ctx),
@@ -313,7 +325,7 @@ module mic_sector
     .CONTEXTS (CONTEXTS)
   ) u_result (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (core_rst_q),
     .flush          (bist_start),
     .gate_test      (gate_test),
     .launch         (launch),

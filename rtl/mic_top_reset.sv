@@ -2,7 +2,8 @@ module mic_top_reset (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_partition
 );
 
   logic synchronized;
@@ -16,10 +17,13 @@ module mic_top_reset (
   );
 
   // two distribution flops, the same depth to every partition and to the top
+  // The partitions take the first stage and register it beside their reset pins, so that no
+  // partition reset path crosses the strip and a tree inside the partition in one cycle.
   always_ff @(posedge clk) begin
     stage <= {stage[0], synchronized};
   end
 
   assign rst = stage[1];
+  assign rst_partition = stage[0];
 
 endmodule

@@ -81,13 +81,6 @@ from = ["u_ring_reset.stage"]
 to = ["u_registers.u_link.u_sync_ring_rst.meta"]
 reason = "the synchronized ring reset holds cfg_ready low until the next transfer"
 
-# each partition takes ring_rst into a synchronizer of its own, which its own run checks
-[[crossing]]
-scheme = "other"
-from = ["u_ring_reset.stage"]
-to = ["u_extrap.ring_rst", "u_sector*.ring_rst"]
-reason = "inside each partition the core side synchronizes ring_rst, and its own sign-off checks that crossing"
-
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.u_link.snapshot", "u_registers.u_link.status_hold"]

@@ -83,10 +83,10 @@ scheme = "synchroniser"
 from = ["u_link.request", "u_link.acknowledge"]
 reason = "four-phase handshake of the configuration transfer"
 
-# ring_rst is a ring_clk signal, and the core side takes it through a synchronizer of its own
+# the ring reset port register is a ring_clk flop, and the core side takes it through a synchronizer of its own
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_rst"]
+from = ["ring_rst_q"]
 to = ["u_link.u_sync_ring_rst.meta"]
 reason = "the synchronized ring reset holds cfg_ready low until the next transfer"
 
