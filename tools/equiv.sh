@@ -5,7 +5,10 @@ level=$1
 netlist=$2
 stages=$3
 work=$4
-shift 4
+blackboxes=$5
+removed_ports=$6
+threads=$7
+shift 7
 
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=$(ls $lib_dir/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib* $lib_dir/fakeram_256x128.lib)
@@ -22,24 +25,30 @@ rm -rf "$work"
 mkdir -p "$work/in"
 work=$(cd "$work" && pwd -P)
 
-# reference from the rtl, with the scan outputs left out
+# reference from the rtl, with the ports that the netlist drives otherwise left out
 lib_words=$(for lib in $libs; do printf ' --lib %s' "$lib"; done)
-gatesyn ref --top "$level" $lib_words --remove-port scan_out \
+box_words=$(for box in $blackboxes; do printf ' --blackbox %s' "$box"; done)
+port_words=$(for port in $removed_ports; do printf ' --remove-port %s' "$port"; done)
+gatesyn ref --top "$level" $lib_words $box_words $port_words --threads "$threads" \
     -o "$work/in/ref.v" --findings "$work/findings.txt" "$@"
 
-# the netlist's scan outputs become plain wires, as once stitched they carry the chains
-python3 - "$netlist" "$work/in/net.v" "$level" <<'EOF'
+# the same ports become plain wires of the netlist, as once stitched they carry the chains
+python3 - "$netlist" "$work/in/net.v" "$level" $removed_ports <<'EOF'
 import re
 import sys
 
-source, target, top = sys.argv[1:]
+source, target, top = sys.argv[1:4]
+removed = sys.argv[4:]
 text = open(source).read()
 header = re.search(r"module\s+\\?" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
-ports = [port for port in re.split(r"\s*,\s*", header.group(1).strip()) if port != "scan_out"]
+if header is None:
+    sys.exit("equiv: no module " + top + " in " + source)
+ports = [port for port in re.split(r"\s*,\s*", header.group(1).strip()) if port not in removed]
 text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
-text, count = re.subn(r"\boutput(\s+\[\d+:\d+\])?\s+scan_out\s*;", r"wire\1 scan_out;", text, count=1)
-if count != 1:
-    sys.exit("equiv: no scan_out output in " + source)
+for port in removed:
+    text, count = re.subn(r"\boutput(\s+\[\d+:\d+\])?\s+" + re.escape(port) + r"\s*;", r"wire\1 " + port + ";", text, count=1)
+    if count != 1:
+        sys.exit("equiv: no " + port + " output in " + source)
 open(target, "w").write(text)
 EOF
 cp -r "$stages" "$work/in/stages"
@@ -67,11 +76,29 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
 budget_wall_s: 3600
-threads: 4
+threads: $threads
 report_json: 'report.json'
 log_file: 'equiv.log'
 EOF
 
-# only exit 0 is a proof
+# only exit 0 is a proof, and result.txt says how the check ended in plain words
 cd "$work"
-eqcheck --config job.yaml
+start=$(date +%s)
+status=0
+eqcheck --config job.yaml || status=$?
+seconds=$(( $(date +%s) - start ))
+verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("verdict", ""))' report.json 2>/dev/null || true)
+case "$status:$verdict" in
+    0:EQUIVALENT) result="equivalent" ;;
+    1:NOT-EQUIVALENT) result="not equivalent" ;;
+    2:*) result="no answer" ;;
+    *) result="failed to run (exit $status, verdict '$verdict')" ;;
+esac
+echo "$level: $result in $seconds s, $(grep -o 'Verdict: .*' equiv.log | tail -n 1)" | tee result.txt
+if [ "$result" = "equivalent" ]; then
+    exit 0
+fi
+if [ "$status" -eq 0 ]; then
+    status=5
+fi
+exit "$status"
