@@ -28,14 +28,52 @@ build/%/synth/synth.v: tools/synth.tcl tools/libraries.tcl $(MODES:%=constraints
 	rm -f $@
 	$(SYNTH_RUN) $* $(@D) '$(blackboxes_$*)' $(THREADS) $(call rtl_files,$*)
 
-# equivalence of the last netlist of a partition with its rtl
-# the flow names its own last netlist in equiv_netlist_LEVEL, else the synthesized one is taken
-equiv_netlist = $(or $(equiv_netlist_$(1)),build/$(1)/synth/synth.v)
+# equivalence of the last netlist of each level with its rtl
+# The flow can name a level's last netlist in equiv_netlist_LEVEL. Otherwise it is written from the
+# database of the latest stage that exists, in the flow's order, and a level without one fails.
+EQUIV_BUILD = build/equiv
+EQUIV_THREADS = 2
+equiv_stage = $(lastword $(foreach stage,$(FLOW_STAGES),$(if $(wildcard $(FLOW_BUILD)/$(1)/place/$(stage).odb),$(stage))))
+equiv_netlist = $(or $(equiv_netlist_$(1)),$(EQUIV_BUILD)/$(1)/$(or $(call equiv_stage,$(1)),no_layout).v)
 
-equiv: $(PARTITIONS:%=equiv-%)
+# The partitions' chains end at their scan outputs, which the rtl ties low, so these are left out.
+# The top compares all of its scan outputs, because its own are gated by scan_en and the rest come from the boxes.
+equiv_removed_ports_mic_sector = scan_out
+equiv_removed_ports_mic_extrap = scan_out
 
-$(PARTITIONS:%=equiv-%): equiv-%: $$(call equiv_netlist,$$*)
-	$(EQUIV_RUN) $* $< build/$*/synth/stages build/$*/equiv $(call rtl_files,$*)
+.PHONY: $(LEVELS:%=equiv-%) equiv-cases
+equiv: $(LEVELS:%=equiv-%)
+
+$(LEVELS:%=equiv-%): equiv-%: $$(call equiv_netlist,$$*)
+	$(EQUIV_RUN) $* $< build/$*/synth/stages $(EQUIV_BUILD)/$*/job '$(blackboxes_$*)' '$(equiv_removed_ports_$*)' \
+	  $(EQUIV_THREADS) $(call rtl_files,$*)
+
+define equiv_write_netlist
+$(EQUIV_BUILD)/$(1)/$(2).v: $(FLOW_BUILD)/$(1)/place/$(2).odb flow/write_netlist.tcl
+	mkdir -p $$(@D)
+	$$(call flow_env,$(1)) FLOW_STAGE=$(2) FLOW_NETLIST_OUT=$$@ \
+	  $$(PNR) -threads $(EQUIV_THREADS) -no_init -exit -log $$(@D)/$(2).log flow/write_netlist.tcl
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call equiv_write_netlist,$(level),$(stage)))))
+
+$(EQUIV_BUILD)/%/no_layout.v:
+	@echo "equiv: $* has no placed or routed database under $(FLOW_BUILD)/$*/place" >&2
+	@exit 1
+
+# the check must find one changed gate in the last netlist of the extrapolation
+equiv-cases: $$(call equiv_netlist,mic_extrap)
+	mkdir -p $(EQUIV_BUILD)/cases/equiv_bad
+	python3 tests/cases/equiv_bad/mutate.py $< $(EQUIV_BUILD)/cases/equiv_bad/net.v > $(EQUIV_BUILD)/cases/equiv_bad/change.txt
+	cat $(EQUIV_BUILD)/cases/equiv_bad/change.txt
+	status=0; \
+	$(EQUIV_RUN) mic_extrap $(EQUIV_BUILD)/cases/equiv_bad/net.v build/mic_extrap/synth/stages $(EQUIV_BUILD)/cases/equiv_bad/job \
+	  '$(blackboxes_mic_extrap)' '$(equiv_removed_ports_mic_extrap)' $(EQUIV_THREADS) $(call rtl_files,mic_extrap) || status=$$?; \
+	expected=$$(cat tests/cases/equiv_bad/expected.txt); \
+	if [ $$status -ne 1 ] || ! grep -q "^mic_extrap: $$expected in " $(EQUIV_BUILD)/cases/equiv_bad/job/result.txt; then \
+	  echo "tests/cases/equiv_bad: exit $$status, expected $$expected"; \
+	  exit 1; \
+	fi; \
+	echo "tests/cases/equiv_bad: $$expected, as expected"
 
 # function checks of the sign-off command: the bench at every level, mutants once for all modules at the top
 SIGNOFF = signoff
