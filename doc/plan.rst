@@ -601,7 +601,7 @@ and east pins on M4.
    * - ``mic_sector``
      - south
      - ``core_clk`` (at the centre), ``core_rst``, ``sector_id``,
-       ``frame``, ``str_*``, ``lane_*``, ``res_*``
+       ``frame``, ``str_*``, ``lane_*``, ``res_*``, ``test_bist_busy``
    * - ``mic_sector``
      - west, y = 1.5 to 19 um
      - ``ring_clk``, ``ring_rst``, ``ring_in_*``
@@ -610,7 +610,7 @@ and east pins on M4.
      - ``ring_out_*``
    * - ``mic_sector``
      - north
-     - ``scan_*`` in index order from west to east, ``test_*``
+     - ``scan_*`` in index order from west to east, ``test_mode``
    * - ``mic_extrap``
      - south
      - ``core_clk`` (at the centre), ``core_rst``, ``frame``,

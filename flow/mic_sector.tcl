@@ -31,12 +31,13 @@ for {set bank 0} {$bank < 12} {incr bank} {
 }
 
 # pins by side and layer, core_clk in the middle of the south edge
+# BIST busy leaves south, because the top captures it in the strip below the sector
 set clock_pin core_clk
 set pin_groups {
-  {bottom M5 {str_* lane_* res_* frame sector_id* core_rst}}
+  {bottom M5 {str_* lane_* res_* frame sector_id* core_rst test_bist_busy}}
   {left M4 {ring_in_* ring_clk ring_rst} {1.5 19.0}}
   {right M4 {ring_out_*} {1.5 19.0}}
-  {top M5 {test_* scan_en}}
+  {top M5 {test_mode scan_en}}
 }
 set scan_side {top M5}
 set scan_in_ports {scan_in*}
