@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 8_detail
+set ::clock_tree_built 1
+open_stage 13_final
 
 # the timing view is written without the port drivers, which would be counted into every arc
 set source [open $sdc]
@@ -14,9 +15,9 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+read_spef $out/$view.spef
 read_sdc $view_sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # one corner a session, so that each view keeps its own clock to output
 if {$corner eq "SS"} {

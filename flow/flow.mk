@@ -9,7 +9,8 @@ FLOW_LEVELS := mic_sector mic_extrap kimberley_mic
 FLOW_PARTITIONS := mic_sector mic_extrap
 FLOW_MODES := func bist shift
 FLOW_VIEW_CORNERS := ss tt ff
-FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_taps 6_scan 7_global 8_detail
+FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_taps 6_scan 7_global 8_detail \
+  9_cts 10_groute 11_route 12_eco 13_final
 
 flow_script_1_floorplan := floorplan
 flow_script_2_macros := macros
@@ -19,6 +20,11 @@ flow_script_5_taps := taps
 flow_script_6_scan := scan_swap
 flow_script_7_global := global_place
 flow_script_8_detail := detail_place
+flow_script_9_cts := cts
+flow_script_10_groute := global_route
+flow_script_11_route := detail_route
+flow_script_12_eco := eco
+flow_script_13_final := final
 flow_script_abstract := abstract
 
 flow_previous_2_macros := 1_floorplan
@@ -28,7 +34,12 @@ flow_previous_5_taps := 4_pdn
 flow_previous_6_scan := 5_taps
 flow_previous_7_global := 6_scan
 flow_previous_8_detail := 7_global
-flow_previous_abstract := 8_detail
+flow_previous_9_cts := 8_detail
+flow_previous_10_groute := 9_cts
+flow_previous_11_route := 10_groute
+flow_previous_12_eco := 11_route
+flow_previous_13_final := 12_eco
+flow_previous_abstract := 13_final
 
 # a level's netlist and SDC can be given on the command line
 $(foreach level,$(FLOW_LEVELS),\
@@ -77,6 +88,37 @@ $(foreach level,$(FLOW_LEVELS),\
 place: $(addsuffix -place,$(FLOW_LEVELS))
 $(foreach level,$(FLOW_LEVELS),\
   $(eval $(level)-place: $(FLOW_BUILD)/$(level)/place/8_detail.odb))
+
+# routed design of each level
+.PHONY: route $(addsuffix -route,$(FLOW_LEVELS))
+route: $(addsuffix -route,$(FLOW_LEVELS))
+$(foreach level,$(FLOW_LEVELS),\
+  $(eval $(level)-route: $(FLOW_BUILD)/$(level)/place/13_final.odb))
+
+# GDS: the routed DEF streamed with the cells' layouts by KLayout, whose technology file
+# names the LEFs from the DEF's folder. The SRAM model has no layout of its own.
+KLAYOUT ?= klayout
+PYTHON ?= python3
+flow_gds_cells := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+flow_gds_kimberley_mic := $(foreach block,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(block)/place/$(block).gds)
+flow_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(foreach block,$(flow_gds_$(1)),$(basename $(block)).lef)
+
+define flow_gds
+$(FLOW_BUILD)/$(1)/place/$(1).gds: $(FLOW_BUILD)/$(1)/place/13_final.odb $(flow_gds_$(1))
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$(@D)/klayout.lyt --reference-dir $$(@D) --lef-files $(call flow_lefs,$(1))
+	GDS_ALLOW_EMPTY='fakeram_256x128' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$(@D)/13_final.def \
+	  -rd in_files="$(flow_gds_cells) $(flow_gds_$(1))" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  > $$(@D)/gds.log 2>&1 || (tail $$(@D)/gds.log; rm -f $$@; exit 1)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds,$(level))))
+.PHONY: $(addsuffix -gds,$(FLOW_LEVELS))
+$(foreach level,$(FLOW_LEVELS),\
+  $(eval $(level)-gds: $(FLOW_BUILD)/$(level)/place/$(level).gds))
 
 # partition views for the top, one corner a session; the LEF comes with the slow view
 define flow_abstract

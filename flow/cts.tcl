@@ -1,0 +1,178 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 8_detail $timing_corners
+read_timing
+set cones [macro_input_cones]
+
+# macro clock pins come off before the tree, so that the builder balances the registers alone
+set block [ord::get_db_block]
+set macro_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm $macro_clock_pin]
+    dict set macro_clock_nets [$inst getName] [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+
+# trees, bounded in skew so that the port registers stay near the mean arrival
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_buffer $clock_leaf_buffer -max_skew $clock_max_skew
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# tree nets of each macro's clock, unbuffered or behind buffers and pairs of inverters
+proc tree_nets {root} {
+  set nets {}
+  set todo [list [list $root 0]]
+  while {[llength $todo]} {
+    set todo [lassign $todo item]
+    lassign $item net inverted
+    if {!$inverted} {
+      lappend nets $net
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend todo [list [$output getNet] [expr {$inverted ^ [string match *INV* [$master getName]]}]]
+      }
+    }
+  }
+  return $nets
+}
+
+# sink of a net nearest to a macro's clock pin, and its distance in microns
+proc nearest_sink {iterm net} {
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  foreach other [$net getITerms] {
+    if {![$other isInputSignal]} {
+      continue
+    }
+    lassign [$other getAvgXY] found other_x other_y
+    set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $other $distance]
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  lassign $best other distance
+  return [list [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]] \
+    [expr {$distance / double([[ord::get_db_block] getDbUnitsPerMicron])}] $other]
+}
+
+# macro taps
+# Each macro's clock comes from a pair of buffers of its own: one at the sink of a tree net that
+# lies near the macro, so that the tree nets see one more input and no wire, and one beside the
+# macro, which drives its 25 fF clock pin. Nets are tried in the order of their sink's arrival
+# against the mean of the macro's input flops less the planned early amount and the pair (52 ps
+# and 0.3 ps a micron at SS, as the first taps measured), and on each net the pairs from the
+# fastest down, until the macro's clock falls in the window. A tap that misses is taken back.
+lassign $macro_early early_low early_high
+set early_aim [expr {($early_low + $early_high) / 2.0}]
+set pair_delay 52.0
+set pairs {}
+for {set index 0} {$index < [llength $macro_clock_buffers]} {incr index} {
+  foreach next [list $index [expr {$index + 1}]] {
+    if {$next < [llength $macro_clock_buffers]} {
+      lappend pairs [list [lindex $macro_clock_buffers $index] [lindex $macro_clock_buffers $next]]
+    }
+  }
+}
+proc take_back {iterm buffers} {
+  $iterm disconnect
+  foreach buffer $buffers {
+    set buffer [sta::sta_to_db_inst $buffer]
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# the first pair of buffers on the ranked nets that puts the macro's clock between low and high
+proc tap_macro {macro flops ranked pairs low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [[$block findInst $macro] findITerm $::macro_clock_pin]
+  lassign [$iterm getAvgXY] found x y
+  set macro_point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  foreach candidate $ranked {
+    lassign $candidate miss name distance sink
+    lassign [$sink getAvgXY] found x y
+    set tap_point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    foreach pair $pairs {
+      lassign $pair first second
+      $iterm connect [$block findNet $name]
+      set near [insert_buffer -buffer_cell $second -load_pins [get_pins $macro/$::macro_clock_pin] \
+        -location $macro_point -buffer_name macro_clock -net_name macro_clock]
+      set far [insert_buffer -buffer_cell $first -load_pins [get_pins [get_full_name $near]/A] \
+        -location $tap_point -buffer_name macro_tap -net_name macro_tap]
+      estimate_parasitics -placement
+      lassign [macro_tap $macro $flops] own mean
+      set early [expr {$mean - $own}]
+      puts [format "macro tap: %s from %s by %s and %s, %.0f um away, early %.1f ps" \
+        $macro $name $first $second $distance $early]
+      if {$early >= $low && $early <= $high} {
+        return 1
+      }
+      take_back $iterm [list $near $far]
+      if {$early < $low} {
+        break
+      }
+    }
+  }
+  return 0
+}
+
+# a window 2 ps narrower first, which leaves room for the later stages
+dict for {macro root} $macro_clock_nets {
+  set iterm [[$block findInst $macro] findITerm $macro_clock_pin]
+  set flops [lindex [dict get $cones $macro] 1]
+  lassign [macro_tap $macro $flops] own mean
+  set aim [expr {$mean - $early_aim}]
+  set candidates {}
+  foreach net [tree_nets [$block findNet $root]] {
+    if {[string match macro_* [$net getName]]} {
+      continue
+    }
+    lassign [nearest_sink $iterm $net] pin distance sink
+    if {$pin eq ""} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      set miss [expr {abs($arrival + $pair_delay + 0.3 * $distance - $aim)}]
+      lappend candidates [list $miss [$net getName] $distance $sink]
+    }
+  }
+  set ranked [lrange [lsort -real -index 0 $candidates] 0 11]
+  if {![tap_macro $macro $flops $ranked $pairs [expr {$early_low + 2}] [expr {$early_high - 2}]] &&
+      ![tap_macro $macro $flops $ranked $pairs $early_low $early_high]} {
+    error "macro tap: no tree net gives $macro an early clock of $early_low to $early_high ps"
+  }
+}
+detailed_placement
+
+# the port budgets now count from the built tree
+read_timing
+estimate_parasitics -placement
+report_clock_tree
+
+# setup at SS, hold at SS and FF
+repair_design -case_ports
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+check_macro_inputs $cones
+report_stage_timing 9_cts [concat [report_clock_tree] [report_macro_taps]]
+
+save_stage 9_cts
