@@ -107,3 +107,4 @@ $(LEVELS:%=floorplan-%): floorplan-%: %-place
 # the layout flow of CI: every level placed, its rules checked, and the check seen to fail on its bad case
 .PHONY: flow-ci
 flow-ci: floorplan check-cases
+include tb/sim.mk
