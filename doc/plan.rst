@@ -41,39 +41,42 @@ functional periods; and ``shift``, scan shift with both clocks at 4.0 ns
 mode.
 
 The resets ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously at
-the block pins. Each is synchronized once in the top (three flops on its own
-clock) and then reaches every partition as a registered, active-high
-synchronous reset (``core_rst``, ``ring_rst``) through two further pipeline
-flops, so that all partitions leave reset in the same cycle. The first of
-these is in the top. The second stands beside each level's reset pins: a
-partition registers its ``core_rst`` and ``ring_rst`` ports, and the top's
-own logic takes its own copy, so no reset path crosses the strip and each
-level spreads its reset in a cycle of its own. Every functional
+the block pins. Each is synchronized in the top by three flops on its own
+clock, which the pin clears at once, and then reaches the flops as a
+registered, active-high synchronous reset (``core_rst``, ``ring_rst``)
+through two further pipeline flops. The first of these is in the top. The
+second stands beside each level's reset pins: a partition registers its
+``core_rst`` and ``ring_rst`` ports, and the top's own logic takes its own
+copy, so no reset path crosses the strip and each level spreads its reset in
+a cycle of its own. Every flop of one clock therefore enters and leaves reset
+in the same cycle, in the top and in every partition. Every functional
 flop uses a synchronous reset, because no ASAP7 scan flop has an asynchronous
 one. The reset synchronizers are the only non-scan flops. In ``test_mode``
 the synchronizer outputs are replaced by the inverted reset pins, so that
 scan controls reset directly.
 
-Minimum reset lengths:
+Reset timing is counted in edges of the reset's own clock. After a fall,
+edge 1 is the first edge that samples the pin low. After a rise, edge 1 is
+the first edge that samples it high.
 
 .. list-table::
    :header-rows: 1
 
-   * - reset
-     - minimum low time
-     - what it must clear
-   * - ``core_rst_n``
-     - 16 ``core_clk`` cycles
-     - synchronizer (3) and distribution (2) stages, one cycle of reset at
-       every flop, and the 2-flop synchronizer that carries the core reset
-       state into the ring side (covered with margin)
-   * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles (80 ns)
-     - synchronizer and distribution on ``ring_clk`` (5 cycles at most would
-       be needed only for the last flop to see it; the pipeline is shifted
-       through while the reset is held, so 4 cycles of low pin time give at
-       least one cycle of ``ring_rst`` at every ring flop), and the
-       2-flop synchronizer of ``ring_rst`` into ``core_clk``
+   * - event
+     - edge
+   * - every flop of the clock is in reset
+     - from edge 3 after the fall
+   * - last edge in reset
+     - edge 5 after the rise
+   * - first sample taken at the pins (``cal_*``, ``mu_*``, ``ring_in_*``)
+     - edge 6 after the rise
+
+Any low pulse holds every flop in reset for at least three edges, because
+the synchronizer is cleared asynchronously. The pins must still stay low for
+at least 16 ``core_clk`` cycles (``core_rst_n``) and 4 ``ring_clk`` cycles
+(``ring_rst_n``, 80 ns), the shortest resets that are verified. The first
+ring transaction after ring reset must start at edge 6 or later, because a
+data word whose header fell into the reset is taken as a header.
 
 What each reset alone does is given under `Resets alone`_.
 
@@ -89,7 +92,9 @@ ring node and marks that crossing invalid. The counter is realigned only by
 core reset or by the ring command ``realign`` (see `Realignment`_).
 
 Until the first marker after core reset has aligned the counter there is no
-frame phase, so muons are ignored: they get no result and set no error.
+frame phase, so muons are ignored: they get no result and set no error. The
+crossing that begins with the aligning marker is stored like any later one,
+and it is valid when it passes the checks under `Crossing validity`_.
 
 Within a frame, phases 0 to 31 carry the 32 calorimeter beats and phases 0
 to 15 the 16 muon slots. A muon sampled at phase p has input slot p. A muon
@@ -165,7 +170,7 @@ address is ``slot * 12 + local pair``; addresses 240 to 255 are unused in
 function and tested by BIST.
 
 The write table below is the same in every sector. No bank is written twice
-in a cycle; the bench asserts it in every sector.
+in a cycle, and an assertion in every bank checks it.
 
 .. list-table:: Write table (t: stream cycle, bank numbers modulo 12)
    :header-rows: 1
@@ -243,7 +248,10 @@ reset, realignment and BIST clear all 20 bits.
 
 The ring bit ``tables_loaded`` (extrapolation node) is set by the host after
 loading the tables. Ring reset and BIST clear it, and a write of 1 is refused
-while ``load_error`` is set.
+while ``load_error`` is set. Like the other settings it takes effect at a
+frame boundary of ``u_extrap``, but a boundary that finds a table write still
+waiting for its SRAM keeps the old value, so that every entry sent before
+the bit is in place.
 
 A muon whose crossing slot is invalid, or that arrives while
 ``tables_loaded`` is 0, gets a result with the no-data flag set.
@@ -437,34 +445,65 @@ specification.
 The ring registers are the only master copy of the configuration. Each node
 sends its configuration to the core side by a four-phase request and
 acknowledge with held data, repeated continuously, and the core side sends
-its status back with the acknowledge. The core side applies a received
-configuration at the next frame boundary. It holds ``cfg_ready`` low after
-core reset, and while the synchronized ring reset is high, until the first
-complete transfer after both have ended; results carry the not-processed
-flag while ``cfg_ready`` is low in any partition. This is the replay of the
-configuration after either reset. One-shot commands (BIST start, realign, a
-table write) ride on the same transfer: each is held in the transfer until
-its acknowledge, so it acts exactly once, or twice if core reset falls
-between its action and its acknowledge, which repeats an identical action. A transfer takes about six
-``ring_clk`` cycles (120 ns), so ``STATUS`` and ``ERROR`` read through the
-ring can lag the core side by up to two transfers.
+its status back with the acknowledge. A transfer starts every 6 ``ring_clk``
+cycles (120 ns), and the core side captures it at the third ``core_clk``
+edge after the request rises. A register holds a new value one ring edge after its node
+has sampled the data word, and node i (0 for the top up to 5 for
+``u_sector3``) samples it i ring edges after the top node. The first
+transfer that starts after the register has changed carries the value, so
+it reaches the core side at most 6 ring cycles and 3 core cycles after the
+register changed.
+
+Each partition applies a received configuration at its next frame boundary,
+the cycle in which its own frame input marks phase 0. A new value is used
+for every muon of the first crossing whose frame starts at the partition
+after the value has reached its core side, and for every later crossing.
+Muons of earlier crossings keep the values that their lanes captured at
+their start. The slowest case is a write to ``u_sector3``: five ring edges
+to reach the node, one to write the register, up to six to the next
+transfer, three core cycles to capture it and up to 36 to the frame
+boundary, about 267 ns in all. A value is therefore in use in every partition at
+most 14 ring cycles (280 ns) after the top node has sampled its data word.
+``STATUS`` and ``ERROR`` come back with the acknowledge, so when read through
+the ring they can lag the core side by up to two transfers.
+
+The core side holds ``cfg_ready`` low after core reset, and while the
+synchronized ring reset is high, until the first complete transfer after
+both have ended. Results carry the not-processed flag while ``cfg_ready`` is
+low in any partition. This is the replay of the configuration after either
+reset. The transfer that ends it is captured at most 6 ring cycles and 3
+core cycles after the later of the two resets has left the flops, and
+``cfg_ready`` rises at the partition's next frame boundary. With markers on
+time, every partition has therefore set ``cfg_ready`` again at most 8 ring
+cycles (160 ns) after the later reset pin rises. After a core reset the
+boundary also needs the first marker, which aligns the counter.
+
+One-shot commands (BIST start, realign, a table write) ride on the same
+transfer. Each is held in the transfer until its acknowledge, so it acts
+exactly once, or twice if core reset falls between its action and its
+acknowledge, which repeats an identical action.
 
 Table writes: the host writes the eight data registers, then
 ``table_write`` with the entry index. The node copies the data and index
-into the transfer. A ``table_write`` while the previous one is not yet
-acknowledged (also while the core side is in reset) is dropped and sets
-the sticky ``load_error``. The core side writes the entry into its SRAM in
-the first cycle without a lookup. A table write during traffic is allowed:
-a lookup of the same entry in the same cycle reads the old entry, and a
-lookup in a later cycle reads the new one.
+into the transfer and keeps ``STATUS`` bit 4 set until a transfer has
+carried them. The core side writes the entry into its SRAM in the first
+cycle without a lookup, before the acknowledge returns, so the entry is in
+the table once bit 4 reads 0. A ``table_write`` that finds the core side in
+reset is held, and the entry is written after the reset. A ``table_write``
+while another is still pending is dropped and sets the sticky
+``load_error``. A table write during traffic is allowed: a lookup of the same
+entry in the same cycle reads the old entry, and a lookup in a later cycle
+reads the new one.
 
 Realignment
 -----------
 
 The ``realign`` command stops new lanes from starting: muons after it get
 the not-processed flag. Once no muon is in flight, the next ``cal_frame``
-sets phase 0, the 20 valid bits are cleared, and lanes start again from the
-first muon of the frame that follows.
+sets phase 0, the 20 valid bits are cleared, and lanes start again with the
+muons of the frame that this marker begins. That frame's crossing is stored
+and can be valid, while the other 19 slots stay invalid until they are
+written again.
 
 A muon is in flight for the 48 cycles after its lookup when it was sent to
 a sector with neither flag set; flagged muons do not hold realignment off.
@@ -481,23 +520,31 @@ Each partition has one BIST controller on ``core_clk`` that runs March C-
 broadcast ring command ``bist_start``. Address, data and compare registers
 sit beside each macro. A sticky fail bit per macro and a done bit are ring
 registers. The BIST mux is the one added gate on each macro input, inside
-the SRAM wrapper; macro outputs are not gated. While BIST runs, no result
-is produced: the top ignores muons from the command until every partition
-reports done, and BIST clears the crossing valid bits and
-``tables_loaded``. The tables must be reloaded afterwards.
+the SRAM wrapper; macro outputs are not gated.
 
 ``bist_start`` is meant to be written to node 7, so that every partition
-starts. The top's window opens when the command reaches the top node and
-stays open for at least 200 cycles, until every partition's busy signal has
-risen and fallen; a start written to node 0 alone therefore keeps muons
-ignored until core reset or a completed broadcast start. A frame in which
-any partition is busy is stored as invalid. A start while a run is busy is
-ignored. A table write that reaches the extrapolation core during BIST is
-discarded, and ``bist_start`` drops one still waiting. A muon whose sector
-enters BIST before the result is released gets no result. The test data are
-all-zero and all-one words, so faults between bits of one word are not
-covered. March C- takes 2,560 operations and a partition's run 2,571 cycles
-from its start to done.
+starts. Each partition starts when its own transfer brings the command. The
+top opens its BIST window when the command reaches the top's core side, and
+closes it once at least 200 cycles have passed and every partition's busy
+signal has risen and fallen. A start written to node 0 alone therefore keeps
+the window open until core reset or a completed broadcast start. While the
+window is open:
+
+- muons are ignored, so they give no result and no flag, although a muon at
+  phases 16 to 35 still sets ``muon_error``;
+- the 20 crossing valid bits are held clear, and every crossing whose frame
+  overlaps the window is stored invalid.
+
+BIST also clears ``tables_loaded``, in the ring node when the command is
+written and in ``u_extrap`` when its run starts. Muons after the window
+therefore get no-data until the tables have been reloaded, ``tables_loaded``
+has been set again and their crossing has been stored after the window. A
+muon whose sector enters BIST before its result is released gets no result.
+A start while a run is busy is ignored. A table write that reaches the
+extrapolation core during BIST is discarded, and ``bist_start`` drops one
+still waiting. The test data are all-zero and all-one words, so faults
+between bits of one word are not covered. March C- takes 2,560 operations
+and a partition's run 2,571 cycles from its start to done.
 
 Budget: the command reaches ``u_sector3`` about 4 ring cycles (115 core
 cycles) after ``u_extrap``; start synchronization about 10 core cycles;
@@ -703,6 +750,9 @@ the RTL at commit 6ff8984, with scan flops not yet swapped in.
      - 51.7 x 118.5 um
      - 2,299 um2
      - 62.8%
+
+The rows in the table are those that the floorplan makes. They end on the
+site grid, so they come to about 0.3% less than A.
 
 The top follows. Its width is 5 + 51.7 + 12 + 4 x 120.5 + 3 x 12 + 7 =
 593.7 um, and its height 5 + 48 + 5 + 281.5 + 12 = 351.5 um. The strip keeps
