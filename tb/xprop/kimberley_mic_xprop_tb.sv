@@ -181,15 +181,14 @@ module kimberley_mic_xprop_tb;
     void'($value$plusargs("ring_reset_cycles=%d", ring_reset_cycles));
     $display("xprop: core_rst_n low for %0d core_clk cycles, ring_rst_n for %0d ring_clk cycles",
              core_reset_cycles, ring_reset_cycles);
+    // each pin low for its whole length in time, from the start
     fork
       begin
-        repeat (core_reset_cycles) @(posedge core_clk);
-        #0.1 core_rst_n = 1;
+        #(core_reset_cycles * CORE_PERIOD_NS) core_rst_n = 1;
         repeat (RESET_PIPELINE) @(posedge core_clk);
       end
       begin
-        repeat (ring_reset_cycles) @(posedge ring_clk);
-        #1 ring_rst_n = 1;
+        #(ring_reset_cycles * RING_PERIOD_NS) ring_rst_n = 1;
         repeat (RESET_PIPELINE) @(posedge ring_clk);
       end
     join
