@@ -123,7 +123,9 @@ A transaction is two consecutive valid words on ``ring_in``: a header and a
 data word. Each node registers every word that passes it (one ``ring_clk``
 cycle a node), so a transaction returns on ``ring_out`` seven cycles after
 it entered. Gaps between valid words are allowed; a node counts valid words
-from ring reset to tell headers from data.
+from ring reset to tell headers from data. After ring reset the first word
+taken is the one sampled at the sixth ``ring_clk`` edge after ``ring_rst_n``
+rises (Kimberley-MIC specification, Clocks, modes and resets).
 
 .. list-table:: Header word
    :header-rows: 1
@@ -224,9 +226,9 @@ read as 0 and ignore writes, and writes to read-only registers are ignored.
    * - 0x028
      - ``TABLE_WRITE``
      - wo
-     -
+     - 0
      - bits 8:0 entry index ``{charge, pT bin, eta row}``; writes the
-       entry held in the data registers
+       entry held in the data registers; reads 0
    * - 0x029
      - ``TABLES_LOADED``
      - rw
@@ -237,7 +239,8 @@ read as 0 and ignore writes, and writes to read-only registers are ignored.
      - ``STATUS``
      - ro
      -
-     - bit 4 table write pending
+     - bit 4 table write pending, from ``TABLE_WRITE`` until a transfer has
+       carried the entry to the core side, which has then written it
    * - 0x004
      - ``ERROR``
      -
@@ -267,6 +270,11 @@ read as 0 and ignore writes, and writes to read-only registers are ignored.
      - rw
      - 4
      - bits 2:0; 7 means that no muon passes
+   * - 0x004
+     - ``ERROR``
+     - ro
+     - 0
+     - no error bits; reads 0
 
 Where requests meet
 -------------------
@@ -279,21 +287,25 @@ Where requests meet
    * - table write and a lookup of the same entry in one cycle
      - the lookup reads the old entry; the write follows in the next cycle
        without a lookup, and later lookups read the new entry
-   * - ``table_write`` while the previous one is pending (also during core
-       reset)
+   * - ``table_write`` while the core side is in reset and no write is
+       pending
+     - held; the entry is written after the reset
+   * - ``table_write`` while the previous one is pending, also during core
+       reset
      - the new one is dropped and ``load_error`` is set; ``TABLES_LOADED``
        then refuses 1 until ``load_error`` is cleared and a write of 1 is
        repeated
    * - bank write and a lane read in one cycle
      - cannot happen: reads use only the cycles that the write table leaves
    * - ``bist_start`` during traffic
-     - muons from the command until every partition is done are ignored (no
-       result); results of muons already in flight may be lost; crossing
-       valid bits and ``tables_loaded`` are cleared
+     - muons in the top's BIST window are ignored (no result); results of
+       muons already in flight may be lost; crossings that overlap the
+       window are invalid, and ``tables_loaded`` is cleared
    * - ring write of a configuration register during traffic
      - applied in every partition at the first frame boundary after it
-       reaches the core side; lanes started earlier keep the values they
-       captured at their start
+       reaches the core side, at most 14 ``ring_clk`` cycles (280 ns) after
+       the top node samples the data word; lanes started earlier keep the
+       values they captured at their start
    * - ``realign`` during traffic
      - muons after the command get not-processed until the lanes drain and
        the next marker sets phase 0; then the valid bits are cleared
