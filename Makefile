@@ -7,6 +7,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/measure.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
