@@ -5,8 +5,10 @@ The plan was reviewed against the requirements by working concrete cases
 through it: areas and pin counts against the floorplan, timing budgets
 across boundaries and corners, clock and power plans, and the design's own
 hazards. Each finding below has a failing case, a fix in the specification,
-and the test or run that covers it. The status column says whether that test
-or run exists and passes on the current design.
+and the test or run that covers it. A row is closed when every run in its
+coverage column has been made and passed, and open while one is still to
+come. The runs and the commits they were made on are listed under
+`Runs behind the status`_.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +29,9 @@ or run exists and passes on the current design.
        order, rank of ``LANES`` or more flagged not-processed; lanes start on
        arrival and banks grant reads oldest first.
      - bench run ``lanes`` (random slot order, four muons of one quadrant in
-       consecutive slots in the densest write cycles, a fifth muon); latency
-       figure from ``workload``
-     - open
+       consecutive slots in the densest write cycles, a fifth muon) passes;
+       ``workload`` gives a latency of 48 cycles for every muon
+     - closed
    * - R2
      - Edge columns across the phi wrap arrived two cycles after the other
        neighbour's words, giving up to 9 words a cycle into a 5-word stream
@@ -39,8 +41,9 @@ or run exists and passes on the current design.
        the wrap included, pipelined to one depth; a beat order that puts one
        word of each edge pair into beats 0 to 23; one write table for every
        sector.
-     - bank-access assertion in every sector; bench run ``edges`` (windows at
-       phi 0 to 3 and 60 to 63); global route of the top
+     - bank-access assertion in every sector and bench run ``edges`` (windows
+       at phi 0 to 3 and 60 to 63) pass; the global route of the top has not
+       run
      - open
    * - R3
      - Twelve per-layer sums need about 255 bits against a 64-bit result
@@ -48,24 +51,27 @@ or run exists and passes on the current design.
      - high
      - Result word with core and ring totals over the layers, MIP pass, six
        band bits, isolation, overlap, not-processed, no-data and input slot.
-     - model compares every field; ``edges`` checks the largest total
-     - open
+     - the model compares every field in every bench run, and ``edges``
+       checks the largest totals; both pass
+     - closed
    * - R4
      - Partition pins on M6 (horizontal) cannot sit on the north or south
        edge, where about 850 pins of each sector lie.
      - high
      - North and south pins on M5, west and east pins on M4 or M6, at every
        level.
-     - floorplan check in CI (pin sides and layers); placement of each level
-     - open
+     - floorplan check of every placed level (pin sides and layers) passes;
+       every level is placed
+     - closed
    * - R5
      - A flop and the BIST mux give 57 to 60 ps of hold at FF into a macro
        that needs 75 ps, and hold buffers would break the one-gate rule.
      - high
      - Macro clock pins tapped 30 to 40 ps earlier than the flops that drive
        their inputs; macro inputs kept out of hold repair.
-     - floorplan check counting cells on every macro input; hold at FF in
-       sign-off
+     - floorplan check counting cells on every macro input, which the
+       placement record lists as a miss (two to four cells on most inputs);
+       hold at FF needs the clock tree and has not run
      - open
    * - R6
      - An early or missing ``cal_frame`` restarted the frame count, lost
@@ -74,16 +80,16 @@ or run exists and passes on the current design.
      - Free-running counter aligned once after reset; later markers only
        checked (``frame_error``, crossing invalid); realignment only by
        reset or ring command.
-     - bench run ``markers``; bank-access assertion
-     - open
+     - bench run ``markers`` and the bank-access assertion pass
+     - closed
    * - R7
      - After core reset or BIST the store and tables held stale or cleared
        data and results looked valid.
      - high
      - Valid bit for each of the 20 slots, ``tables_loaded`` ring bit; invalid
        data gives no-data and zero sums.
-     - bench runs ``idle_tables``, ``mbist``; gate simulation from random
-       starts
+     - bench runs ``no_data`` and ``mbist`` pass; gate simulation from
+       random starts has not run
      - open
    * - R8
      - A reset of one domain left the core's copy of the configuration
@@ -92,27 +98,29 @@ or run exists and passes on the current design.
      - Ring registers are the only master copy, sent continuously to the
        core; not-processed until the replay after either reset; new values
        at a frame boundary.
-     - bench runs ``core_reset``, ``ring_reset``, ``both_resets``
-     - open
+     - bench runs ``core_reset``, ``ring_reset`` and ``both_resets``
+       pass
+     - closed
    * - R9
      - One broadcast BIST register cannot reach 12 macros in a cycle.
      - medium
      - Address, data and compare registers in each SRAM wrapper.
-     - placed timing in ``bist`` mode
+     - placed timing in ``bist`` mode meets at every level; routed timing
+       and a BIST run on the netlist have not run
      - open
    * - R10
      - The strip carries about 960 of 1,700 M4 and M6 tracks at its middle
        cut.
      - medium
      - 48 um strip, word-serial edge traffic.
-     - top global route, overflow and congestion picture
+     - top global route, overflow and congestion picture; not run yet
      - open
    * - R11
      - The top's M8 cannot reach the partitions' M6 pins while M7 carries
        signals.
      - medium
      - M7 straps over the partitions join M8 to the partitions' M6 pins.
-     - grid and IR checks at the top
+     - grid and IR checks at the top; not run yet
      - open
    * - R12
      - Windows leaving the stored columns, eta rows outside 0 to 7, overlap
@@ -121,15 +129,16 @@ or run exists and passes on the current design.
      - medium
      - Bends limited to two columns, rows outside 0 to 7 read as zero, phi
        distance modulo 64, two sets of overlap flags.
-     - bench run ``edges``
-     - open
+     - bench run ``edges`` passes
+     - closed
    * - R13
      - RVT flops and clock buffers give about 370 ps inside a sector against
        330 ps, and the port-register window on ASAP7 is 30 ps.
      - medium
      - LVT first for flops and clock buffers; port registers within 30 ps
        of the mean.
-     - insertion and skew script, flat; sign-off clocks check
+     - insertion and skew script, flat, and the sign-off clocks check; no
+       clock tree has run yet
      - open
    * - R14
      - Overlap flagged only on the later muon of a pair: muon A in slot 0 and
@@ -138,8 +147,8 @@ or run exists and passes on the current design.
      - high
      - Every overlapping pair flags both muons; the flags of a crossing are
        complete before its first result leaves, and two sets are kept.
-     - bench run ``edges`` (pairs in both slot orders)
-     - open
+     - bench run ``edges`` (pairs in both slot orders) passes
+     - closed
    * - R15
      - Core reset during a table load: entries sent while the core side was
        in reset were lost, and the host still set ``tables_loaded``.
@@ -147,21 +156,60 @@ or run exists and passes on the current design.
      - A table write while the previous one is pending (also in core reset)
        is dropped and sets ``load_error``; ``tables_loaded`` refuses 1 while
        ``load_error`` is set.
-     - bench run ``both_resets``
-     - open
+     - bench run ``both_resets`` (three writes in a long core reset)
+       passes
+     - closed
    * - R16
      - The realign command waited for every lane to be idle at a frame
        boundary, which never happens at 16 muons a crossing.
      - high
      - On the command, new muons get not-processed; the counter realigns at
        the first marker after the lanes drain.
-     - bench run ``markers`` (realign under full traffic)
-     - open
+     - bench run ``markers`` (realign under full traffic) passes
+     - closed
    * - R17
      - A threshold changed at a frame boundary judged one crossing's muons by
        two settings, since lanes of the old frame were still running.
      - medium
      - New values apply to muons that start after the boundary; each lane
        captures its thresholds at its start.
-     - bench run ``table_traffic``
+     - bench run ``traffic_writes`` passes, but the model takes either
+       setting for 800 ns after a write, so the run does not show at which
+       frame a setting changed; a check of that frame is still to come
      - open
+
+Runs behind the status
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - result
+   * - the ten bench runs (``workload``, ``mbist``, ``lanes``, ``edges``,
+       ``markers``, ``core_reset``, ``ring_reset``, ``both_resets``,
+       ``traffic_writes``, ``no_data``), default seeds, RTL simulation with
+       assertions enabled
+     - RTL at ``fef49be``
+     - all pass, no mismatch; 16.00 results a crossing and a latency of 48
+       cycles in ``workload``
+   * - bank-access assertion (one write a bank a cycle, no write beside a
+       read, reads only for started lanes)
+     - the same runs
+     - holds; a copy of the RTL whose schedule writes every word at stream
+       cycle 1 stops ``edges`` at the assertion
+   * - placement of every level with the floorplan check (Placement of every
+       level)
+     - ``2c9dd09``
+     - placed setup slack +15.8 ps (sector), +42.5 ps (extrapolation) and
+       +11.0 ps (top) in function and BIST mode; misses in chain length,
+       row fill and macro input cells
+   * - equivalence of the placed netlists with the RTL (Equivalence of the
+       placed netlists)
+     - ``fef49be``
+     - every level equivalent, with crossings, glitches and scan shift
+       unchecked
+
+Clock trees, routing, IR drop, hold at FF and simulation of the netlist have
+not run, so every row that rests on them stays open.
