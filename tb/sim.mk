@@ -63,22 +63,21 @@ $(SIM_LEVELS:%=scan-sim-%): scan-sim-%: $(SIM_BUILD)/%/chains.memh rtl/mic_pkg.s
 # four states from X at the top: both resets at their minimum, then core_rst_n held until the ring reset has acted
 sim_xprop_sources = rtl/mic_pkg.sv $(sim_models) $(sim_netlists_kimberley_mic) \
   tb/xprop/xprop_sram_watch.sv tb/xprop/kimberley_mic_xprop_tb.sv
-sim_xprop_runs = minimum held
 sim_xprop_args_minimum =
 sim_xprop_args_held = +core_reset_cycles=200
 
-.PHONY: xprop-sim
-xprop-sim: $(sim_xprop_sources)
+.PHONY: xprop-sim xprop-sim-minimum xprop-sim-held
+xprop-sim:
+	$(MAKE) -k xprop-sim-minimum xprop-sim-held
+
+xprop-sim-minimum xprop-sim-held: xprop-sim-%: $(sim_xprop_sources)
 	mkdir -p $(SIM_BUILD)/xprop
-	printf '%s\n' $(sim_xprop_sources) > $(SIM_BUILD)/xprop/xprop.f
-	failed=0; \
-	for run in $(sim_xprop_runs); do \
-	  case $$run in minimum) args='$(sim_xprop_args_minimum)';; held) args='$(sim_xprop_args_held)';; esac; \
-	  ( $(call sim_run,kimberley_mic_xprop_tb,$(SIM_BUILD)/xprop/$$run.log,$(SIM_BUILD)/xprop/xprop.f,XPROP PASS,$$args) ) \
-	    || failed=$$((failed + 1)); \
-	  grep -E '^xprop: .*(unknown in|not 0|expected|not judged)' $(SIM_BUILD)/xprop/$$run.log | sed "s/^/  $$run: /"; \
-	done; \
-	test $$failed -eq 0
+	printf '%s\n' $(sim_xprop_sources) > $(SIM_BUILD)/xprop/$*.f
+	status=0; \
+	( $(call sim_run,kimberley_mic_xprop_tb,$(SIM_BUILD)/xprop/$*.log,$(SIM_BUILD)/xprop/$*.f,XPROP PASS,$(sim_xprop_args_$*)) ) \
+	  || status=1; \
+	grep -E '^xprop: .*(unknown in|not 0|expected|not judged)' $(SIM_BUILD)/xprop/$*.log | sed 's/^/  $*: /'; \
+	exit $$status
 
 # bad inputs, each of which a check must fail as its expected.txt says
 SIM_CASES := scan_broken_chain scan_open_chain scan_joined_chains xprop_no_reset

@@ -281,7 +281,7 @@ class Chains:
         inversions = 0
         visited = set()
         order = []
-        while True:
+        for _ in range(len(drivers) + 1):
             found = drivers.get(net)
             if found is None:
                 return None, flops, f"net {net[0]}{'' if net[1] is None else f'[{net[1]}]'} has no driver"
@@ -333,6 +333,7 @@ class Chains:
                 return None, flops, f"{name} has an open input"
             if net[0] == "const":
                 return None, flops, f"{name} input tied to {net[1]}"
+        return None, flops, "loops through buffers"
 
     def chains(self, module):
         if module.name not in self.cache:
