@@ -78,6 +78,7 @@ proc survey {level} {
 }
 
 foreach level [concat $blocks $top] {
+  puts "layout of $level: [dict get $layouts $level]"
   dict set survey $level [survey $level]
 }
 

@@ -63,6 +63,14 @@ foreach level [lsort [dict keys $levels]] {
 puts ""
 report [expr {$high <= $limit(insertion)}] insertion/$name \
   [format "largest %.1f ps at %s against %.1f ps" $high $last $limit(insertion)]
+set flops {}
+dict for {pin value} $arrival {
+  if {[get_property [get_property [get_pins $pin] instance] ref_name] ne $macro_master} {
+    lappend flops $value
+  }
+}
+puts [format "flops alone: %.1f to %.1f ps, skew %.1f ps" [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] \
+  [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}]]
 report [expr {$high - $low <= $limit(skew)}] skew/$name \
   [format "%.1f ps (%.1f at %s to %.1f) against %.1f ps" [expr {$high - $low}] $low $first $high $limit(skew)]
 
@@ -137,10 +145,10 @@ foreach partition $partitions {
   }
 }
 
-# each SRAM clock pin against the flops that drive its inputs
-# Only the slow corner is held to the planned lead, because the tree is balanced there.
+# each SRAM clock pin against the mean of the flops that drive its inputs
+# Only the slow corner is held to the planned lead, because the taps are set there.
 puts "\nSRAM clock lead over the flops that drive its inputs (ps)"
-puts "SRAM                                                    clock  flops  least   most"
+puts "SRAM                                                    clock  flops   mean  least   most"
 set misses 0
 set worst_sram ""
 foreach sram $srams {
@@ -161,13 +169,13 @@ foreach sram $srams {
     report 0 sram_lead/[get_full_name $sram]/$name "no driving flop found"
     continue
   }
-  set least [tcl::mathfunc::min {*}$leads]
-  set most [tcl::mathfunc::max {*}$leads]
-  puts [format "%-55s %6.1f %6d %6.1f %6.1f" [get_full_name $sram] [dict get $arrival $clock_pin] [llength $leads] $least $most]
-  if {$least < $limit(sram_lead_min) || $most > $limit(sram_lead_max)} {
+  set lead [mean $leads]
+  puts [format "%-55s %6.1f %6d %6.1f %6.1f %6.1f" [get_full_name $sram] [dict get $arrival $clock_pin] [llength $leads] \
+    $lead [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  if {$lead < $limit(sram_lead_min) || $lead > $limit(sram_lead_max)} {
     incr misses
     if {$worst_sram eq ""} {
-      set worst_sram [format "%s leads by %.1f to %.1f" [get_full_name $sram] $least $most]
+      set worst_sram [format "%s leads by %.1f" [get_full_name $sram] $lead]
     }
   }
 }

@@ -74,9 +74,11 @@ $(MEASURE_BUILD)/cell_report/cells.log: $(foreach level,$(FLOW_LEVELS),$(abspath
   flow/common.tcl $(MEASURE_LIMITS) FORCE
 	@mkdir -p $(@D)
 	@echo "cell_report"
-	@FLOW_LEVEL=$(MEASURE_TOP) FLOW_OUT=$(MEASURE_BUILD)/cells PLATFORM_DIR=$(PLATFORM_DIR) FLOW_NETLIST=none FLOW_SDC=none \
-	  MEASURE_LIMITS=$(MEASURE_LIMITS) MEASURE_DEFS='$(foreach level,$(FLOW_LEVELS),$(level)=$(MEASURE_DEF_$(level)))' \
-	  timeout $(MEASURE_TIMEOUT) $(PNR) -no_init -exit flow/cell_report.tcl > $@ 2>&1; echo "run: exit $$?" >> $@
+	@start=$$(date +%s); FLOW_LEVEL=$(MEASURE_TOP) FLOW_OUT=$(MEASURE_BUILD)/cells PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_NETLIST=none FLOW_SDC=none MEASURE_LIMITS=$(MEASURE_LIMITS) \
+	  MEASURE_DEFS='$(foreach level,$(FLOW_LEVELS),$(level)=$(MEASURE_DEF_$(level)))' \
+	  timeout $(MEASURE_TIMEOUT) $(PNR) -no_init -exit flow/cell_report.tcl > $@ 2>&1; \
+	  status=$$?; echo "run: $$(( $$(date +%s) - start )) s, exit $$status" >> $@
 
 # every failed item of the logs, and a failure where a log lacks its summary line
 measure_judge = status=0; for log in $(1); do \

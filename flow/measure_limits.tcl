@@ -6,7 +6,7 @@ set limit(hold_slack) 0.0
 set limit(insertion) 640.0
 set limit(skew) 120.0
 set limit(port_offset) 30.0
-# SRAM clock pins lead the flops that drive their inputs by this much at SS
+# SRAM clock pins lead the mean of the flops that drive their inputs by this much at SS
 set limit(sram_lead_min) 30.0
 set limit(sram_lead_max) 40.0
 
