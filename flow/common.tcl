@@ -84,6 +84,10 @@ proc read_timing {} {
   source $::platform/setRC.tcl
   set_dont_use $::dont_use
   set_routing_layers -signal $::route_layers
+  # the top's clock trunk keeps to its own layers
+  if {[info exists ::clock_route_layers]} {
+    set_routing_layers -signal $::route_layers -clock $::clock_route_layers
+  }
   foreach {layer resistance} $::layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
   }
@@ -116,7 +120,8 @@ proc macro_input_cones {} {
   }
   set cones {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    # partitions at the top have no SRAM hold to keep, so their inputs stay open to repair
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $::blocks} {
       continue
     }
     set cells {}
@@ -279,6 +284,10 @@ proc report_clock_tree {} {
 
 # slack at each corner, written beside the stage's database
 proc report_stage_timing {name {lines {}}} {
+  if {[llength $::blocks]} {
+    source [file join $::flow_dir top_clock.tcl]
+    set lines [concat $lines [report_partition_clocks]]
+  }
   set report [open $::out/$name.rpt w]
   foreach line $lines {
     puts $report $line

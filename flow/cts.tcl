@@ -8,7 +8,8 @@ set cones [macro_input_cones]
 set block [ord::get_db_block]
 set macro_clock_nets {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  # partitions stay on the tree, which allows for the insertion their views give
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $blocks} {
     set iterm [$inst findITerm $macro_clock_pin]
     dict set macro_clock_nets [$inst getName] [[$iterm getNet] getName]
     $iterm disconnect
@@ -20,6 +21,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_buffer $clock_leaf_buffer -max_skew $clock_max_skew
 set ::clock_tree_built 1
 estimate_parasitics -placement
+if {[llength $blocks]} {
+  source [file join [file dirname [info script]] top_clock.tcl]
+  balance_partitions $macro_clock_pin {*}$partition_offset $clock_leaf_buffer
+}
 
 # tree nets of each macro's clock, unbuffered or behind buffers and pairs of inverters
 proc tree_nets {root} {

@@ -71,3 +71,30 @@ set sync_stages {{^(.*u_sync\w*)\.meta(.*)$} {\1.q\2}}
 
 # placement
 set place_density 0.70
+
+# port buffers
+set port_buffer BUFx4_ASAP7_75t_L
+
+# clock tree: partition clock pins are sinks that carry their views' insertion, so the builder
+# hangs them early by that much and the top's flops land on the partitions' total
+set timing_corners {SS FF}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_leaf_buffer BUFx6f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_route_layers M6-M7
+# latest partition flop against the mean of the top's flops, ps
+set partition_offset {0 20}
+set macro_clock_pin core_clk
+set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set macro_early {30 40}
+set case_ports {scan_en test_mode}
+
+# repair after the tree and on routes, hold at SS and FF
+set hold_margin 5
+
+# routing
+set route_adjustment {}
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
