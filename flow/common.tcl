@@ -210,6 +210,21 @@ proc macro_tap {macro flops} {
   return [list $own $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# worst hold slack at a macro's data inputs, over the corners of the session
+proc macro_hold {macro} {
+  set worst {}
+  foreach pin [get_pins $macro/*] {
+    if {[get_property $pin direction] ne "input" || [get_name $pin] eq $::macro_clock_pin} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc report_macro_taps {} {
   set lines {}
   dict for {macro cone} [macro_input_cones] {
@@ -219,8 +234,8 @@ proc report_macro_taps {} {
       continue
     }
     lassign $tap own mean low high
-    lappend lines [format "macro tap: %s clock %.1f ps, input flops %.1f ps (%.1f to %.1f), early %.1f ps" \
-      $macro $own $mean $low $high [expr {$mean - $own}]]
+    lappend lines [format "macro tap: %s clock %.1f ps, input flops %.1f ps (%.1f to %.1f), early %.1f ps, input hold %.1f ps" \
+      $macro $own $mean $low $high [expr {$mean - $own}] [macro_hold $macro]]
   }
   puts [join $lines \n]
   return $lines

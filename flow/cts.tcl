@@ -4,6 +4,10 @@ open_stage 8_detail $timing_corners
 read_timing
 set cones [macro_input_cones]
 
+# a buffer at every port that switches, which the repairs keep
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
 # macro clock pins come off before the tree, so that the builder balances the registers alone
 set block [ord::get_db_block]
 set macro_clock_nets {}
@@ -73,23 +77,28 @@ proc nearest_sink {iterm net} {
 }
 
 # macro taps
-# Each macro's clock comes from a pair of buffers of its own: one at the sink of a tree net that
-# lies near the macro, so that the tree nets see one more input and no wire, and one beside the
-# macro, which drives its 25 fF clock pin. Nets are tried in the order of their sink's arrival
-# against the mean of the macro's input flops less the planned early amount and the pair (52 ps
-# and 0.3 ps a micron at SS, as the first taps measured), and on each net the pairs from the
-# fastest down, until the macro's clock falls in the window. A tap that misses is taken back.
+# Each macro's clock comes from a buffer of its own beside it, which drives its 25 fF clock pin,
+# fed from a tree net either directly or through a second buffer at that net's sink nearest the
+# macro, so that the tree nets see one more input and little wire. Taps are tried in the order of
+# their sink's arrival against the mean of the macro's input flops less the planned early amount
+# and the buffers (30 ps each and 0.3 ps a micron of wire at SS, as the first taps measured), and
+# each with the buffers from the fastest down, until the macro's clock falls in the window at SS
+# and its inputs meet hold at FF, which the kept nets into it leave to the clock alone. A tap
+# that misses is taken back.
 lassign $macro_early early_low early_high
 set early_aim [expr {($early_low + $early_high) / 2.0}]
-set pair_delay 52.0
-set pairs {}
+set structures {}
+foreach cell $macro_clock_buffers {
+  lappend structures [list $cell]
+}
 for {set index 0} {$index < [llength $macro_clock_buffers]} {incr index} {
   foreach next [list $index [expr {$index + 1}]] {
     if {$next < [llength $macro_clock_buffers]} {
-      lappend pairs [list [lindex $macro_clock_buffers $index] [lindex $macro_clock_buffers $next]]
+      lappend structures [list [lindex $macro_clock_buffers $next] [lindex $macro_clock_buffers $index]]
     }
   }
 }
+
 proc take_back {iterm buffers} {
   $iterm disconnect
   foreach buffer $buffers {
@@ -100,33 +109,39 @@ proc take_back {iterm buffers} {
   }
 }
 
-# the first pair of buffers on the ranked nets that puts the macro's clock between low and high
-proc tap_macro {macro flops ranked pairs low high} {
+# the first tap on the ranked nets that puts the macro's clock between low and high
+proc tap_macro {macro flops ranked structures low high} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set iterm [[$block findInst $macro] findITerm $::macro_clock_pin]
   lassign [$iterm getAvgXY] found x y
   set macro_point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   foreach candidate $ranked {
-    lassign $candidate miss name distance sink
+    lassign $candidate miss name distance sink size
     lassign [$sink getAvgXY] found x y
     set tap_point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    foreach pair $pairs {
-      lassign $pair first second
+    foreach structure $structures {
+      if {[llength $structure] != $size} {
+        continue
+      }
+      lassign $structure near_cell far_cell
       $iterm connect [$block findNet $name]
-      set near [insert_buffer -buffer_cell $second -load_pins [get_pins $macro/$::macro_clock_pin] \
-        -location $macro_point -buffer_name macro_clock -net_name macro_clock]
-      set far [insert_buffer -buffer_cell $first -load_pins [get_pins [get_full_name $near]/A] \
-        -location $tap_point -buffer_name macro_tap -net_name macro_tap]
+      set buffers [list [insert_buffer -buffer_cell $near_cell -load_pins [get_pins $macro/$::macro_clock_pin] \
+        -location $macro_point -buffer_name macro_clock -net_name macro_clock]]
+      if {$far_cell ne ""} {
+        lappend buffers [insert_buffer -buffer_cell $far_cell -load_pins [get_pins [get_full_name [lindex $buffers 0]]/A] \
+          -location $tap_point -buffer_name macro_tap -net_name macro_tap]
+      }
       estimate_parasitics -placement
       lassign [macro_tap $macro $flops] own mean
       set early [expr {$mean - $own}]
-      puts [format "macro tap: %s from %s by %s and %s, %.0f um away, early %.1f ps" \
-        $macro $name $first $second $distance $early]
-      if {$early >= $low && $early <= $high} {
+      set hold [macro_hold $macro]
+      puts [format "macro tap: %s from %s by %s, %.0f um away, early %.1f ps, hold %.1f ps" \
+        $macro $name [join $structure " and "] $distance $early $hold]
+      if {$early >= $low && $early <= $high && $hold >= 0} {
         return 1
       }
-      take_back $iterm [list $near $far]
+      take_back $iterm $buffers
       if {$early < $low} {
         break
       }
@@ -152,14 +167,16 @@ dict for {macro root} $macro_clock_nets {
     }
     set arrival [clock_arrival $pin]
     if {$arrival ne ""} {
-      set miss [expr {abs($arrival + $pair_delay + 0.3 * $distance - $aim)}]
-      lappend candidates [list $miss [$net getName] $distance $sink]
+      foreach size {1 2} {
+        set miss [expr {abs($arrival + 30.0 * $size + 0.3 * $distance - $aim)}]
+        lappend candidates [list $miss [$net getName] $distance $sink $size]
+      }
     }
   }
-  set ranked [lrange [lsort -real -index 0 $candidates] 0 11]
-  if {![tap_macro $macro $flops $ranked $pairs [expr {$early_low + 2}] [expr {$early_high - 2}]] &&
-      ![tap_macro $macro $flops $ranked $pairs $early_low $early_high]} {
-    error "macro tap: no tree net gives $macro an early clock of $early_low to $early_high ps"
+  set ranked [lrange [lsort -real -index 0 $candidates] 0 15]
+  if {![tap_macro $macro $flops $ranked $structures [expr {$early_low + 2}] [expr {$early_high - 2}]] &&
+      ![tap_macro $macro $flops $ranked $structures $early_low $early_high]} {
+    error "macro tap: no tree net gives $macro an early clock of $early_low to $early_high ps and hold at its inputs"
   }
 }
 detailed_placement

@@ -12,9 +12,9 @@ proc worst_slack {side} {
   return $slack
 }
 
-# macro taps that routing moved out of their window
-# The pair of buffers of each such tap is sized anew, each pair timed on the routed wires, and the
-# one nearest the middle of the window kept.
+# macro taps that routing moved out of their window or that miss hold
+# The buffers of each such tap are sized anew, each choice timed on the routed wires, and the one
+# nearest the middle of the window kept among those that meet hold at the macro's inputs.
 lassign $macro_early early_low early_high
 set early_aim [expr {($early_low + $early_high) / 2.0}]
 set block [ord::get_db_block]
@@ -23,29 +23,45 @@ dict for {macro cone} $cones {
   set flops [lindex $cone 1]
   lassign [macro_tap $macro $flops] own mean
   set early [expr {$mean - $own}]
-  if {$early >= $early_low && $early <= $early_high} {
+  set hold [macro_hold $macro]
+  if {$early >= $early_low && $early <= $early_high && $hold >= 0} {
     continue
   }
   set near [[[[$block findInst $macro] findITerm $macro_clock_pin] getNet] getFirstOutput]
-  set far [[[$near getInst] findITerm A] getNet]
-  set near [[$near getInst] getName]
-  set far [[[$far getFirstOutput] getInst] getName]
-  set best {}
-  foreach first $macro_clock_buffers {
-    foreach second $macro_clock_buffers {
-      replace_cell [get_cells $far] $first
-      replace_cell [get_cells $near] $second
-      lassign [macro_tap $macro $flops] own mean
-      set miss [expr {abs($mean - $own - $early_aim)}]
-      if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $first $second [expr {$mean - $own}]]
+  set buffers [list [[$near getInst] getName]]
+  set feed [[[[$near getInst] findITerm A] getNet] getFirstOutput]
+  if {$feed ne "NULL" && [string match macro_tap* [[$feed getInst] getName]]} {
+    lappend buffers [[$feed getInst] getName]
+  }
+  set choices {{}}
+  foreach buffer $buffers {
+    set longer {}
+    foreach choice $choices {
+      foreach cell $macro_clock_buffers {
+        lappend longer [concat $choice [list $cell]]
       }
     }
+    set choices $longer
   }
-  lassign $best miss first second now
-  replace_cell [get_cells $far] $first
-  replace_cell [get_cells $near] $second
-  puts [format "eco: %s early %.1f ps on the routes, %.1f ps with %s and %s" $macro $early $now $first $second]
+  set best {}
+  foreach choice $choices {
+    foreach buffer $buffers cell $choice {
+      replace_cell [get_cells $buffer] $cell
+    }
+    lassign [macro_tap $macro $flops] own mean
+    set now [expr {$mean - $own}]
+    set now_hold [macro_hold $macro]
+    set cost [expr {abs($now - $early_aim) + ($now_hold < 0 ? 1000 - $now_hold : 0)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $choice $now $now_hold]
+    }
+  }
+  lassign $best cost choice now now_hold
+  foreach buffer $buffers cell $choice {
+    replace_cell [get_cells $buffer] $cell
+  }
+  puts [format "eco: %s early %.1f ps and hold %.1f ps on the routes, %.1f ps and %.1f ps with %s" \
+    $macro $early $hold $now $now_hold [join $choice " and "]]
   lappend retapped $macro
 }
 

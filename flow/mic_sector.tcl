@@ -61,11 +61,14 @@ set sync_stages {{^(.*u_sync\w*)\.meta(.*)$} {\1.q\2}}
 # placement
 set place_density 0.70
 
+# port buffers
+set port_buffer BUFx4_ASAP7_75t_L
+
 # clock tree: LVT buffers, skew bounded for the port registers, macros on taps of their own
 set timing_corners {SS FF}
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_leaf_buffer BUFx6f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_leaf_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set macro_clock_pin clk
 set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
