@@ -186,7 +186,7 @@ the core reset held for 200 cycles, as in the passing run.
    * - ``scan_joined_chains``
      - chain 2 continued into chain 3
      - chain 2 enters at ``scan_in[3]`` with 810 flops, sharing those of chain 3
-     - chain 2 wrong
+     - chain 2 wrong in 206 of 1223 bits and X in 404
    * - ``xprop_no_reset``
      - ``running`` of the extrapolation BIST controller holds its own value
      - (none)
