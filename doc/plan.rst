@@ -78,6 +78,15 @@ at least 16 ``core_clk`` cycles (``core_rst_n``) and 4 ``ring_clk`` cycles
 ring transaction after ring reset must start at edge 6 or later, because a
 data word whose header fell into the reset is taken as a header.
 
+When both resets are applied together, as at power-up, ``core_rst_n`` must
+stay low until the ring reset has reached every ring flop, that is at least
+6 ``ring_clk`` cycles (120 ns, 174 ``core_clk`` cycles) after ``ring_rst_n``
+falls. Until then the ring side of the configuration link holds an unknown
+request, and a core side already out of reset would take it as a transfer,
+possibly a BIST start. A netlist simulation from unknown flop states with
+``core_rst_n`` low for only 16 cycles showed this: the request flops were
+cleared 57 ns after the pins fell, and the core side left reset at 14 ns.
+
 What each reset alone does is given under `Resets alone`_.
 
 Crossing frame
