@@ -60,10 +60,11 @@ $(SIM_LEVELS:%=scan-sim-%): scan-sim-%: $(SIM_BUILD)/%/chains.memh rtl/mic_pkg.s
 	$(call sim_run,$*_scan_tb,$(SIM_BUILD)/$*/scan.log,$(SIM_BUILD)/$*/scan.f,SCAN PASS,\
 	  +chains=$(SIM_BUILD)/$*/chains.memh +seed=$(SIM_SEED))
 
-# four states from X at the top: both resets at their minimum, then core_rst_n held until the ring reset has acted
+# four states from X at the top: both resets together at their minimum, where core_rst_n stays low for
+# 174 cycles (6 ring_clk cycles) so that the ring reset acts first, and once held longer
 sim_xprop_sources = rtl/mic_pkg.sv $(sim_models) $(sim_netlists_kimberley_mic) \
   tb/xprop/xprop_sram_watch.sv tb/xprop/kimberley_mic_xprop_tb.sv
-sim_xprop_args_minimum =
+sim_xprop_args_minimum = +core_reset_cycles=174
 sim_xprop_args_held = +core_reset_cycles=200
 
 .PHONY: xprop-sim xprop-sim-minimum xprop-sim-held

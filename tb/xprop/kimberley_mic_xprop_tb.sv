@@ -170,8 +170,8 @@ module kimberley_mic_xprop_tb;
     ring_in_data = '0;
   endtask
 
-  // reset lengths default to the minimum of each pin
-  int core_reset_cycles = 16;
+  // reset lengths default to the minimum of both pins together
+  int core_reset_cycles = 174;
   int ring_reset_cycles = 4;
   int failures = 0;
 
