@@ -87,8 +87,8 @@ Reset from X
 ------------
 
 The top and its four sector and one extrapolation netlists start with every
-net at X. Both reset pins are low from time 0 for their minimum time (16
-``core_clk`` cycles and 80 ns), with ``test_mode`` and ``scan_en`` low,
+net at X. Both reset pins are low from time 0, ``ring_rst_n`` for 80 ns and
+``core_rst_n`` for the cycles given below, with ``test_mode`` and ``scan_en`` low,
 every data input at 0 and the ring clock 7.3 ns behind the core clock. The
 checks are armed once both resets have passed the synchronizer and the
 distribution flops, six edges of each clock after its pin rose (198.3 ns),
@@ -124,8 +124,8 @@ clock that samples them.
      - the macro's clock
      - never X
 
-With both pins at their minimum the check fails, and this miss stays open.
-In every partition ``test_bist_busy`` and the ``ce_in`` and ``we_in`` of
+The first runs held ``core_rst_n`` for its minimum alone (16 cycles), and
+the check failed. In every partition ``test_bist_busy`` and the ``ce_in`` and ``we_in`` of
 every macro stay X for the whole 2 us, and the ``STATUS`` words come back
 with X bits:
 
@@ -147,8 +147,12 @@ outside reset. In silicon this is a transfer of an unreset ring snapshot, and
 so possibly a BIST run, that nobody requested.
 
 The same run passes when ``core_rst_n`` stays low for 78 ``core_clk`` cycles
-(54 ns) or longer, and fails at 77. The second run of ``xprop-sim`` holds it
-for 200 cycles and passes every check. The RTL, run once through the same
+(54 ns) or longer, and fails at 77. The specification now requires, with
+both resets together, that ``core_rst_n`` stay low for 6 ``ring_clk`` cycles
+after ``ring_rst_n`` falls (174 ``core_clk`` cycles), and the first run of
+``xprop-sim`` holds it for exactly that time. Both runs, at 174 and at 200
+cycles, pass every check of the table (``make xprop-sim`` at commit
+``f6cebc6``, 5 and 6 s). The RTL, run once through the same
 testbench with both pins at their minimum, passes every check of the table,
 because an X condition of an ``if`` takes the ``else`` branch there. That run
 fails only on the SRAM wrappers' ``select_copies`` assertion, once in each of
