@@ -78,9 +78,9 @@ equiv-cases: $$(call equiv_netlist,mic_extrap)
 
 # function checks of the sign-off command: the bench at every level, mutants once for all modules at the top
 SIGNOFF = signoff
-function_checks_kimberley_mic = lock,design,bench,mutants
-function_checks_mic_sector = lock,design,bench
-function_checks_mic_extrap = lock,design,bench
+function_checks_kimberley_mic = lock,design,bench,mutants,coverage
+function_checks_mic_sector = lock,design,bench,coverage
+function_checks_mic_extrap = lock,design,bench,coverage
 
 .PHONY: function $(LEVELS:%=function-%)
 function: $(LEVELS:%=function-%)
@@ -88,8 +88,14 @@ function: $(LEVELS:%=function-%)
 $(LEVELS:%=function-%): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(function_checks_$*) --out build/signoff/$*.function
 
-# the CI run: function checks, synthesis and equivalence; the layout flow (flow-ci) is not yet part of it
-ci: function synth equiv
+# the CI run: synthesis, then the function checks beside the layout flow of every level, then
+# equivalence and the netlist simulations of the last layouts, and every project check on its bad cases
+# Placing never starts synthesis, so synthesis runs first. The function checks and the three levels of
+# the layout flow go side by side.
+ci:
+	$(MAKE) synth
+	$(MAKE) -j6 function flow-ci
+	$(MAKE) equiv equiv-cases scan-sim xprop-sim sim-cases measure-cases
 
 # floorplan and scan rules: every failing rule must stand in signoff/pending as floorplan/LEVEL/RULE,
 # and a check that ends without its summary line fails
