@@ -1284,8 +1284,11 @@ module mic_model
     end
   endfunction
 
+  // the top opens its BIST window only for a start that reaches its own node;
+  // a start sent to a sector alone is modelled only as ignored, since the
+  // bench sends one only while that sector runs BIST
   function automatic void command(input int node, input logic [15:0] data);
-    if (data[0]) begin
+    if (data[0] && (node == 0 || node == 7)) begin
       bist_t b;
       clear_t c;
       b.command = cycle;
@@ -1296,6 +1299,8 @@ module mic_model
       c.inside_lo = cycle + bound_cycles();
       c.inside_hi = cycle + BIST_MIN_CYCLES;
       clears.push_back(c);
+    end
+    if (data[0] && (node == 1 || node == 7)) begin
       reg_loaded = 0;
       reg_loaded_known = 1;
       push_version(LOADED, 0, 128'd0, 1);
