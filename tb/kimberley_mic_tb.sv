@@ -74,9 +74,10 @@ module kimberley_mic_tb;
   longint cycle = 0;
   longint ring_edge = 0;
 
+  real    period_ns = 0.693;
+
   // clocks
   initial begin
-    real period_ns = 0.693;
     real high_ns;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       $display("core_clk period %0.3f ns", period_ns);
@@ -299,6 +300,8 @@ module kimberley_mic_tb;
   longint      ring_result_cycle [int];
   int          ring_tags = 0;
   longint      last_header_cycle = 0;
+  longint      last_header_edge = 0;
+  longint      ring_sent_cycle [int];
 
   always @(posedge ring_clk) begin
     #1;
@@ -312,8 +315,10 @@ module kimberley_mic_tb;
         d.tag = tx.tag;
         d.due = ring_edge + 7;
         ring_wait.push_back(d);
+        ring_sent_cycle[tx.tag] = cycle;
       end else if (tx.tag == -2) begin
         last_header_cycle = cycle;
+        last_header_edge = ring_edge;
       end
     end else begin
       ring_in_valid <= 0;
@@ -454,13 +459,16 @@ module kimberley_mic_tb;
     logic [2:0] beyond [3] = '{3'b100, 3'b101, 3'b011};
     e = {$urandom, $urandom, $urandom, $urandom};
     for (int layer = 0; layer < 6; layer++) begin
-      // one bend in four lies beyond two columns and must clamp
-      if ((index + layer) % 4 == 0) begin
-        e[6 * layer +: 3] = beyond[$urandom_range(2)];
+      // in every eight consecutive entries each layer has each bend beyond two columns once
+      int turn = (index + layer) % 8;
+      if (turn % 3 == 0) begin
+        e[6 * layer +: 3] = beyond[turn / 3];
       end else begin
         e[6 * layer +: 3] = 3'($signed($urandom_range(4)) - 2);
       end
     end
+    // each half width twice in eight entries
+    e[37:36] = 2'(index + index / 8);
     e[53:48] = 6'b0;
     e[69:64] = ($urandom_range(3) == 0) ? 6'($urandom) : 6'b0;
     return e;
@@ -679,12 +687,21 @@ module kimberley_mic_tb;
   endtask
 
   task automatic test_mbist();
+    localparam int RUN_CYCLES = 2571;
+    localparam int SECOND_START_EDGES = 84;
     longint start_cycle;
+    longint start_edge;
     longint done_cycle = 0;
+    longint done_seen [NODES];
+    bit busy_seen [NODES];
+    bit second_sent = 0;
+    int next_node = 1;
+    int round_node = 1;
     int tags[$];
-    bit done = 0;
+    int tag_nodes[$];
     logic [15:0] data;
     int processed_before;
+    longint late_bound;
     mu_delay_value = 18;
     bring_up(1, 1);
     wait_config_ready("before traffic");
@@ -693,26 +710,87 @@ module kimberley_mic_tb;
     ring_write(7, 'h001, 16'h0001);
     ring_flush();
     start_cycle = last_header_cycle;
+    start_edge = last_header_edge;
     $display("bist_start at core edge %0d", start_cycle);
-    while (!done) begin
-      tags.push_back(ring_read_start(0, 'h002));
-      repeat (2) @(posedge ring_clk);
+    for (int node = 0; node < NODES; node++) begin
+      done_seen[node] = -1;
+      busy_seen[node] = 0;
+    end
+
+    // STATUS of every node in turn until the top reports done: the
+    // partitions alone until no run can have ended, so that an early end is
+    // seen, then the top every second read
+    while (done_seen[0] < 0) begin
+      @(negedge ring_clk);
       while (tags.size() > 0 && ring_result.exists(tags[0])) begin
-        if (ring_result[tags[0]][0] && !done) begin
-          done = 1;
-          done_cycle = ring_result_cycle[tags[0]];
+        int node = tag_nodes[0];
+        if (ring_result[tags[0]][1]) begin
+          busy_seen[node] = 1;
+        end
+        if (ring_result[tags[0]][0] && done_seen[node] < 0) begin
+          done_seen[node] = ring_sent_cycle[tags[0]];
+          if (node == 0) begin
+            done_cycle = ring_result_cycle[tags[0]];
+          end
         end
         void'(tags.pop_front());
+        void'(tag_nodes.pop_front());
       end
       if (cycle - start_cycle > 20000) begin
         fail("BIST did not report done within 20,000 cycles");
-        done = 1;
+        done_seen[0] = cycle;
       end
+
+      // a start for sector 3 alone, sent exactly 14 transfers (84 ring
+      // cycles) after the broadcast, reaches it about five ring cycles before
+      // its 89-cycle run ends, so it must be ignored, and the next transfer
+      // comes after the end
+      if (!second_sent && ring_edge == start_edge + SECOND_START_EDGES - 2) begin
+        continue;
+      end
+      if (!second_sent && ring_edge == start_edge + SECOND_START_EDGES - 1) begin
+        ring_write(5, 'h001, 16'h0001);
+        second_sent = 1;
+      end else begin
+        tags.push_back(ring_read_start(next_node, 'h002));
+        tag_nodes.push_back(next_node);
+        if (next_node != 0 && cycle - start_cycle < RUN_CYCLES + 200) begin
+          next_node = (next_node == NODES - 1) ? 1 : next_node + 1;
+        end else if (next_node != 0) begin
+          next_node = 0;
+        end else begin
+          next_node = 1 + round_node;
+          round_node = (round_node + 1) % (NODES - 1);
+        end
+      end
+      @(negedge ring_clk);
+    end
+    ring_flush();
+    if (last_header_edge - start_edge != SECOND_START_EDGES) begin
+      fail($sformatf("second BIST start sent %0d ring edges after the first, not %0d", last_header_edge - start_edge, SECOND_START_EDGES));
     end
     while (tags.size() > 0) begin
       ring_read_wait(tags.pop_front(), data);
     end
+    tag_nodes.delete();
     $display("FIGURE mbist_cycles %0d", done_cycle - start_cycle);
+
+    // a run takes 2,571 cycles from its start, which follows the command, and
+    // every run ends within 3,000 cycles of it; STATUS may lag by two
+    // transfers and a round of reads
+    late_bound = 3000 + longint'(16.0 * RING_PERIOD_NS / period_ns);
+    if (done_seen[0] - start_cycle > late_bound) begin
+      fail($sformatf("BIST done reported %0d cycles after the command, later than %0d", done_seen[0] - start_cycle, late_bound));
+    end
+    for (int node = 0; node < NODES; node++) begin
+      if (node > 0 && !busy_seen[node]) begin
+        fail($sformatf("node %0d never reported BIST busy", node));
+      end
+      if (done_seen[node] >= 0 && done_seen[node] - start_cycle < RUN_CYCLES) begin
+        fail($sformatf("node %0d reported BIST done %0d cycles after the command, earlier than a run can end",
+                       node, done_seen[node] - start_cycle));
+      end
+    end
 
     // crossings written before the end of BIST stay invalid once tables_loaded is back
     tags.push_back(ring_read_start(1, 'h029));
@@ -723,13 +801,15 @@ module kimberley_mic_tb;
     if (data[0] !== 1'b0) begin
       fail("tables_loaded not cleared by BIST");
     end
+
+    // the ignored start left every node done and idle
     for (int node = 0; node < NODES; node++) begin
       tags.push_back(ring_read_start(node, 'h002));
       tags.push_back(ring_read_start(node, 'h003));
     end
     for (int node = 0; node < NODES; node++) begin
       ring_read_wait(tags.pop_front(), data);
-      if (node > 0 && data[1:0] !== 2'b01) begin
+      if (data[1:0] !== 2'b01) begin
         fail($sformatf("node %0d STATUS 0x%04h after BIST, expected done and not busy", node, data));
       end
       ring_read_wait(tags.pop_front(), data);
@@ -743,6 +823,7 @@ module kimberley_mic_tb;
     run_traffic(16);
     expect_count("results after the reload", model.res_processed - processed_before, 16 * 8);
     expect_count("no-data results after BIST", model.res_no_data, 16 * 8);
+    expect_register(5, 'h002, 16'h0003, 16'h0001, "sector 3 still done and idle");
   endtask
 
   task automatic test_lanes();
@@ -860,10 +941,10 @@ module kimberley_mic_tb;
     end
 
     // largest energies: every cell at full scale, then cells over the full range
-    for (int k = 0; k < 12; k++) begin
-      plan_kind[int'((next_frame() + k) % PLAN)] = (k < 4) ? 1 : 2;
+    for (int k = 0; k < 32; k++) begin
+      plan_kind[int'((next_frame() + k) % PLAN)] = (k < 8) ? 1 : 2;
     end
-    run_traffic(mu_delay_value + 16);
+    run_traffic(mu_delay_value + 36);
     wait_cycles(100);
     expect_count("overlap flags", model.res_overlap - overlap_before, 12 * 6 + 8 * 8);
     expect_count("results without overlap", model.res_processed - model.res_overlap, 6 * 7);
