@@ -297,6 +297,22 @@ proc report_clock_tree {} {
   return $lines
 }
 
+# standard cells and their area, without fill, taps and macros
+proc design_size {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+      incr cells
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return [format "cells %d, area %.1f um2" $cells $area]
+}
+
 # slack at each corner, written beside the stage's database
 proc report_stage_timing {name {lines {}}} {
   if {[llength $::blocks]} {
@@ -304,6 +320,7 @@ proc report_stage_timing {name {lines {}}} {
     set lines [concat $lines [report_partition_clocks]]
   }
   set report [open $::out/$name.rpt w]
+  puts $report [design_size]
   foreach line $lines {
     puts $report $line
   }

@@ -72,7 +72,7 @@ puts "eco: routed worst setup $setup ps, hold $hold ps, [llength $retapped] macr
 if {$setup < 0 || $hold < 0 || [llength $retapped]} {
   global_route -start_incremental
   if {$setup < 0} {
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup
   }
   if {$hold < 0} {
     repair_timing -hold -hold_margin $hold_margin

@@ -13,10 +13,12 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 10_groute_before
 
-# repair on the routed wires, then the routes of what moved
+# repair on the routed wires, each once more where the other took it, then the routes of what moved
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -73,6 +73,7 @@ set clock_max_skew 30
 set macro_clock_pin clk
 set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 set macro_early {30 40}
+set scan_tap_buffer BUFx2_ASAP7_75t_L
 # scan_en and test_mode are held by case analysis and carry no port paths
 set case_ports {scan_en test_mode}
 
