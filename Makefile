@@ -115,3 +115,32 @@ $(LEVELS:%=floorplan-%): floorplan-%: %-place
 .PHONY: flow-ci
 flow-ci: floorplan check-cases
 include tb/sim.mk
+
+# sign-off: every level rebuilt to GDS, partitions first, then one whole run of the sign-off command
+# at a time and the project's own measurements and netlist simulations of the final layouts
+# The top's levels check reads each partition's run from build/signoff/NAME, the command's own folder.
+.PHONY: signoff
+signoff:
+	$(MAKE) synth
+	$(MAKE) -j2 $(PARTITIONS:%=%-gds) $(PARTITIONS:%=%-abstract)
+	$(MAKE) kimberley_mic-gds
+	status=0; \
+	for level in $(PARTITIONS) kimberley_mic; do \
+	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) -k equiv measure scan-sim xprop-sim || status=1; \
+	exit $$status
+
+# hand-off views of every level, dirty or not: GDS, netlist, SPEF per corner and SDC per mode,
+# and for the partitions their LEF and Liberty per corner
+HANDOFF = build/handoff
+.PHONY: handoff $(LEVELS:%=handoff-%)
+handoff: $(LEVELS:%=handoff-%)
+
+$(LEVELS:%=handoff-%): handoff-%: %-gds $$(if $$(filter $$*,$(PARTITIONS)),$$*-abstract)
+	mkdir -p $(HANDOFF)/$*
+	cp build/$*/place/$*.gds build/$*/place/13_final.v $(HANDOFF)/$*/
+	cp build/$*/place/$*_*.spef $(HANDOFF)/$*/
+	cp $(MODES:%=constraints/$*/%.sdc) $(HANDOFF)/$*/
+	if [ -n "$(filter $*,$(PARTITIONS))" ]; then cp build/$*/place/$*.lef build/$*/place/$*_*.lib $(HANDOFF)/$*/; fi
+	ls -l $(HANDOFF)/$*
