@@ -1072,20 +1072,36 @@ module kimberley_mic_tb;
     wait_config_ready("before traffic");
     run_traffic(mu_delay_value + 4);
 
-    // both at minimum length from one instant
+    // both from one instant: the ring reset at its minimum, the core reset
+    // until six ring cycles after the ring pin fell, released away from a
+    // marker, with a muon at its last low sample
     ring_flush();
     while (src_phase != 5) begin
       @(negedge core_clk);
     end
     quiet_from = cycle - 1;
-    quiet_to = cycle + 16 + 12;
-    direct_mu_cycle = cycle + 16 + 1;
+    quiet_to = NEVER_CYCLE;
     direct_mu_data = muon_word($urandom_range(63), any_entry());
     fork
-      core_reset(16);
-      ring_reset(4);
+      begin
+        @(negedge core_clk);
+        $display("core reset from edge %0d with the ring reset", cycle + 1);
+        core_rst_n = 0;
+        @(negedge ring_rst_n);
+        repeat (6) @(negedge ring_clk);
+        while (src_phase != 18) begin
+          @(negedge core_clk);
+        end
+        direct_mu_cycle = cycle + 2;
+        quiet_to = cycle + 2 + 12;
+        repeat (2) @(negedge core_clk);
+        core_rst_n = 1;
+      end
+      begin
+        ring_reset(4);
+        first_ring_access();
+      end
     join
-    first_ring_access();
     check_ring_defaults("after both resets");
     wait_config_ready("after both resets");
     configure();
