@@ -20,12 +20,18 @@ set utilization_target {}
 set utilization_max 0.75
 
 # partitions placed as blocks
+# Each origin is rounded to the 0.048 um pitch of M4 and M5, so that the partitions' pins lie on
+# the top's tracks; off the grid the router finds no access point to them.
 set macro_master fakeram_256x128
 set macro_key {^u_(\w+)$}
 set macro_halo 2.0
-set macro_site(extrap) [list $edge $partition_y R0]
+proc on_track {value} {
+  return [expr {round($value / 0.048) * 0.048}]
+}
+set macro_site(extrap) [list [on_track $edge] [on_track $partition_y] R0]
 for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
-  set macro_site(sector$quadrant) [list [expr {$sector_x0 + $quadrant * ($sector_width + $gap)}] $partition_y R0]
+  set macro_site(sector$quadrant) [list [on_track [expr {$sector_x0 + $quadrant * ($sector_width + $gap)}]] \
+    [on_track $partition_y] R0]
 }
 
 # pins: calorimeter words of quadrant q under sector q, muons and results beside the strip
