@@ -30,8 +30,8 @@ $(foreach level,$(FLOW_LEVELS),\
 
 # clocks are propagated once every level has its tree
 MEASURE_TREE_STAGE ?= 9
-measure_untreed := $(foreach level,$(FLOW_LEVELS),\
-  $(if $(shell [ "$(firstword $(subst _, ,$(MEASURE_STAGE_$(level))))" -ge $(MEASURE_TREE_STAGE) ] 2>/dev/null && echo tree),,$(level)))
+measure_untreed := $(strip $(foreach level,$(FLOW_LEVELS),\
+  $(if $(shell [ "$(firstword $(subst _, ,$(MEASURE_STAGE_$(level))))" -ge $(MEASURE_TREE_STAGE) ] 2>/dev/null && echo tree),,$(level))))
 MEASURE_CLOCKS ?= $(if $(measure_untreed),ideal,propagated)
 measure_note = $(foreach level,$(FLOW_LEVELS),$(level) $(MEASURE_STAGE_$(level))\
   $(if $(filter $(MEASURE_BUILD)/%,$(MEASURE_SPEF_$(level)_ss)),(placement estimate),(SPEF)))
@@ -52,7 +52,9 @@ measure_parasitics = $(MEASURE_TOP)=$(MEASURE_SPEF_$(MEASURE_TOP)_$(1)) \
   $(foreach level,$(FLOW_PARTITIONS),$(foreach instance,$(MEASURE_INSTANCES_$(level)),$(instance)=$(MEASURE_SPEF_$(level)_$(1))))
 
 # one mode and corner a session; a run that ends without its summary line counts as failed
-measure_env = FLOW_LEVEL=$(MEASURE_TOP) FLOW_OUT=$(MEASURE_BUILD)/flat PLATFORM_DIR=$(PLATFORM_DIR) FLOW_NETLIST=none \
+# The top's layout folder is named as the flow's output so that the settings find the partitions' views;
+# nothing is written there.
+measure_env = FLOW_LEVEL=$(MEASURE_TOP) FLOW_OUT=$(FLOW_BUILD)/$(MEASURE_TOP)/place PLATFORM_DIR=$(PLATFORM_DIR) FLOW_NETLIST=none \
   FLOW_SDC=constraints/$(MEASURE_TOP)/$(1).sdc FLOW_CORNER=$(2) MEASURE_MODE=$(1) MEASURE_LIMITS=$(MEASURE_LIMITS) \
   MEASURE_NETLISTS='$(measure_netlists)' MEASURE_PARASITICS='$(call measure_parasitics,$(2))' \
   MEASURE_CLOCKS=$(MEASURE_CLOCKS) MEASURE_PARASITICS_NOTE='$(measure_note)'
@@ -74,7 +76,7 @@ $(MEASURE_BUILD)/cell_report/cells.log: $(foreach level,$(FLOW_LEVELS),$(abspath
   flow/common.tcl $(MEASURE_LIMITS) FORCE
 	@mkdir -p $(@D)
 	@echo "cell_report"
-	@start=$$(date +%s); FLOW_LEVEL=$(MEASURE_TOP) FLOW_OUT=$(MEASURE_BUILD)/cells PLATFORM_DIR=$(PLATFORM_DIR) \
+	@start=$$(date +%s); FLOW_LEVEL=$(MEASURE_TOP) FLOW_OUT=$(FLOW_BUILD)/$(MEASURE_TOP)/place PLATFORM_DIR=$(PLATFORM_DIR) \
 	  FLOW_NETLIST=none FLOW_SDC=none MEASURE_LIMITS=$(MEASURE_LIMITS) \
 	  MEASURE_DEFS='$(foreach level,$(FLOW_LEVELS),$(level)=$(MEASURE_DEF_$(level)))' \
 	  timeout $(MEASURE_TIMEOUT) $(PNR) -no_init -exit flow/cell_report.tcl > $@ 2>&1; \

@@ -47,9 +47,11 @@ since no arrival can be measured.
 Layouts measured
 ----------------
 
-The partitions were routed and the top was placed, so the flat runs below
-mix stages. The top's wires are estimated from placement and its clocks are
-ideal, which also makes the partitions' clocks ideal in the flat run.
+Every level was measured at its final stage (``13_final``), with the
+netlist and SPEF that the flow writes there, from a complete build of the
+three levels (``FLOW_BUILD=build/top_dev``, ``MEASURE_BUILD`` of its own).
+Clocks are propagated. The extraction rules of ASAP7 are the same at every
+corner, so each level's three SPEF files are one extraction.
 
 .. list-table::
    :header-rows: 1
@@ -57,19 +59,20 @@ ideal, which also makes the partitions' clocks ideal in the flat run.
    * - level
      - stage
      - written
-     - parasitics
    * - ``mic_sector``
      - ``13_final``
-     - 16:53
-     - routed SPEF
+     - 16:55
    * - ``mic_extrap``
      - ``13_final``
-     - 16:41
-     - routed SPEF
+     - 16:57
    * - ``kimberley_mic``
-     - ``8_detail``
-     - 16:55
-     - estimated from placement
+     - ``13_final``
+     - 17:03
+
+An earlier run of the main build had the partitions routed under the placed
+top, with the top's wires estimated from placement and ideal clocks. It gave
+-119.5 ps of setup at SS and showed the mechanics only, since ideal clocks
+take away the SRAMs' early taps.
 
 Flat timing
 -----------
@@ -85,60 +88,96 @@ Flat timing
      - hold across a boundary
    * - func, bist
      - SS
-     - -119.5
-     - +19.8
-     - -4.3
-     - +74.1
+     - -133.4
+     - -27.0
+     - +3.4
+     - +47.8
    * - func, bist
      - FF
      -
      -
-     - -9.4
-     - +34.9
+     - -7.9
+     - +15.6
    * - shift
      - SS
-     - +158.0
-     - +1619.0
-     - -4.3
-     - +74.1
+     - +162.6
+     - +1546.3
+     - +3.4
+     - +47.8
    * - shift
      - FF
      -
      -
-     - -9.4
-     - +34.9
+     - -7.9
+     - +15.6
 
-The worst setup path lies inside each sector (``u_result.layer_ring`` to
-``u_result.total_ring``), and the worst hold path at the top's muon pins
-(``mu_data[8]`` at FF). With ideal clocks the SRAMs lose the early taps that
-their input flops were placed against, so the hold misses into the SRAM
-inputs (``u_extrap/u_table.g_charge[1].u_sram.u_ram/we_in``, -7.9 ps at FF)
-are not the routed partitions' own. These figures prove the mechanics and
-do not judge the layout.
+The worst setup path lies inside every sector (``u_result.total_ring[23]`` to
+``u_result.res_data[55]``), and the worst hold path too
+(``g_bank[3].u_bank.ram_wdata[111]`` to a scan input at FF). Both equal the
+sector's own final report at SS and FF, -133.4 ps and -7.9 ps, so the flat
+run adds no miss inside the partitions.
 
-The worst paths through the partition ports at SS in function mode start in
-the top's stream registers:
+Across the boundaries, setup misses only on the sectors' scan outputs in the
+function and BIST modes. Those chains leave the sector at its north pins and
+reach the block's ``scan_out`` pins with no register in between:
 
 .. code-block:: text
 
-   u_sector0 input    33.7  g_quadrant[0].u_stream.str_data[466]$_DFF_P_/QN -> u_sector0/str_data_q[466]$_DFF_P_/D
-   u_sector3 input    19.8  g_quadrant[3].u_stream.str_data[569]$_DFF_P_/QN -> u_sector3/str_data_q[569]$_DFF_P_/D
-   u_extrap input     54.9  scan_in[26] -> u_extrap/u_table.g_charge[0].u_sram.count[4]$_SDFFE_PP0P_/SI
+   u_sector0 output  -27.0  u_sector0/g_layer[4].u_layer.g_context[5].g_bank[1].ring_q[19]$_DFF_P_/QN -> scan_out[47]
+   u_sector1 output  -26.6  u_sector1/g_layer[4].u_layer.g_context[6].g_bank[0].ring_q[10]$_DFF_P_/QN -> scan_out[72]
+   u_sector3 output  -25.5  u_sector3/g_layer[4].u_layer.g_context[6].g_bank[1].ring_q[19]$_DFF_P_/QN -> scan_out[148]
+   u_sector2 output   +4.6  u_sector2/g_layer[5].u_layer.g_context[7].g_bank[1].ring_q[16]$_DFF_P_/QN -> scan_out[128]
 
-The scripts were checked against a level's own timing. Run on the sector
-routed at 16:38 alone, with its SPEF and propagated clocks, flat timing gave
-the same ``core_clk`` slack as the flow's final report at SS, -114.7 ps for
-setup and +19.6 ps for hold. Run on the extrapolation partition routed at
-16:25 alone, the clock report gave the flow's figures: flops from 138.3 to 153.0 ps, a mean of
-144.4 ps and SRAM clock pins at 108.5 and 108.4 ps. The SRAM leads there are
-34.9 and 35.0 ps, with input flops from 32.9 to 40.9 ps behind the tap.
+Every other port of the partitions meets setup and hold, with the least
+setup margin on the sectors' scan inputs (+25.0 ps to ``u_sector3``) and the
+least hold margin on ``scan_in[156]`` into ``u_sector3`` (+15.6 ps at FF).
+The sector's own report shows -218.0 ps on its ring inputs, which carry a
+budget of 9 ns. Flat, with the neighbouring ring node as the real driver, no
+such path is among the misses.
+
+The scripts were also checked against a level's own timing. Run on the
+sector routed at 16:38 alone, flat timing gave the flow's ``core_clk`` slack
+at SS, -114.7 ps for setup and +19.6 ps for hold. Run on the extrapolation
+partition routed at 16:25 alone, the clock report gave the flow's figures:
+flops from 138.3 to 153.0 ps, a mean of 144.4 ps and SRAM clock pins at 108.5
+and 108.4 ps.
 
 Clock tree
 ----------
 
-The top has no tree yet, so every one of the nine runs fails with
-``clock_tree/MODE/CORNER: the layouts have no clock tree``. The insertion,
-skew, port register and SRAM figures of the whole block are not measured.
+.. list-table:: ``core_clk`` from the block pin (ps), the same in every mode
+   :header-rows: 1
+
+   * - corner
+     - largest insertion
+     - skew, all sinks
+     - skew, flops
+     - worst port register offset
+   * - SS
+     - 498.3
+     - 88.2
+     - 62.0
+     - 13.6
+   * - TT
+     - 376.6
+     - 69.0
+     - 45.5
+     - 10.0
+   * - FF
+     - 312.6
+     - 65.0
+     - 43.9
+     - 9.1
+
+At SS the 72,024 sinks arrive between 410.1 ps (an SRAM of ``u_sector1``)
+and 498.3 ps (a flop of ``u_sector2``). The level means are 486.7 ps in the
+top, 483.6 ps in ``u_extrap`` and 455.2 to 471.0 ps in the sectors. The
+partitions' port registers lie within 13.6 ps of their own mean and the top's
+registers on the same ports within 4.1 ps of the top's. Every SRAM leads the
+mean of its input flops by 30.8 to 39.0 ps at SS, so all 50 meet the planned
+30 to 40 ps. Single flops lie from 24.2 to 48.6 ps behind their SRAM's tap.
+The leads shrink to 23.8 to 30.7 ps at TT and 19.2 to 27.4 ps at FF, which
+are printed and not judged.
 
 Cells and channels
 ------------------
@@ -163,13 +202,13 @@ Cells and channels
      - 79.6%
    * - ``kimberley_mic``
      - 1
-     - 22,755
-     - 0.9%
-     - 7.5%
+     - 44,289
+     - 8.1%
+     - 11.1%
    * - block
      -
-     - 282,758
-     - 11.3%
+     - 304,292
+     - 11.7%
      -
 
 Both partitions are above the 75% of the plan, 18.5 and 16.6 points over the
@@ -190,9 +229,9 @@ cells counted. Filler, tap and decap cells are left out.
    * - ``u_sector2`` and ``u_sector3``
      - 12.03
 
-The top's latest placement puts the partition origins on the 0.048 um
-track pitch, which widens two channels to 12.03 um, and the report fails
-them against 12 um.
+The top's placement puts the partition origins on the 0.048 um track pitch,
+which widens two channels to 12.03 um, and the report fails them against
+12 um.
 
 Run times
 ---------
@@ -202,14 +241,14 @@ Run times
 
    * - run
      - time
-   * - flat timing, one mode and corner
-     - 11 to 15 s
-   * - clock report, one mode and corner, ending at the missing tree
-     - 5 to 8 s
+   * - flat timing, one mode and corner, 305,000 cells
+     - 25 to 29 s
+   * - clock report, one mode and corner
+     - 23 to 28 s
    * - cell report
      - 2 s
-   * - ``make measure``
-     - 149 s
+   * - ``make measure``, 16 sessions one after the other
+     - 398 s
 
 Bad cases
 ---------
@@ -247,11 +286,12 @@ script on it and requires exit status 1 with exactly the listed failures.
 Not checked
 -----------
 
-- The clock tree of the whole block, until the top has its tree.
-- Flat timing with every level routed. The top's wires are an estimate and
-  all clocks are ideal.
-- Crosstalk, and the timing of the partitions' SRAMs beyond their typical
-  view with the further derate.
+- The main build, whose top had no tree when these runs were made. Its flat
+  timing ran with ideal clocks, and its clock report failed for that reason.
+- Crosstalk, and the SRAMs beyond their typical view with the further
+  derate.
 - Paths that no SDC of the top's modes times, such as the partitions' own
   exceptions. The partitions' constraints carry none beyond the clock
   crossings and derates that the top's constraints repeat.
+- The endpoints by level list only the 5,000 worst of each path group. The
+  worst path through each partition's ports is searched separately.
