@@ -253,6 +253,8 @@ module kimberley_mic
   logic ovl_parity;
   logic [15:0] ovl_flags;
 
+  logic [SCAN_CHAINS-1:TOP_CHAINS] partition_scan_out;
+
   mic_extrap u_extrap (
     .core_clk              (core_clk),
     .ring_clk              (ring_clk),
@@ -287,7 +289,7 @@ module kimberley_mic
     .test_mode             (test_mode),
     .scan_en               (scan_en),
     .scan_in               (scan_in[TOP_CHAINS +: EXTRAP_CHAINS]),
-    .scan_out              (scan_out[TOP_CHAINS +: EXTRAP_CHAINS]),
+    .scan_out              (partition_scan_out[TOP_CHAINS +: EXTRAP_CHAINS]),
     .test_bist_busy        (extrap_bist_busy)
   );
 
@@ -357,7 +359,7 @@ module kimberley_mic
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[SECTOR_SCAN +: SECTOR_CHAINS]),
-    .scan_out        (scan_out[SECTOR_SCAN +: SECTOR_CHAINS]),
+    .scan_out        (partition_scan_out[SECTOR_SCAN +: SECTOR_CHAINS]),
     .test_bist_busy  (sector_bist_busy[0])
   );
 
@@ -388,7 +390,7 @@ module kimberley_mic
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[SECTOR_SCAN + SECTOR_CHAINS +: SECTOR_CHAINS]),
-    .scan_out        (scan_out[SECTOR_SCAN + SECTOR_CHAINS +: SECTOR_CHAINS]),
+    .scan_out        (partition_scan_out[SECTOR_SCAN + SECTOR_CHAINS +: SECTOR_CHAINS]),
     .test_bist_busy  (sector_bist_busy[1])
   );
 
@@ -419,7 +421,7 @@ module kimberley_mic
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[SECTOR_SCAN + 2 * SECTOR_CHAINS +: SECTOR_CHAINS]),
-    .scan_out        (scan_out[SECTOR_SCAN + 2 * SECTOR_CHAINS +: SECTOR_CHAINS]),
+    .scan_out        (partition_scan_out[SECTOR_SCAN + 2 * SECTOR_CHAINS +: SECTOR_CHAINS]),
     .test_bist_busy  (sector_bist_busy[2])
   );
 
@@ -450,7 +452,7 @@ module kimberley_mic
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[SECTOR_SCAN + 3 * SECTOR_CHAINS +: SECTOR_CHAINS]),
-    .scan_out        (scan_out[SECTOR_SCAN + 3 * SECTOR_CHAINS +: SECTOR_CHAINS]),
+    .scan_out        (partition_scan_out[SECTOR_SCAN + 3 * SECTOR_CHAINS +: SECTOR_CHAINS]),
     .test_bist_busy  (sector_bist_busy[3])
   );
 
@@ -486,6 +488,10 @@ module kimberley_mic
     .res_data           (res_data)
   );
 
+  // scan outputs
+  // The partitions' chains leave through a gate with scan_en, as the top's own do once stitched, so
+  // that outside shift the pins hold 0 and no path runs from a chain's last flop to a block pin.
   assign scan_out[TOP_CHAINS-1:0] = '0;
+  assign scan_out[SCAN_CHAINS-1:TOP_CHAINS] = partition_scan_out & {(SCAN_CHAINS - TOP_CHAINS){scan_en}};
 
 endmodule
