@@ -1265,6 +1265,14 @@ module kimberley_mic_tb;
     expect_count("no-data after core reset", model.res_no_data - no_data_before, 4);
   endtask
 
+  // design assertions wait for the first reset, because flops start random in netlist runs
+  initial begin
+    $assertoff(0, dut);
+    wait (core_rst_n && ring_rst_n);
+    repeat (8) @(posedge ring_clk);
+    $asserton(0, dut);
+  end
+
   // watchdog
   initial begin
     #(WATCHDOG_NS);
