@@ -181,10 +181,15 @@ dict for {macro root} $macro_clock_nets {
 }
 detailed_placement
 
-# scan inputs on the kept nets into the macros take a buffer of their own
-# The chains pass some flops that drive an SRAM input, and the next flop's SI then sits on a net
-# that is kept from repair, so that hold repair could not reach it. The buffer stands on the
-# scan branch alone, and nothing comes between the flop and its SRAM input.
+# the port budgets now count from the built tree
+read_timing
+estimate_parasitics -placement
+report_clock_tree
+
+# scan inputs on the kept nets into the macros that miss hold take a buffer of their own
+# The chains pass flops that drive an SRAM input, and the next flop's SI then sits on a net that
+# is kept from repair, so that hold repair could not reach it. The buffer stands on the scan
+# branch alone, and nothing comes between the flop and its SRAM input.
 set scan_taps 0
 dict for {macro cone} $cones {
   dict for {name kept} [lindex $cone 2] {
@@ -193,30 +198,31 @@ dict for {macro cone} $cones {
       if {[[$iterm getMTerm] getName] ne "SI"} {
         continue
       }
+      set pin [get_pins [[$iterm getInst] getName]/SI]
+      if {[get_property $pin slack_min] >= $hold_margin} {
+        continue
+      }
       $net setDoNotTouch 0
-      insert_buffer -buffer_cell $scan_tap_buffer -load_pins [get_pins [[$iterm getInst] getName]/SI] \
-        -buffer_name scan_tap -net_name scan_tap
+      insert_buffer -buffer_cell $scan_tap_buffer -load_pins $pin -buffer_name scan_tap -net_name scan_tap
       $net setDoNotTouch $kept
       incr scan_taps
     }
   }
 }
-puts "scan taps: $scan_taps scan inputs moved off the kept nets"
+puts "scan taps: $scan_taps scan inputs short of hold moved off the kept nets"
 detailed_placement
-
-# the port budgets now count from the built tree
-read_timing
 estimate_parasitics -placement
-report_clock_tree
 
 # setup at SS, hold at SS and FF, each once more where the other took it
 # Setup repair may rebuild logic and swap pins here, which took the sector from -57 ps to +6 ps
 # after the tree. Equivalence of the routed netlist is checked at sign-off.
 repair_design -case_ports
+hold_back_unreachable
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+restore_unreachable
 detailed_placement
 check_placement
 

@@ -13,13 +13,14 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 10_groute_before
 
-# repair on the routed wires, each once more where the other took it, then the routes of what moved
+# setup repair on the routed wires, then the routes of what moved
+# Hold is left to the ECO on extracted wires, because the global routes overstate the clock
+# skew (sector: 63.6 ps here against 41.4 ps once routed) and hold repair added 1,800 cells for it.
 global_route -start_incremental
 repair_design
+hold_back_unreachable
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+restore_unreachable
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
