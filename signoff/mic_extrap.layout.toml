@@ -2,10 +2,11 @@
 [vars]
 flow_build = "build"
 
-# the placed layout stands for the routed one until the flow routes
+# routed layout and its GDS
 [files]
 synth = "build/mic_extrap/synth/synth.v"
-def = "$flow_build/mic_extrap/place/placed.def"
+def = "$flow_build/mic_extrap/place/13_final.def"
+gds = "$flow_build/mic_extrap/place/mic_extrap.gds"
 
 [[mode]]
 name = "func"

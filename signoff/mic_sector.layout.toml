@@ -2,10 +2,11 @@
 [vars]
 flow_build = "build"
 
-# the placed layout stands for the routed one until the flow routes
+# routed layout and its GDS
 [files]
 synth = "build/mic_sector/synth/synth.v"
-def = "$flow_build/mic_sector/place/placed.def"
+def = "$flow_build/mic_sector/place/13_final.def"
+gds = "$flow_build/mic_sector/place/mic_sector.gds"
 
 [[mode]]
 name = "func"
