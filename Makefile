@@ -88,14 +88,27 @@ function: $(LEVELS:%=function-%)
 $(LEVELS:%=function-%): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(function_checks_$*) --out build/signoff/$*.function
 
-# the CI run: synthesis, then the function checks beside the layout flow of every level, then
-# equivalence and the netlist simulations of the last layouts, and every project check on its bad cases
+# the CI run: synthesis, then the function checks beside the layout flow of every level to detailed
+# routing, then the routed checks, equivalence and the netlist simulations of the last layouts, and
+# every project check on its bad cases
 # Placing never starts synthesis, so synthesis runs first. The function checks and the three levels of
 # the layout flow go side by side.
 ci:
 	$(MAKE) synth
-	$(MAKE) -j6 function flow-ci
+	$(MAKE) -j6 function flow-ci kimberley_mic-route
+	$(MAKE) -j3 route-ci
 	$(MAKE) equiv equiv-cases scan-sim xprop-sim sim-cases measure-cases
+
+# the routed layout of each level, judged by the sign-off command's routing, macro, grid, constraint
+# and slack checks: an unrouted net, a router violation, an illegal macro, an unconnected supply, an
+# unconstrained endpoint, a constraint that matches nothing or a negative slack fails the run unless
+# signoff/pending lists it
+route_checks = routing,macros,grid,constrained,sdc,slack
+.PHONY: route-ci $(LEVELS:%=route-ci-%)
+route-ci: $(LEVELS:%=route-ci-%)
+
+$(LEVELS:%=route-ci-%): route-ci-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(route_checks) -j 4 -D flow_build=$(FLOW_BUILD) --out build/signoff/$*.routed
 
 # floorplan and scan rules: every failing rule must stand in signoff/pending as floorplan/LEVEL/RULE,
 # and a check that ends without its summary line fails
