@@ -21,7 +21,7 @@ set utilization_max 0.75
 
 # partitions placed as blocks
 # Each origin is rounded to the 0.048 um pitch of M4 and M5, so that the partitions' pins lie on
-# the top's tracks; off the grid the router finds no access point to them.
+# the top's tracks. Off the grid the router finds no access point to them.
 set macro_master fakeram_256x128
 set macro_key {^u_(\w+)$}
 set macro_halo 2.0

@@ -2,10 +2,11 @@
 [vars]
 flow_build = "build"
 
-# the placed layout stands for the routed one until the flow routes
+# routed layout and its GDS, the partitions' layouts merged in
 [files]
 synth = "build/kimberley_mic/synth/synth.v"
-def = "$flow_build/kimberley_mic/place/placed.def"
+def = "$flow_build/kimberley_mic/place/13_final.def"
+gds = "$flow_build/kimberley_mic/place/kimberley_mic.gds"
 
 [[mode]]
 name = "func"
@@ -19,15 +20,17 @@ sdc = ["constraints/kimberley_mic/bist.sdc"]
 name = "shift"
 sdc = ["constraints/kimberley_mic/shift.sdc"]
 
-# partitions by the views of their placed layouts
+# partitions by the views and GDS of their routed layouts
 [[macro]]
 name = "mic_sector"
 lef = "$flow_build/mic_sector/place/mic_sector.lef"
+gds = "$flow_build/mic_sector/place/mic_sector.gds"
 lib = { slow = "$flow_build/mic_sector/place/mic_sector_ss.lib", typical = "$flow_build/mic_sector/place/mic_sector_tt.lib", fast = "$flow_build/mic_sector/place/mic_sector_ff.lib" }
 
 [[macro]]
 name = "mic_extrap"
 lef = "$flow_build/mic_extrap/place/mic_extrap.lef"
+gds = "$flow_build/mic_extrap/place/mic_extrap.gds"
 lib = { slow = "$flow_build/mic_extrap/place/mic_extrap_ss.lib", typical = "$flow_build/mic_extrap/place/mic_extrap_tt.lib", fast = "$flow_build/mic_extrap/place/mic_extrap_ff.lib" }
 
 # result bit 63 and muon bits 63:15 are reserved in the result and muon words
