@@ -15,9 +15,6 @@ if {[info exists ::env(FLOW_SETTINGS)]} {
 if {![info exists clock_wire_layer]} {
   set clock_wire_layer M5
 }
-if {![info exists repair_skip]} {
-  set repair_skip {}
-}
 
 # views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -104,21 +101,6 @@ proc read_timing {} {
 proc save_stage {name} {
   write_db $::out/$name.odb
   write_def $::out/$name.def
-}
-
-# paths that no layout can meet are left out of setup repair and timed again after it
-# Repair prices its work by the worst slack, so that a path far out of reach would leave every
-# other miss unrepaired. Each such path is named with its reason in the level's settings.
-proc hold_back_unreachable {} {
-  foreach {ports clock} $::repair_skip {
-    set_false_path -setup -from [get_ports $ports] -to [get_clocks $clock]
-  }
-}
-
-proc restore_unreachable {} {
-  foreach {ports clock} $::repair_skip {
-    unset_path_exceptions -setup -from [get_ports $ports] -to [get_clocks $clock]
-  }
 }
 
 # clock arrival at a pin, midway between early and late, as the port budgets count it

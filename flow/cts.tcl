@@ -217,12 +217,10 @@ estimate_parasitics -placement
 # Setup repair may rebuild logic and swap pins here, which took the sector from -57 ps to +6 ps
 # after the tree. Equivalence of the routed netlist is checked at sign-off.
 repair_design -case_ports
-hold_back_unreachable
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-restore_unreachable
 detailed_placement
 check_placement
 

@@ -66,17 +66,17 @@ dict for {macro cone} $cones {
 }
 
 # repair where the routed design misses, then the routes of what moved
-hold_back_unreachable
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-restore_unreachable
 puts "eco: routed worst setup $setup ps, hold $hold ps, [llength $retapped] macro taps sized anew"
 if {$setup < 0 || $hold < 0 || [llength $retapped]} {
   global_route -start_incremental
-  hold_back_unreachable
-  repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
-  restore_unreachable
+  if {$setup < 0} {
+    repair_timing -setup
+  }
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   detailed_placement
   check_placement
   global_route -end_incremental

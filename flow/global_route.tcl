@@ -13,14 +13,13 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 10_groute_before
 
-# setup repair on the routed wires, then the routes of what moved
-# Hold is left to the ECO on extracted wires, because the global routes overstate the clock
-# skew (sector: 63.6 ps here against 41.4 ps once routed) and hold repair added 1,800 cells for it.
+# repair on the routed wires, each once more where the other took it, then the routes of what moved
 global_route -start_incremental
 repair_design
-hold_back_unreachable
 repair_timing -setup
-restore_unreachable
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out/congestion.rpt

@@ -79,10 +79,6 @@ set case_ports {scan_en test_mode}
 
 # repair after the tree and on routes, hold at SS and FF
 set hold_margin 5
-# sector_id's crossing into the ring node is left out of setup repair. It enters as a core input
-# 280 ps after the mean core arrival, which puts it 620 ps into the 693 ps crossing bound before
-# its node decode of about 240 ps, so no layout meets it; sign-off times it as written.
-set repair_skip {sector_id* ring_clk}
 
 # routing
 set route_adjustment {}
