@@ -80,6 +80,13 @@ module mic_sector
     str_data_q <= str_data;
   end
 
+  // the ring node takes its own copy of the strapped sector number on ring_clk
+  logic [1:0] sector_id_ring;
+
+  always_ff @(posedge ring_clk) begin
+    sector_id_ring <= sector_id;
+  end
+
   logic        lane_valid_q;
   logic [3:0]  lane_sector_q;
   logic [1:0]  lane_id_q;
@@ -131,7 +138,7 @@ module mic_sector
     .ring_clk       (ring_clk),
     .core_rst       (core_rst_q),
     .ring_rst       (ring_rst_q),
-    .sector_id      (sector_id),
+    .sector_id      (sector_id_ring),
     .frame          (frame_q),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
