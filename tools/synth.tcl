@@ -24,7 +24,12 @@ foreach box $blackboxes {
 read_rtl -top $level {*}$sources
 read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 
+# synthesis aims 40 ps inside the core clock, because wires, the tree and the SRAM derate took
+# that much from the sector's paths after routing; the constraint itself is read again for the reports
+set_clock_uncertainty -setup 60 [get_clocks core_clk]
+
 synthesize -stages $out/stages
+read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 
 write_netlist $out/synth.v
 report_results > $out/results.rpt
