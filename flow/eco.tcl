@@ -74,7 +74,10 @@ if {$setup < 0 || $hold < 0 || [llength $retapped]} {
   if {$setup < 0} {
     repair_timing -setup
   }
-  if {$hold < 0} {
+  # hold is mended here only where it misses by under 15 ps
+  # A routed design short of hold by more needs thousands of cells (sector: 3,192 at -41 ps),
+  # whose incremental route stalled at 52,000 violations, so such a miss is left standing.
+  if {$hold < 0 && $hold > -15} {
     repair_timing -hold -hold_margin $hold_margin
   }
   detailed_placement
