@@ -95,7 +95,7 @@ $(LEVELS:%=function-%): function-%:
 # the layout flow go side by side.
 ci:
 	$(MAKE) synth
-	$(MAKE) -j6 function flow-ci kimberley_mic-route
+	$(MAKE) -j6 function flow-ci kimberley_mic-route $(LEVELS:%=%-gds)
 	$(MAKE) -j3 route-ci
 	$(MAKE) equiv equiv-cases scan-sim xprop-sim sim-cases measure-cases
 
