@@ -8,3 +8,18 @@ kimberley_mic,placement,-17.5,-17.5,,0,,4363.5,23788,31d211f
 mic_sector,placement,15.8,0.0,,,,26611.6,55438,2c9dd09
 mic_extrap,placement,42.5,0.0,,,,4551.4,9734,2c9dd09
 kimberley_mic,placement,11.0,0.0,,,,4351.7,23541,2c9dd09
+mic_extrap,clock tree,35.9,0.0,5.6,,,1817.2,10257,ba8ba0b
+mic_extrap,global route,43.7,0.0,7.8,0,,1842.2,10585,ba8ba0b
+mic_extrap,detailed route,42.6,0.0,7.7,,0,1842.2,10585,ba8ba0b
+mic_extrap,eco,42.7,0.0,7.7,,0,1841.9,10585,ba8ba0b
+mic_extrap,final,42.7,0.0,7.7,,0,1841.9,10585,ba8ba0b
+kimberley_mic,clock tree,0.1,0.0,5.1,,,5227.4,33524,be9f4eb
+kimberley_mic,global route,-2.4,-3.9,-4.7,0,,5842.7,40672,be9f4eb
+kimberley_mic,detailed route,7.1,0.0,-5.0,,0,5842.7,40672,be9f4eb
+kimberley_mic,eco,1.6,0.0,5.5,,0,6042.0,43182,be9f4eb
+kimberley_mic,final,1.6,0.0,5.5,,0,6042.0,43182,be9f4eb
+mic_sector,clock tree,1.6,0.0,-56.4,,,10261.7,59450,ba8ba0b
+mic_sector,global route,-52.1,-1542.5,-44.4,0,,10404.2,60753,ba8ba0b
+mic_sector,detailed route,-42.1,-907.6,-41.1,,0,10404.2,60753,ba8ba0b
+mic_sector,eco,-29.3,-697.4,-41.1,,0,10403.6,60754,1a5ffd0
+mic_sector,final,-29.3,-694.5,-41.4,,0,10403.6,60754,1a5ffd0
