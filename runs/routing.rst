@@ -299,7 +299,10 @@ Misses and what was not checked
 - The sector misses setup by 15.6 ps at SS on 30 ends, hold on 346 ends at
   SS and 1,037 at FF (port inputs and scan inputs), the slew limit on 36
   pins (the ``SE`` pins of clock gates and some ``SI`` pins), and has 11
-  ``scan_out`` ports without a buffer. Each is a row of the pending list.
+  ``scan_out`` ports without a buffer. Those chains end on flops that drive
+  an SRAM input (``scan_out[10]`` on ``g_bank[11].u_bank.ram_wdata[95]``),
+  whose kept nets the port buffering leaves alone. Each miss is a row of the
+  pending list.
   The hold misses at the ports call for room for hold cells beside the
   south pins.
 - The sector's latest register lies 341.6 ps after its clock pin at SS,
