@@ -23,3 +23,8 @@ mic_sector,global route,-52.1,-1542.5,-44.4,0,,10404.2,60753,ba8ba0b
 mic_sector,detailed route,-42.1,-907.6,-41.1,,0,10404.2,60753,ba8ba0b
 mic_sector,eco,-29.3,-697.4,-41.1,,0,10403.6,60754,1a5ffd0
 mic_sector,final,-29.3,-694.5,-41.4,,0,10403.6,60754,1a5ffd0
+kimberley_mic,clock tree,0.1,0.0,5.1,,,5227.4,33524,be9f4eb
+kimberley_mic,global route,-2.4,-3.9,-4.7,0,,5842.7,40672,be9f4eb
+kimberley_mic,detailed route,7.1,0.0,-5.0,,0,5842.7,40672,be9f4eb
+kimberley_mic,eco,1.6,0.0,5.5,,0,6042.0,43182,be9f4eb
+kimberley_mic,final,1.6,0.0,5.5,,0,6042.0,43182,be9f4eb
