@@ -348,17 +348,53 @@ foreach chain $followed {
   dict set chain_ends $first "[$bterm getName] first"
   dict set chain_ends $last "[$bterm getName] last"
 }
+# a last flop must also leave its output free for a port buffer, so the flops that the floorplan
+# keeps for an SRAM input (up to four cells back from the pin, on nets of at most 17 pins, one more
+# here for the scan input that the chain adds) don't count as nearer candidates for a chain's last flop
+set kept_flops {}
+proc mark_kept {net depth} {
+  if {$net eq "NULL" || $depth > 4 || [llength [$net getITerms]] > 18} {
+    return
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return
+  }
+  set inst [$driver getInst]
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    dict set ::kept_flops $inst 1
+    return
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      mark_kept [$iterm getNet] [expr {$depth + 1}]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+        mark_kept [$iterm getNet] 0
+      }
+    }
+  }
+}
 set scan_points {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && [dict exists $clock_of $inst]} {
     set owner [expr {[dict exists $chain_ends $inst] ? [dict get $chain_ends $inst] : ""}]
-    dict lappend scan_points [lindex [dict get $clock_of $inst] 0] [list [centre [$inst getBBox]] $owner]
+    set kept [dict exists $kept_flops $inst]
+    dict lappend scan_points [lindex [dict get $clock_of $inst] 0] [list [centre [$inst getBBox]] $owner $kept]
   }
 }
 proc nearest {clock point end} {
   set best 1e9
   foreach flop [dict get $::scan_points $clock] {
-    lassign $flop place owner
+    lassign $flop place owner kept
+    if {[string match "* last" $end] && $kept && $owner ne $end} {
+      continue
+    }
     if {$owner eq "" || $owner eq $end} {
       set best [expr {min($best, [gap $place $point])}]
     }

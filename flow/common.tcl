@@ -340,3 +340,16 @@ proc report_stage_timing {name {lines {}}} {
   close $report
   puts "[string trim $setup]\n[string trim $total]\n[string trim $hold]"
 }
+
+# design rules on every net, the test controls included
+# The modes hold scan_en and test_mode by case analysis, which leaves the nets behind them (the
+# clock gates' SE pins, the scan_en tree) outside repair, while sign-off judges their slew too.
+proc repair_design_every_net {} {
+  foreach port $::case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -case_ports
+  foreach port $::case_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}

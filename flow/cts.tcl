@@ -216,7 +216,7 @@ estimate_parasitics -placement
 # setup at SS, hold at SS and FF, each once more where the other took it
 # Setup repair may rebuild logic and swap pins here, which took the sector from -57 ps to +6 ps
 # after the tree. Equivalence of the routed netlist is checked at sign-off.
-repair_design -case_ports
+repair_design_every_net
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup

@@ -4,7 +4,7 @@ open_stage 7_global
 read_timing
 
 estimate_parasitics -placement
-repair_design
+repair_design_every_net
 detailed_placement
 optimize_mirroring
 

@@ -192,7 +192,15 @@ dict for {clock count} $chains_by_clock {
       lappend free [list $x $y $inst]
     }
   }
-  set last_flops [pick_nearest $free $clock_ports 6]
+  # a chain ends on a flop whose output is free for a port buffer, never on one kept for an SRAM input
+  set open_ends {}
+  foreach flop $free {
+    set output [[[lindex $flop 2] findITerm QN] getNet]
+    if {$output eq "NULL" || ![$output isDoNotTouch]} {
+      lappend open_ends $flop
+    }
+  }
+  set last_flops [pick_nearest $open_ends $clock_ports 6]
   set free [without $free $last_flops]
   set first_flops [pick_nearest $free $clock_ports 5]
   set flops [lsort -integer -index 0 [concat [without $free $first_flops] $stages]]
