@@ -45,8 +45,10 @@ flow_previous_abstract := 13_final
 $(foreach level,$(FLOW_LEVELS),\
   $(eval NETLIST_$(level) ?= build/$(level)/synth/synth.v)\
   $(eval SDC_$(level) ?= constraints/$(level)/func.sdc))
+# the top reads its partitions' views at every corner, the fast ones for hold after the tree
 flow_views_kimberley_mic := $(foreach block,$(FLOW_PARTITIONS),\
-  $(FLOW_BUILD)/$(block)/place/$(block).lef $(FLOW_BUILD)/$(block)/place/$(block)_ss.lib)
+  $(FLOW_BUILD)/$(block)/place/$(block).lef \
+  $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_BUILD)/$(block)/place/$(block)_$(corner).lib))
 
 flow_env = FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1)/place PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1))
