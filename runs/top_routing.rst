@@ -253,8 +253,8 @@ scan input misses by 1.1 ps against a setup of 58.7 ps that the sector's
 view puts on ``scan_in``, behind one port buffer at the top. That run took
 37 min, about 4 min for each of the nine timing sessions.
 
-The whole run on the layout of the tables above had not ended after 110 min,
-when this record was written. Its checks so far:
+The whole run on the layout of the tables above was stopped after 129 min,
+with its design rule check at 99 of 432 windows. The checks that had ended:
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +349,8 @@ Misses and what was not checked
   13 ps, and the 140 gated ``scan_out`` pins have no port buffer. Both are
   the top's own, and neither is mended in this layout.
 - Routing, clocks, sdc, constrained, exceptions, drc, levels and the record
-  of the whole run had not reported when this was written. The levels check needs a whole
+  of the whole run did not report before it was stopped, so they are
+  unchecked on this layout. The levels check needs a whole
   run of each partition on the same GDS, and none exists for the sector.
 - Hold is timed at SS and FF in one session by the flow. Only the sign-off
   run times each corner alone.
