@@ -341,15 +341,20 @@ proc report_stage_timing {name {lines {}}} {
   puts "[string trim $setup]\n[string trim $total]\n[string trim $hold]"
 }
 
-# design rules on every net, the test controls included
+# buffering with the test controls free
 # The modes hold scan_en and test_mode by case analysis, which leaves the nets behind them (the
-# clock gates' SE pins, the scan_en tree) outside repair, while sign-off judges their slew too.
-proc repair_design_every_net {} {
+# clock gates' SE pins, the scan_en tree, the gated scan outputs) outside port buffering and
+# repair, while sign-off judges their slew and port buffers too.
+proc with_test_controls_free {body} {
   foreach port $::case_ports {
     unset_case_analysis [get_ports $port]
   }
-  repair_design -case_ports
+  uplevel 1 $body
   foreach port $::case_ports {
     set_case_analysis 0 [get_ports $port]
   }
+}
+
+proc repair_design_every_net {} {
+  with_test_controls_free {repair_design -case_ports}
 }

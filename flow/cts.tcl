@@ -4,8 +4,8 @@ open_stage 8_detail $timing_corners
 read_timing
 set cones [macro_input_cones]
 
-# a buffer at every port that switches, which the repairs keep
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# a buffer at every port, the gated scan outputs included, which the repairs keep
+with_test_controls_free {buffer_ports -inputs -outputs -buffer_cell $port_buffer}
 detailed_placement
 
 # macro clock pins come off before the tree, so that the builder balances the registers alone
