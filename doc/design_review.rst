@@ -42,9 +42,9 @@ come. The runs and the commits they were made on are listed under
        word of each edge pair into beats 0 to 23; one write table for every
        sector.
      - bank-access assertion in every sector and bench run ``edges`` (windows
-       at phi 0 to 3 and 60 to 63) pass; the global route of the top has not
-       run
-     - open
+       at phi 0 to 3 and 60 to 63) pass; the top's global route has no
+       overflow (Clock tree and routing of the top)
+     - closed
    * - R3
      - Twelve per-layer sums need about 255 bits against a 64-bit result
        port.
@@ -69,9 +69,11 @@ come. The runs and the commits they were made on are listed under
      - high
      - Macro clock pins tapped 30 to 40 ps earlier than the flops that drive
        their inputs; macro inputs kept out of hold repair.
-     - floorplan check counting cells on every macro input, which the
-       placement record lists as a miss (two to four cells on most inputs);
-       hold at FF needs the clock tree and has not run
+     - floorplan check and the flow's check at every stage count one cell
+       (the BIST mux) on every macro input; the taps are 33 to 40 ps early
+       at SS and the macro inputs meet hold at FF in both partitions, but
+       the routed sector misses hold at FF on port and scan inputs
+       (Clock trees and routing of the partitions)
      - open
    * - R6
      - An early or missing ``cal_frame`` restarted the frame count, lost
@@ -88,8 +90,11 @@ come. The runs and the commits they were made on are listed under
      - high
      - Valid bit for each of the 20 slots, ``tables_loaded`` ring bit; invalid
        data gives no-data and zero sums.
-     - bench runs ``no_data`` and ``mbist`` pass; gate simulation from
-       random starts has not run
+     - bench runs ``no_data`` and ``mbist`` pass; the four-state reset
+       simulation of the netlists passes at the reset lengths of the
+       specification, and the netlist runs of the bench from random flop
+       states pass in the extrapolation partition's sign-off; the sector's
+       netlist runs have not been made
      - open
    * - R8
      - A reset of one domain left the core's copy of the configuration
@@ -105,22 +110,27 @@ come. The runs and the commits they were made on are listed under
      - One broadcast BIST register cannot reach 12 macros in a cycle.
      - medium
      - Address, data and compare registers in each SRAM wrapper.
-     - placed timing in ``bist`` mode meets at every level; routed timing
-       and a BIST run on the netlist have not run
+     - placed timing in ``bist`` mode meets at every level; routed timing in
+       ``bist`` mode and the ``mbist`` run on its netlists pass in the
+       extrapolation partition's sign-off; the routed sector misses setup by
+       a few ps in ``bist`` as in ``func``
      - open
    * - R10
      - The strip carries about 960 of 1,700 M4 and M6 tracks at its middle
        cut.
      - medium
      - 48 um strip, word-serial edge traffic.
-     - top global route, overflow and congestion picture; not run yet
-     - open
+     - top global route with no overflow, its congestion picture in
+       ``runs/``, and detailed routing without router violations (Clock tree
+       and routing of the top)
+     - closed
    * - R11
      - The top's M8 cannot reach the partitions' M6 pins while M7 carries
        signals.
      - medium
      - M7 straps over the partitions join M8 to the partitions' M6 pins.
-     - grid and IR checks at the top; not run yet
+     - the grid check passes at the top's whole sign-off run; its IR check
+       did not report before the run was stopped
      - open
    * - R12
      - Windows leaving the stored columns, eta rows outside 0 to 7, overlap
@@ -137,8 +147,10 @@ come. The runs and the commits they were made on are listed under
      - medium
      - LVT first for flops and clock buffers; port registers within 30 ps
        of the mean.
-     - insertion and skew script, flat, and the sign-off clocks check; no
-       clock tree has run yet
+     - the flat clock report gives at most 475 ps of insertion and 88 ps of
+       skew at SS in function mode, and port registers within 21 ps of their
+       level's mean; the sign-off clocks check passed in the extrapolation
+       partition and has not reported at the sector or the top
      - open
    * - R14
      - Overlap flagged only on the later muon of a pair: muon A in slot 0 and
@@ -211,5 +223,7 @@ Runs behind the status
      - every level equivalent, with crossings, glitches and scan shift
        unchecked
 
-Clock trees, routing, IR drop, hold at FF and simulation of the netlist have
-not run, so every row that rests on them stays open.
+Clock trees, routing and the extrapolation partition's whole sign-off have
+run since (Clock trees and routing of the partitions, Clock tree and routing
+of the top). The rows that rest on the sector's and the top's whole sign-off
+stay open until those runs pass.
