@@ -189,6 +189,18 @@ come. The runs and the commits they were made on are listed under
        setting for 800 ns after a write, so the run does not show at which
        frame a setting changed; a check of that frame is still to come
      - open
+   * - R18
+     - A table write that the extrapolation partition's core side has taken
+       but not yet written into its SRAM is cleared by a core reset that
+       arrives in the next two to eighteen cycles, while the ring side has
+       already counted it as delivered: the entry is lost without
+       ``load_error``. Found by reading ``mic_extrap_table`` and
+       ``mic_extrap_regs``.
+     - medium
+     - None yet. The ring side must count a write as delivered only once the
+       core side has written it, or a core reset must set ``load_error``.
+     - no run covers it
+     - open
 
 Runs behind the status
 ----------------------
