@@ -28,3 +28,21 @@ kimberley_mic,global route,-2.4,-3.9,-4.7,0,,5842.7,40672,be9f4eb
 kimberley_mic,detailed route,7.1,0.0,-5.0,,0,5842.7,40672,be9f4eb
 kimberley_mic,eco,1.6,0.0,5.5,,0,6042.0,43182,be9f4eb
 kimberley_mic,final,1.6,0.0,5.5,,0,6042.0,43182,be9f4eb
+mic_sector,placement,21.9,0.0,,,,,,91ff85e
+mic_sector,clock tree,1.5,0.0,-35.2,,,10454.2,60795,91ff85e
+mic_sector,global route,-45.6,-431.1,-10.8,5,,10636.5,62941,91ff85e
+mic_sector,detailed route,-48.0,-694.6,-0.3,,0,10636.5,62941,91ff85e
+mic_sector,eco,-48.5,-748.8,-0.3,,0,10681.9,63547,91ff85e
+mic_sector,final,-48.5,-751.4,-0.3,,0,10681.9,63547,91ff85e
+mic_extrap,placement,31.9,0.0,,,,,,91ff85e
+mic_extrap,clock tree,25.5,0.0,5.9,,,1810.6,10182,91ff85e
+mic_extrap,global route,25.9,0.0,6.2,0,,1840.4,10568,91ff85e
+mic_extrap,detailed route,28.7,0.0,7.5,,0,1840.4,10568,91ff85e
+mic_extrap,eco,28.8,0.0,7.5,,0,1840.3,10568,91ff85e
+mic_extrap,final,28.8,0.0,7.5,,0,1840.3,10568,91ff85e
+kimberley_mic,placement,41.9,0.0,,,,,,91ff85e
+kimberley_mic,clock tree,-9.5,-33.8,5.5,,,5223.9,33090,91ff85e
+kimberley_mic,global route,2.2,0.0,5.6,1,,6103.6,43120,91ff85e
+kimberley_mic,detailed route,-10.4,-927.1,5.8,,0,6103.6,43120,91ff85e
+kimberley_mic,eco,-0.0,-0.0,4.6,,0,6066.4,43211,91ff85e
+kimberley_mic,final,-0.0,-0.0,4.6,,0,6066.4,43211,91ff85e
