@@ -253,20 +253,23 @@ class Chains:
         self.drivers[module.name] = drivers
         self.inputs[module.name] = inputs
 
-    # scan_en through buffers alone
+    # scan_en through buffers and pairs of inverters alone
     def enable(self, module, net):
         drivers = self.drivers[module.name]
+        inverted = False
         for _ in range(64):
             found = drivers.get(net)
             if found is None:
                 return False
             if found[0] == "port":
-                return found[1][0] == "scan_en"
+                return found[1][0] == "scan_en" and not inverted
             if found[0] == "assign":
                 net = found[1]
                 continue
             cell = module.instances[found[1]][0]
-            if not re.match(r"(BUF|HB)", cell):
+            if re.match(r"INV", cell):
+                inverted = not inverted
+            elif not re.match(r"(BUF|HB)", cell):
                 return False
             net = self.inputs[module.name][(found[1], ("A", None))]
         return False
