@@ -30,8 +30,8 @@ run; the records are in `runs/`.
 | results per crossing (sustained) | 16 | 16.00 | bench `workload`, RTL of `91ff85e` |
 | muon-to-result latency | at most 54 cycles | 48 for every muon | bench `workload` |
 | memory BIST, all 50 macros | under 6,000 cycles | 3,361 to the done status read, every macro passing | bench `mbist` on the RTL, and on the extrapolation partition's netlists in its sign-off run |
-| setup at SS, every mode | met | extrapolation +33.1 ps, sector -27.5 ps (18 ends in the bank sums), top 0.0 ps in the flow | sign-off slack check; top from the flow's final report |
-| hold at SS and FF, every mode | met | extrapolation +3.9 ps, sector -2.6 ps at FF (2 ends), top +4.6 ps in the flow | sign-off slack check |
+| setup at SS, every mode | met | extrapolation +33.1 ps, sector -27.5 ps (18 ends in the bank sums), top -13.7 ps (cal_data inputs behind hold buffers) and -48.5 ps of minimum period in the sector views | sign-off slack check of every routed level in CI |
+| hold at SS and FF, every mode | met | extrapolation +3.9 ps, sector -2.6 ps at FF (2 ends), top +2.3 ps at FF | sign-off slack check of every routed level in CI |
 | clock insertion through both levels | at most 640 ps | 475 ps at SS, flat | flat clock report on the top's own routed build (`runs/top_routing.rst`) |
 | clock skew, flat | at most 120 ps | 88 ps at SS | the same |
 | SRAM clock taps ahead of their input flops | 30 to 40 ps (plan) | 33 to 40 ps at SS | `runs/routing.rst` |
@@ -60,6 +60,8 @@ Open:
 - The sector misses setup by 27.5 ps in the bank sums after routing, and
   hold by 2.6 ps at FF on scan inputs hung on kept SRAM input nets. It has
   had no whole sign-off run.
+- The top misses setup by 13.7 ps on the calorimeter inputs, where hold
+  repair put four or five buffers on each pin for its 0 ps minimum budget.
 - The top's whole run (stopped after 129 minutes) failed design rules on
   vias in the strip, where the router's own check finds none and the cause
   is not found, and showed electrical misses (the `scan_en` tree's slew and
