@@ -107,8 +107,10 @@ route_checks = routing,macros,grid,constrained,sdc,slack
 .PHONY: route-ci $(LEVELS:%=route-ci-%)
 route-ci: $(LEVELS:%=route-ci-%)
 
+# the top's timing audits are the longest part, one mode and corner a job, so it takes more jobs
+route_jobs_kimberley_mic = 6
 $(LEVELS:%=route-ci-%): route-ci-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(route_checks) -j 4 -D flow_build=$(FLOW_BUILD) --out build/signoff/$*.routed
+	$(SIGNOFF) run signoff/$*.toml --only $(route_checks) -j $(or $(route_jobs_$*),4) -D flow_build=$(FLOW_BUILD) --out build/signoff/$*.routed
 
 # floorplan and scan rules: every failing rule must stand in signoff/pending as floorplan/LEVEL/RULE,
 # and a check that ends without its summary line fails
