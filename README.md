@@ -93,10 +93,10 @@ command's routing, macro, grid, constraint and slack checks on every routed
 level. Then it proves the last netlist of every level equal to the RTL, runs
 the scan shift and four-state reset simulations, and shows every project
 check failing on its bad inputs. A clean run of `91ff85e` on this machine
-reached the routed checks in 34 minutes; the top's routed checks then ran
-for more than two hours beside other jobs, and the sector's for 75 minutes,
-so a whole CI run is expected to take between one and a half and three
-hours, above the 30 minutes aimed at. That run failed only on rows of
+reached the routed checks in 34 minutes and ended after 138 minutes, most
+of it in the top's routed checks (106 minutes beside other jobs on the same
+machine). That is well above the 30 minutes aimed at and inside the
+180-minute limit; the top's checks now run six jobs instead of four. That run failed only on rows of
 `signoff/pending`, which were rewritten from its results; the rewritten rows
 were then checked on the same build, with the slack checks of the sector and
 the top (both SIGNOFF PARTIAL with the slack check open), equivalence of every
