@@ -13,7 +13,7 @@ package mic_pkg;
   localparam int SECTOR_STAGES_BASE = 36;
 
   // scan chains at each level
-  localparam int SECTOR_CHAINS = 35;
+  localparam int SECTOR_CHAINS = 38;
   localparam int EXTRAP_CHAINS = 8;
   localparam int TOP_CHAINS = 23;
   localparam int SCAN_CHAINS = TOP_CHAINS + EXTRAP_CHAINS + SECTORS * SECTOR_CHAINS;

@@ -87,6 +87,10 @@ module mic_sector
     sector_id_ring <= sector_id;
   end
 
+  // the constraints drop the timing of these pins, so they must never switch
+  sector_id_strapped: assert property (@(posedge core_clk) disable iff (core_rst_q)
+    $stable(sector_id));
+
   logic        lane_valid_q;
   logic [3:0]  lane_sector_q;
   logic [1:0]  lane_id_q;

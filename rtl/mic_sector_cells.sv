@@ -23,44 +23,66 @@ module mic_sector_cells
   output logic [19:0]         total_ring
 );
 
-  // masked cells, added by column
-  logic [1:0][17:0] core_half;
-  logic [1:0][17:0] ring_half;
+  // masked cells, added in pairs
+  logic [3:0][16:0] core_pair;
+  logic [3:0][16:0] ring_pair;
 
   always_comb begin
-    logic [15:0] energy;
-    for (int c = 0; c < 2; c++) begin
-      core_half[c] = '0;
-      ring_half[c] = '0;
-      for (int r = 0; r < 4; r++) begin
-        energy = capture_data[16 * (4 * c + r) +: 16];
-        core_half[c] = core_half[c] + 18'(energy & {16{capture_core[4 * c + r]}});
-        ring_half[c] = ring_half[c] + 18'(energy & {16{capture_ring[4 * c + r]}});
-      end
+    logic [15:0] low;
+    logic [15:0] high;
+    for (int p = 0; p < 4; p++) begin
+      low = capture_data[32 * p +: 16];
+      high = capture_data[32 * p + 16 +: 16];
+      core_pair[p] = 17'(low & {16{capture_core[2 * p]}}) + 17'(high & {16{capture_core[2 * p + 1]}});
+      ring_pair[p] = 17'(low & {16{capture_ring[2 * p]}}) + 17'(high & {16{capture_ring[2 * p + 1]}});
     end
   end
 
-  logic             half_valid;
-  logic [CTX_W-1:0] half_ctx;
-  logic             half_first;
-  logic             half_last;
-  logic [1:0][17:0] half_core;
-  logic [1:0][17:0] half_ring;
+  logic             pair_valid;
+  logic [CTX_W-1:0] pair_ctx;
+  logic             pair_first;
+  logic             pair_last;
+  logic [3:0][16:0] pair_core;
+  logic [3:0][16:0] pair_ring;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      half_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else begin
-      half_valid <= capture_valid;
+      pair_valid <= capture_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    half_ctx <= capture_ctx;
-    half_first <= capture_first;
-    half_last <= capture_last;
-    half_core <= core_half;
-    half_ring <= ring_half;
+    pair_ctx <= capture_ctx;
+    pair_first <= capture_first;
+    pair_last <= capture_last;
+    pair_core <= core_pair;
+    pair_ring <= ring_pair;
+  end
+
+  // sum of the read's eight cells
+  logic             sum_valid;
+  logic [CTX_W-1:0] sum_ctx;
+  logic             sum_first;
+  logic             sum_last;
+  logic [18:0]      sum_core;
+  logic [18:0]      sum_ring;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_ctx <= pair_ctx;
+    sum_first <= pair_first;
+    sum_last <= pair_last;
+    sum_core <= 19'(pair_core[0]) + 19'(pair_core[1]) + 19'(pair_core[2]) + 19'(pair_core[3]);
+    sum_ring <= 19'(pair_ring[0]) + 19'(pair_ring[1]) + 19'(pair_ring[2]) + 19'(pair_ring[3]);
   end
 
   // running sum over the lane's three reads
@@ -71,9 +93,9 @@ module mic_sector_cells
   logic [19:0] run_ring;
 
   always_ff @(posedge clk) begin
-    if (half_valid) begin
-      run_core <= (half_first ? 20'd0 : run_core) + 20'(half_core[0]) + 20'(half_core[1]);
-      run_ring <= (half_first ? 20'd0 : run_ring) + 20'(half_ring[0]) + 20'(half_ring[1]);
+    if (sum_valid) begin
+      run_core <= (sum_first ? 20'd0 : run_core) + 20'(sum_core);
+      run_ring <= (sum_first ? 20'd0 : run_ring) + 20'(sum_ring);
     end
   end
 
@@ -82,7 +104,7 @@ module mic_sector_cells
       total_select <= '0;
     end else begin
       for (int i = 0; i < CONTEXTS; i++) begin
-        total_select[i] <= half_valid && half_last && half_ctx == CTX_W'(i);
+        total_select[i] <= sum_valid && sum_last && sum_ctx == CTX_W'(i);
       end
     end
   end

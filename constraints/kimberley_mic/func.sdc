@@ -58,7 +58,7 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # scan chains, north edge
 # the top's own chains come first, then those of u_extrap and of each sector in the package's
 # order, and the ring_clk flops fill the lowest-numbered chains of every level
-set ring_chains {0 23 24 31 66 101 136}
+set ring_chains {0 23 24 31 69 107 145}
 set ring_scan_in {}
 set ring_scan_out {}
 set core_scan_in {}

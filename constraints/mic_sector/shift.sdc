@@ -36,6 +36,12 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
+# strapped sector number
+# The top ties sector_id to the sector's place and the pins never switch, which an assertion in the
+# RTL checks. They are bounded like an asynchronous input, and have no edge to hold against.
+set_max_delay -ignore_clock_latency 400 -from [get_ports sector_id*]
+set_false_path -hold -from [get_ports sector_id*]
+
 # resets from the top's distribution flops
 # ring_rst also reaches the core side's synchronizer, so it keeps the short budget of a
 # neighbouring flop rather than the ring's, which the crossing bound could not meet
@@ -45,7 +51,7 @@ set_input_delay {*}$ring -max 280 [get_ports ring_rst]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst]
 
 # stream and lane bus in, results out
-set core_inputs [get_ports -filter "direction == input" {sector_id* frame str_* lane_*}]
+set core_inputs [get_ports -filter "direction == input" {frame str_* lane_*}]
 set_input_delay {*}$core -max 280 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set core_outputs [get_ports -filter "direction == output" {res_* test_bist_busy}]
