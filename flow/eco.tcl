@@ -65,6 +65,61 @@ dict for {macro cone} $cones {
   lappend retapped $macro
 }
 
+# cells in front of macro inputs that still miss hold or meet it by less than the flow's margin
+# The one cell allowed there is tried in every drive and threshold of its function, each timed on
+# the routed wires, and the one that meets hold with the most setup slack is kept.
+set libraries [[ord::get_db] getLibs]
+dict for {macro cone} $cones {
+  foreach pin [get_pins $macro/*] {
+    set slack [get_property $pin slack_min]
+    if {[get_property $pin direction] ne "input" || [get_name $pin] eq $macro_clock_pin || $slack eq "" || $slack >= $hold_margin} {
+      continue
+    }
+    set driver [[[[$block findInst $macro] findITerm [get_name $pin]] getNet] getFirstOutput]
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[$cell getName] ni [lindex $cone 0]} {
+      continue
+    }
+    if {![regexp {^(.*?)xp?\d+\w*_ASAP7_75t_\w+$} $master -> function]} {
+      continue
+    }
+    set choices {}
+    foreach library $libraries {
+      foreach other [$library getMasters] {
+        if {[regexp "^${function}xp?\\d+\\w*_ASAP7_75t_(L|R|SL)\$" [$other getName]]} {
+          lappend choices [$other getName]
+        }
+      }
+    }
+    # the aim is the flow's hold margin; failing that, the most hold that keeps setup
+    set best {}
+    foreach choice $choices {
+      replace_cell [get_cells [$cell getName]] $choice
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$setup < 0} {
+        continue
+      }
+      set score [expr {$hold >= $hold_margin ? 1000 + $setup : $hold}]
+      if {$best eq "" || $score > [lindex $best 3]} {
+        set best [list $choice $setup $hold $score]
+      }
+    }
+    if {$best eq "" || [lindex $best 2] <= $slack} {
+      replace_cell [get_cells [$cell getName]] $master
+      puts [format "eco: %s/%s hold %.1f ps, and no size of %s does better" $macro [get_name $pin] $slack $master]
+      continue
+    }
+    replace_cell [get_cells [$cell getName]] [lindex $best 0]
+    puts [format "eco: %s/%s hold %.1f ps with %s, %.1f ps with %s (setup %.1f ps)" $macro [get_name $pin] \
+      $slack $master [lindex $best 2] [lindex $best 0] [lindex $best 1]]
+    if {$macro ni $retapped} {
+      lappend retapped $macro
+    }
+  }
+}
+
 # repair where the routed design misses, then the routes of what moved
 set setup [worst_slack -max]
 set hold [worst_slack -min]

@@ -243,10 +243,22 @@ proc join_net {iterm net} {
 # RTL's tied 0 outside shift.
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_tap_buffer BUFx2_ASAP7_75t_R
+set scan_taps 0
 foreach chain $chains {
   lassign $chain clock port order gaps
   lassign $port index previous last scan_in scan_out
   foreach inst $order {
+    # a kept SRAM input net reaches the next flop through a buffer of its own, since hold
+    # repair may not touch the kept net itself
+    if {[$previous isDoNotTouch]} {
+      set tap [odb::dbInst_create $block [$db findMaster $scan_tap_buffer] scan_tap_[incr scan_taps]]
+      $tap setLocation {*}[$inst getLocation]
+      $tap setPlacementStatus PLACED
+      join_net [$tap findITerm A] $previous
+      set previous [odb::dbNet_create $block scan_tap_net_$scan_taps]
+      [$tap findITerm Y] connect $previous
+    }
     join_net [$inst findITerm SI] $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
@@ -275,5 +287,7 @@ foreach chain $chains {
   puts [format "scan: chain %s to %s, %s, %d flops, first %.1f um from its input pin, last %.1f um from its output pin" \
     $scan_in $scan_out $clock [llength $order] {*}$gaps]
 }
+
+puts "scan: $scan_taps kept nets reach the next flop through a buffer"
 
 save_stage 7_global
