@@ -429,9 +429,9 @@ Each sector holds a result until its release edge.
 The worst case inside a sector is four muons of one quadrant in consecutive
 slots in the densest write cycles. Its stages are: input port register 1,
 context set-up 1, read waits and reads up to 18 more (the last read of the
-last lane), read address register 1, macro 1, capture 1, cell sums 2, bank
-totals 1, layer totals and band test 2, output register 1: 29, against the
-30 of sector 3. The count was taken over all 36 frame phases and agrees
+last lane), read address register 1, macro 1, capture 1, cell sums 3 (pairs,
+read sum, running sum), bank totals 1, layer totals and band test 2, output
+register 1: 30, against the 30 of sector 3. The count was taken over all 36 frame phases and agrees
 with an exhaustive model of the arbiter.
 
 Latency budget: top input 2, extrapolation 6, lane bus 1 to 4, sector 30 to
@@ -569,7 +569,10 @@ clock domain a chain, stitched by location after global placement. Chains
 enter and leave each partition only at its own scan ports on its north
 edge. The scan, clock-gate test and BIST ports stand in the RTL, tied off,
 and are listed as inserted. ``scan_en`` has a buffer tree. Clock gates are
-``ICGx*`` cells behind a wrapper, with SE driven by ``scan_en``.
+``ICGx*`` cells behind a wrapper, with SE driven by ``scan_en``. Where a
+flop drives a net kept for an SRAM input, the next flop of its chain takes
+its scan input through a buffer of its own, since hold repair may not touch
+the kept net.
 
 Resets alone
 ------------
@@ -601,7 +604,7 @@ reset.
 Floorplan
 ---------
 
-The outline is 593.7 by 351.5 um, long edge south, and follows from the
+The outline is 605.2 by 352.7 um, long edge south, and follows from the
 partition outlines derived below. Origins are at the south-west die corner.
 
 .. list-table::
@@ -618,29 +621,29 @@ partition outlines derived below. Origins are at the south-west die corner.
        result bus, merge, muon and result registers at the west end
    * - ``u_extrap``
      - x = 5, y = 58
-     - 51.7 x 118.5 um
+     - 52.0 x 119.2 um
      - two macros facing a logic channel, logic band below them
    * - top north-west
      - above ``u_extrap``
-     - 51.7 x 175 um
+     - 52.0 x 175.5 um
      - ring node, reset synchronizers, test control
    * - ``u_sector0`` to ``u_sector3``
-     - x = 68.7, 201.2, 333.7, 466.2; y = 58
-     - 120.5 x 281.5 um each, 12 um channels
+     - x = 69.0, 204.3, 339.6, 474.9; y = 58
+     - 123.3 x 282.7 um each, 12 um channels
      - three rows of four macros
 
 A sector row holds two layers: [even bank, MY] [channel] [odd bank, R0]
 [even bank, MY] [channel] [odd bank, R0]. Each layer's two banks face one
-logic channel of 24.8 um, and the middle pair is back to back. Bank k lies
+logic channel of 26.2 um, and the middle pair is back to back. Bank k lies
 in row k div 4 (row 0 at the south) and column k mod 4. The rows are 2.5 um
 apart and 3 um from the north edge, and the outer macros are 2 um from the
-west and east edges. A band of 21.5 um at the sector's south edge holds the
+west and east edges. A band of 22.7 um at the sector's south edge holds the
 stream and lane registers, the cross-layer sums and the results. Macro pins
 are on the left edge in M4, so only R0 and MY are used.
 
 In ``u_extrap`` both macros lie 3 um below the north edge, charge 0 (MY) at
-the west and charge 1 (R0) at the east, facing a channel of 14.3 um. The
-band of 31.5 um below them holds the lookup, window and overlap logic.
+the west and charge 1 (R0) at the east, facing a channel of 14.6 um. The
+band of 32.2 um below them holds the lookup, window and overlap logic.
 
 Every macro and partition has a halo of 2 um without rows. Macro y
 coordinates are multiples of 0.048 um, so that the M4 pins sit on tracks.
@@ -730,7 +733,7 @@ and 75 x 170 um with c = 37.6 um and b = 83 um for ``u_extrap``) leave
 19,615 um2 and 8,750 um2 of rows. Channel and band are
 scaled by one factor, so that the shape stays, until the synthesized cells
 fill 63% of A. The cell areas are those of the netlists synthesized from
-the RTL at commit 6ff8984, with scan flops not yet swapped in.
+the frozen RTL, with scan flops not yet swapped in.
 
 .. list-table::
    :header-rows: 1
@@ -744,31 +747,33 @@ the RTL at commit 6ff8984, with scan flops not yet swapped in.
      - rows
      - utilization
    * - ``mic_sector``
-     - 8,209 um2
-     - 0.718
-     - 24.8 um
-     - 21.5 um
-     - 120.5 x 281.5 um
-     - 13,003 um2
-     - 63.1%
-   * - ``mic_extrap``
-     - 1,445 um2
-     - 0.379
-     - 14.3 um
-     - 31.5 um
-     - 51.7 x 118.5 um
-     - 2,299 um2
+     - 8,748 um2
+     - 0.757
+     - 26.2 um
+     - 22.7 um
+     - 123.3 x 282.7 um
+     - 13,930 um2
      - 62.8%
+   * - ``mic_extrap``
+     - 1,498 um2
+     - 0.388
+     - 14.6 um
+     - 32.2 um
+     - 52.0 x 119.2 um
+     - 2,365 um2
+     - 63.3%
 
 The rows in the table are those that the floorplan makes. They end on the
 site grid, so they come to about 0.3% less than A.
 
-The top follows. Its width is 5 + 51.7 + 12 + 4 x 120.5 + 3 x 12 + 7 =
-593.7 um, and its height 5 + 48 + 5 + 281.5 + 12 = 351.5 um. The strip keeps
+The top follows. Its width is 5 + 52.0 + 12 + 4 x 123.3 + 3 x 12 + 7 =
+605.2 um, and its height 5 + 48 + 5 + 282.7 + 12 = 352.7 um, which makes a
+die of 0.2135 mm2. The strip keeps
 its 48 um, which the routing of its buses sets, not its cell area.
 
-Scan flops and placement repair add about ten points, so a placed partition
-must stay at or below 75% of its rows.
+Scan flops, the scan buffers on kept nets and placement repair add eleven to
+thirteen points, and a placed partition must stay at or below 75% of its
+rows.
 
 Clocks and power
 ----------------
@@ -838,8 +843,12 @@ without a register. Their budget is the block's own scan budget plus 60 ps for
 the top's buffer and up to 130 um of wire (``u_extrap``'s scan pins lie about
 130 um below the north edge), rounded up.
 
-``sector_id`` is tied at the top and is timed as a core input. ``test_mode``
-and ``scan_en`` are held by case analysis in every mode and have no budget.
+``sector_id`` is tied at the top and never switches, which an assertion in
+the sector checks. It has no clock and no budget. Its paths are bounded to
+400 ps from the pin, as an asynchronous input is, with no hold check, so that
+hold padding for its ``core_clk`` register cannot delay its ``ring_clk``
+register. ``test_mode`` and ``scan_en`` are held by case analysis in every
+mode and have no budget.
 
 .. list-table:: Partition port budgets (ps; shift in parentheses where it differs)
    :header-rows: 1
@@ -848,8 +857,7 @@ and ``scan_en`` are held by case analysis in every mode and have no budget.
      - clock
      - input
      - output
-   * - ``core_rst``, ``frame``, ``str_*``, ``lane_*`` inputs, ``sector_id``,
-       ``lane_mu_*``
+   * - ``core_rst``, ``frame``, ``str_*``, ``lane_*`` inputs, ``lane_mu_*``
      - ``core_clk``
      - 280
      -
@@ -881,11 +889,11 @@ Each scan chain holds one clock. The ``ring_clk`` flops of a level fill its
 lowest-numbered chains: one chain in each sector and in the top, and two in
 ``u_extrap``, whose 467 ring flops do not fit one chain of 450. At the block
 pins the top's own chains come first, then those of ``u_extrap`` and of the
-sectors in order, so chains 0, 23, 24, 31, 66, 101 and 136 of the 171 carry
+sectors in order, so chains 0, 23, 24, 31, 69, 107 and 145 of the 183 carry
 ``ring_clk``.
 The constraints of every level assume this order.
 
-The chain counts follow from the synthesized flops. A sector holds 14,997
-``core_clk`` scan flops, which fill 34 chains of 441 or 442, so with its
-ring chain it has 35 (``SECTOR_CHAINS``). Thirty-four chains of the same
-flops would hold 454 to 456 each, above the 450 of the plan.
+The chain counts follow from the synthesized flops. A sector holds 16,294
+``core_clk`` scan flops, which fill 37 chains of 440 to 442, so with its
+ring chain it has 38 (``SECTOR_CHAINS``). Thirty-six chains of the same
+flops would hold 452 or 453 each, above the 450 of the plan.

@@ -2,10 +2,10 @@ set top kimberley_mic
 set blocks {mic_sector mic_extrap}
 
 # partition outlines, as in their own settings
-set sector_width 120.5
-set sector_height 281.5
-set extrap_width 51.7
-set extrap_height 118.5
+set sector_width 123.3
+set sector_height 282.7
+set extrap_width 52.0
+set extrap_height 119.2
 
 # outline: a 48 um strip along the south edge, the partitions in a row above it
 set edge 5.0

@@ -2,8 +2,8 @@ set top mic_extrap
 set blocks {}
 
 # outline
-set die_width 51.7
-set die_height 118.5
+set die_width 52.0
+set die_height 119.2
 set core_margin 1.08
 set utilization_target 0.63
 set utilization_max 0.75

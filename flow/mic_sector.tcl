@@ -2,8 +2,8 @@ set top mic_sector
 set blocks {}
 
 # outline
-set die_width 120.5
-set die_height 281.5
+set die_width 123.3
+set die_height 282.7
 set core_margin 1.08
 set utilization_target 0.63
 set utilization_max 0.75
@@ -16,7 +16,7 @@ set macro_height 84.0
 set macro_halo 2.0
 set macro_edge 2.0
 set channel [expr {($die_width - 2 * $macro_edge - 4 * $macro_width) / 2}]
-set band 21.5
+set band 22.7
 set row_gap 2.5
 set slot_x [list $macro_edge \
   [expr {$macro_edge + $macro_width + $channel}] \
