@@ -108,13 +108,18 @@ flow_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(foreach block,$(flow_gds_$(1)),$(basename $(block)).lef)
 
+# A level with partitions is merged by gds_merge.py, which keeps one copy of each cell's layout
+# where the partitions' GDS bring the cells again.
 define flow_gds
-$(FLOW_BUILD)/$(1)/place/$(1).gds: $(FLOW_BUILD)/$(1)/place/13_final.odb $(flow_gds_$(1))
+$(FLOW_BUILD)/$(1)/place/$(1).gds: $(FLOW_BUILD)/$(1)/place/13_final.odb $(flow_gds_$(1)) $(if $(flow_gds_$(1)),flow/gds_merge.py)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $$(@D)/klayout.lyt --reference-dir $$(@D) --lef-files $(call flow_lefs,$(1))
-	GDS_ALLOW_EMPTY='fakeram_256x128' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$(@D)/13_final.def \
-	  -rd in_files="$(flow_gds_cells) $(flow_gds_$(1))" -rd seal_file= -rd layer_map= \
-	  -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	$(if $(flow_gds_$(1)),$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$(@D)/13_final.def \
+	  -rd cell_files="$(flow_gds_cells)" -rd block_files="$(flow_gds_$(1))" -rd allow_empty=fakeram_256x128 \
+	  -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt -r flow/gds_merge.py,GDS_ALLOW_EMPTY='fakeram_256x128' \
+	  $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$(@D)/13_final.def \
+	  -rd in_files="$(flow_gds_cells)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py) \
 	  > $$(@D)/gds.log 2>&1 || (tail $$(@D)/gds.log; rm -f $$@; exit 1)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds,$(level))))
