@@ -120,12 +120,29 @@ dict for {macro cone} $cones {
   }
 }
 
+# scan buffers far from the driver of their kept net
+# Repair may not size or buffer a kept net's driver, so a scan buffer whose input slew passes
+# 80% of the library's limit is moved beside that driver once the incremental route has started.
+set slew_limit [expr {0.8 * [sta::max_slew_check_limit]}]
+set far_taps {}
+foreach inst [$block getInsts] {
+  if {[string match scan_tap_* [$inst getName]] &&
+      [get_property [get_pins [$inst getName]/A] slew_max] > $slew_limit} {
+    lappend far_taps $inst
+  }
+}
+
 # repair where the routed design misses, then the routes of what moved
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts "eco: routed worst setup $setup ps, hold $hold ps, [llength $retapped] macro taps sized anew"
-if {$setup < 0 || $hold < 0 || [llength $retapped]} {
+puts "eco: routed worst setup $setup ps, hold $hold ps, [llength $retapped] macro taps sized anew, [llength $far_taps] scan buffers to move"
+if {$setup < 0 || $hold < 0 || [llength $retapped] || [llength $far_taps]} {
   global_route -start_incremental
+  foreach inst $far_taps {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    $inst setLocation {*}[[$driver getInst] getLocation]
+    $inst setPlacementStatus PLACED
+  }
   if {$setup < 0} {
     repair_timing -setup
   }
