@@ -1,5 +1,7 @@
 include = ["signoff/kimberley_mic.limits.toml", "signoff/kimberley_mic.layout.toml"]
 design = "designs/kimberley_mic.json"
+# the top's netlist checks read four sectors and the extrapolation partition, so every time-out is tripled
+patience = 3
 
 # corrected macro model: a write replaces the word, and a read in the same cycle returns the old one
 [[macro]]
