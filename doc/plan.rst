@@ -628,7 +628,7 @@ partition outlines derived below. Origins are at the south-west die corner.
      - 52.0 x 175.5 um
      - ring node, reset synchronizers, test control
    * - ``u_sector0`` to ``u_sector3``
-     - x = 69.0, 204.3, 339.6, 474.9; y = 58
+     - x = 69.0, 204.2, 339.5, 474.8; y = 58
      - 123.3 x 282.7 um each, 12 um channels
      - three rows of four macros
 
@@ -647,6 +647,8 @@ band of 32.2 um below them holds the lookup, window and overlap logic.
 
 Every macro and partition has a halo of 2 um without rows. Macro y
 coordinates are multiples of 0.048 um, so that the M4 pins sit on tracks.
+Partition origins lie on the same 0.048 um pitch, and each sector starts on
+the last track that keeps the channel to its west within 12 um.
 
 Pins lie on these edges and layers. North and south pins are on M5, west
 and east pins on M4.

@@ -25,13 +25,19 @@ set utilization_max 0.75
 set macro_master fakeram_256x128
 set macro_key {^u_(\w+)$}
 set macro_halo 2.0
+# Each sector starts on the last track before the end of the channel after its west neighbour,
+# so that no channel comes out wider than 12 um.
 proc on_track {value} {
   return [expr {round($value / 0.048) * 0.048}]
 }
+proc track_before {value} {
+  return [expr {floor($value / 0.048 + 1e-6) * 0.048}]
+}
 set macro_site(extrap) [list [on_track $edge] [on_track $partition_y] R0]
+set x [track_before [expr {[lindex $macro_site(extrap) 0] + $extrap_width + $gap}]]
 for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
-  set macro_site(sector$quadrant) [list [on_track [expr {$sector_x0 + $quadrant * ($sector_width + $gap)}]] \
-    [on_track $partition_y] R0]
+  set macro_site(sector$quadrant) [list $x [on_track $partition_y] R0]
+  set x [track_before [expr {$x + $sector_width + $gap}]]
 }
 
 # pins: calorimeter words of quadrant q under sector q, muons and results beside the strip
