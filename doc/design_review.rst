@@ -70,11 +70,12 @@ come. The runs and the commits they were made on are listed under
      - Macro clock pins tapped 30 to 40 ps earlier than the flops that drive
        their inputs; macro inputs kept out of hold repair.
      - floorplan check and the flow's check at every stage count one cell
-       (the BIST mux) on every macro input; the taps are 33 to 40 ps early
-       at SS and the macro inputs meet hold at FF in both partitions, but
-       the routed sector misses hold at FF on port and scan inputs
-       (Clock trees and routing of the partitions)
-     - open
+       (the BIST mux) on every macro input; the routed ECO sizes the clock
+       taps and that one cell, and the whole sign-off of both partitions
+       meets hold at FF (sector +1.3 ps on an SRAM write enable,
+       extrapolation +6.7 ps) (Sector timing closure and the frozen
+       outlines)
+     - closed
    * - R6
      - An early or missing ``cal_frame`` restarted the frame count, lost
        words and moved lane reads onto write cycles.
@@ -93,9 +94,8 @@ come. The runs and the commits they were made on are listed under
      - bench runs ``no_data`` and ``mbist`` pass; the four-state reset
        simulation of the netlists passes at the reset lengths of the
        specification, and the netlist runs of the bench from random flop
-       states pass in the extrapolation partition's sign-off; the sector's
-       netlist runs have not been made
-     - open
+       states pass in the whole sign-off of both partitions
+     - closed
    * - R8
      - A reset of one domain left the core's copy of the configuration
        different from the ring's.
@@ -110,11 +110,9 @@ come. The runs and the commits they were made on are listed under
      - One broadcast BIST register cannot reach 12 macros in a cycle.
      - medium
      - Address, data and compare registers in each SRAM wrapper.
-     - placed timing in ``bist`` mode meets at every level; routed timing in
-       ``bist`` mode and the ``mbist`` run on its netlists pass in the
-       extrapolation partition's sign-off; the routed sector misses setup by
-       a few ps in ``bist`` as in ``func``
-     - open
+     - routed timing in ``bist`` mode and the ``mbist`` run on the netlists
+       pass in the whole sign-off of both partitions
+     - closed
    * - R10
      - The strip carries about 960 of 1,700 M4 and M6 tracks at its middle
        cut.
@@ -149,8 +147,9 @@ come. The runs and the commits they were made on are listed under
        of the mean.
      - the flat clock report gives at most 475 ps of insertion and 88 ps of
        skew at SS in function mode, and port registers within 21 ps of their
-       level's mean; the sign-off clocks check passed in the extrapolation
-       partition and has not reported at the sector or the top
+       level's mean; the sign-off clocks check passed in both partitions
+       (sector port registers within 14.6 ps of the mean at SS) and has not
+       reported at the top
      - open
    * - R14
      - Overlap flagged only on the later muon of a pair: muon A in slot 0 and
@@ -235,7 +234,12 @@ Runs behind the status
      - every level equivalent, with crossings, glitches and scan shift
        unchecked
 
-Clock trees, routing and the extrapolation partition's whole sign-off have
-run since (Clock trees and routing of the partitions, Clock tree and routing
-of the top). The rows that rest on the sector's and the top's whole sign-off
-stay open until those runs pass.
+   * - whole sign-off of each partition (Sector timing closure and the
+       frozen outlines)
+     - ``11ee363``
+     - SIGNOFF PASS for the sector and the extrapolation partition
+
+Clock trees and routing of every level have run since the placement rows
+(Clock trees and routing of the partitions, Clock tree and routing of the
+top). The rows that rest on the top's whole sign-off stay open until it
+passes.

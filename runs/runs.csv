@@ -46,3 +46,18 @@ kimberley_mic,global route,2.2,0.0,5.6,1,,6103.6,43120,91ff85e
 kimberley_mic,detailed route,-10.4,-927.1,5.8,,0,6103.6,43120,91ff85e
 kimberley_mic,eco,-0.0,-0.0,4.6,,0,6066.4,43211,91ff85e
 kimberley_mic,final,-0.0,-0.0,4.6,,0,6066.4,43211,91ff85e
+mic_sector,clock tree,9.7,0.0,3.7,,,11151.9,65994,11ee363
+mic_sector,global route,7.6,0.0,4.8,1,,11349.8,68128,11ee363
+mic_sector,detailed route,-3.2,-8.0,-2.5,,0,11349.8,68128,11ee363
+mic_sector,eco,1.5,0.0,3.6,,0,11349.1,68128,11ee363
+mic_sector,final,1.5,0.0,3.6,,0,11349.1,68128,11ee363
+mic_extrap,clock tree,29.7,0.0,4.0,,,1821.3,10369,11ee363
+mic_extrap,global route,27.4,0.0,7.2,2,,1848.9,10725,11ee363
+mic_extrap,detailed route,32.4,0.0,7.7,,0,1848.9,10725,11ee363
+mic_extrap,eco,32.4,0.0,7.7,,0,1848.8,10725,11ee363
+mic_extrap,final,32.4,0.0,7.7,,0,1848.8,10725,11ee363
+kimberley_mic,clock tree,1.3,0.0,6.0,,,5100.7,31731,11ee363
+kimberley_mic,global route,-11.6,-34.4,5.1,28,,5863.4,41148,11ee363
+kimberley_mic,detailed route,-3.8,-7.3,4.3,,0,5863.4,41148,11ee363
+kimberley_mic,eco,0.2,0.0,4.3,,0,5863.2,41148,11ee363
+kimberley_mic,final,0.2,0.0,4.3,,0,5863.2,41148,11ee363

@@ -273,3 +273,45 @@ applies both resets together from X only. Core reset alone, ring reset alone
 and a reset during traffic were not run on the netlists. Cell timing and
 SDF were not used. The synthesized netlists hold no chains and were not
 shifted.
+
+Final netlists
+--------------
+
+The simulations now write each level's netlist from its final layout
+(``13_final.def``), with fill and tap cells left out. On the layouts built
+from the scripts of ``11ee363`` they ran with ``make scan-sim``, ``make
+xprop-sim`` and ``make sim-cases`` on two threads:
+
+.. list-table:: Scan shift on the final netlists
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan flops at the level
+     - chain lengths
+     - bits compared
+     - result
+   * - ``mic_sector``
+     - 38
+     - 16,421
+     - 127 to 442
+     - 50,763
+     - pass
+   * - ``mic_extrap``
+     - 8
+     - 2,900
+     - 233 to 407
+     - 10,124
+     - pass
+   * - ``kimberley_mic``
+     - 183
+     - 9,631
+     - 84 to 442
+     - 245,329
+     - pass
+
+The sector's chains pass 1,992 scan buffers, the extrapolation partition's
+196. At the top, chains 0, 23, 24, 31, 69, 107 and 145 carry ``ring_clk``.
+Both reset runs from X passed (``core_rst_n`` low for 174 and for 200
+cycles; 3,543 core and 124 ring cycles checked, 177,150 SRAM samples), and
+every bad case ended as its expected list gives.

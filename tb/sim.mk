@@ -19,9 +19,9 @@ $(SIM_BUILD)/cells/SL_%.v: $(SIM_PLATFORM)/verilog/stdcell/%.v
 	mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# netlists: written from each level's layout, unless a netlist is given (SIM_NETLIST_mic_sector=FILE)
+# netlists: written from each level's final layout, unless a netlist is given (SIM_NETLIST_mic_sector=FILE)
 $(foreach level,$(SIM_LEVELS),\
-  $(eval SIM_DEF_$(level) ?= build/$(level)/place/placed.def)\
+  $(eval SIM_DEF_$(level) ?= build/$(level)/place/13_final.def)\
   $(eval SIM_NETLIST_$(level) ?= $(SIM_BUILD)/$(level)/placed.v))
 sim_block_lefs_kimberley_mic = build/mic_sector/place/mic_sector.lef build/mic_extrap/place/mic_extrap.lef
 
