@@ -295,3 +295,82 @@ Not checked
   crossings and derates that the top's constraints repeat.
 - The endpoints by level list only the 5,000 worst of each path group. The
   worst path through each partition's ports is searched separately.
+
+Layouts of 11ee363
+------------------
+
+``make -k measure`` ran on the main build after the sector's closure, with
+every level at its final stage and its own netlist and SPEF (the layouts of
+Sector timing closure and the frozen outlines, the top rebuilt on the
+partitions' final views). It took 7.5 minutes and failed on the SRAM leads
+and on the partitions' final row fill:
+
+.. list-table:: Flat timing, all five partition copies linked (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - setup across a boundary
+     - hold
+     - hold across a boundary
+   * - func, bist
+     - SS
+     - +1.5
+     - +34.2
+     - +15.2
+     - +67.6
+   * - func, bist
+     - FF
+     -
+     -
+     - +3.6
+     - +16.4
+   * - shift
+     - SS
+     - +209.8
+     - +1579.6
+     - +15.2
+     - +62.0
+   * - shift
+     - FF
+     -
+     -
+     - +3.6
+     - +16.4
+
+.. list-table:: Clocks and cells
+   :header-rows: 1
+
+   * - measure
+     - result
+     - limit
+   * - largest insertion from the block pin (SS, TT, FF)
+     - 464.6, 352.6, 294.8 ps
+     - 640 ps
+   * - skew, flat (SS, TT, FF)
+     - 76.7, 57.5, 56.8 ps
+     - 120 ps
+   * - port registers from their level's mean, both sides of every port
+     - -9.0 to +13.5 ps
+     - 30 ps
+   * - SRAM lead over its input flops at SS
+     - 28.4 to 40.1 ps; bank 9 of every sector at 28.4 and bank 2 at 40.1
+     - 30 to 40 ps (plan)
+   * - SLVT share (sector, extrapolation, top, block)
+     - 11.0%, 0.8%, 5.9%, 10.0%
+     - 25%
+   * - final row fill (sector, extrapolation)
+     - 81.5%, 78.2%
+     - 75%
+   * - channels between partitions
+     - 11.96 to 11.98 um
+     - 12 um
+
+The flat setup and hold equal the sector's own final report, so the flat run
+adds no miss. The SRAM leads are the routed ECO's choice of tap buffers,
+which keeps hold at the macro inputs first; bank 9's nearest choice that met
+hold was 28.6 ps in the flow, and bank 2's 40.0 ps reads 40.1 ps flat. Both
+partitions meet hold at their SRAM inputs in sign-off. The row fill is the
+fill after clock tree, repair and ECO, which the floorplan check does not
+judge; placed, the rows were 75.5% and 74.4% full.
