@@ -99,18 +99,21 @@ ci:
 	$(MAKE) -j3 route-ci
 	$(MAKE) equiv equiv-cases scan-sim xprop-sim sim-cases measure-cases
 
-# the routed layout of each level, judged by the sign-off command's routing, macro, grid, constraint
-# and slack checks: an unrouted net, a router violation, an illegal macro, an unconnected supply, an
-# unconstrained endpoint, a constraint that matches nothing or a negative slack fails the run unless
-# signoff/pending lists it
-route_checks = routing,macros,grid,constrained,sdc,slack
+# the routed layout of each level, judged by the sign-off command's routing, macro, grid and slack
+# checks: an unrouted net, a router violation, an illegal macro, an unconnected supply or a negative
+# slack fails the run unless signoff/pending lists it
+# The constraint checks run on every placed level in the early sign-off, and on the routed ones
+# in the whole runs of make signoff; in the CI run of 91ff85e they took 75 minutes on the sector
+# and 103 on the top. The top's routing check, which traces every net of the merged GDS (106
+# minutes in that run), is left to the whole run too.
+route_checks = routing,macros,grid,slack
+route_checks_kimberley_mic = macros,grid,slack
 .PHONY: route-ci $(LEVELS:%=route-ci-%)
 route-ci: $(LEVELS:%=route-ci-%)
 
-# the top's timing audits are the longest part, one mode and corner a job, so it takes more jobs
 route_jobs_kimberley_mic = 6
 $(LEVELS:%=route-ci-%): route-ci-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(route_checks) -j $(or $(route_jobs_$*),4) -D flow_build=$(FLOW_BUILD) --out build/signoff/$*.routed
+	$(SIGNOFF) run signoff/$*.toml --only $(or $(route_checks_$*),$(route_checks)) -j $(or $(route_jobs_$*),4) -D flow_build=$(FLOW_BUILD) --out build/signoff/$*.routed
 
 # floorplan and scan rules: every failing rule must stand in signoff/pending as floorplan/LEVEL/RULE,
 # and a check that ends without its summary line fails
@@ -159,3 +162,15 @@ $(LEVELS:%=handoff-%): handoff-%: %-gds $$(if $$(filter $$*,$(PARTITIONS)),$$*-a
 	cp $(MODES:%=constraints/$*/%.sdc) $(HANDOFF)/$*/
 	if [ -n "$(filter $*,$(PARTITIONS))" ]; then cp build/$*/place/$*.lef build/$*/place/$*_*.lib $(HANDOFF)/$*/; fi
 	ls -l $(HANDOFF)/$*
+
+# pictures of the routed layouts for runs/, fill and supply wires hidden, reduced to a palette
+.PHONY: pictures
+pictures: $(LEVELS:%=%-gds)
+	for level in $(LEVELS); do \
+	  FLOW_LEVEL=$$level FLOW_OUT=$(FLOW_BUILD)/$$level/place PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FLOW_NETLIST=build/$$level/synth/synth.v FLOW_SDC=constraints/$$level/func.sdc QT_QPA_PLATFORM=offscreen \
+	    $(IMAGE_TOOL) -no_init -exit -log $(FLOW_BUILD)/$$level/place/routed_image.log flow/routed_image.tcl > /dev/null || exit 1; \
+	done
+	convert $(FLOW_BUILD)/mic_sector/place/mic_sector_routed.png -resize 500x -colors 256 runs/mic_sector_routed.png
+	convert $(FLOW_BUILD)/mic_extrap/place/mic_extrap_routed.png -resize 500x -colors 256 runs/mic_extrap_routed.png
+	convert $(FLOW_BUILD)/kimberley_mic/place/kimberley_mic_routed.png -colors 256 runs/kimberley_mic_routed.png
