@@ -38,6 +38,7 @@ module mic_model
   localparam int RELEASE_EARLY = 4;
   localparam int RELEASE_LATE = 6;
   localparam int BIST_MIN_CYCLES = 2560;
+  localparam longint BIST_END_CYCLES = 3000;
   localparam int SETTLE_CYCLES = 100;
   localparam int FRAMES = 64;
   localparam int MUONS = 128;
@@ -83,6 +84,7 @@ module mic_model
   typedef struct {
     longint command;
     longint done_seen;
+    bit     faulty;
   } bist_t;
 
   typedef struct {
@@ -150,6 +152,9 @@ module mic_model
   bist_t        bists[$];
   realign_t     realigns[$];
   clear_t       clears[$];
+
+  // set by the bench while every macro carries a coupling fault
+  bit           macro_fault = 0;
 
   // ring side registers and version histories
   version_t     mu_delay_hist[$];
@@ -1293,6 +1298,7 @@ module mic_model
       clear_t c;
       b.command = cycle;
       b.done_seen = NEVER;
+      b.faulty = macro_fault;
       bists.push_back(b);
       c.lo = cycle;
       c.hi = NEVER;
@@ -1356,7 +1362,16 @@ module mic_model
       known = 0;
       return '0;
     end
+    // a run on faulty macros sets every fail bit of the partitions by the
+    // time it has ended and its status has come back over the ring
     if (addr == 'h003) begin
+      if (bists.size() > 0 && bists[$].faulty) begin
+        if (cycle < bists[$].command + BIST_END_CYCLES + ring_cycles(12)) begin
+          known = 0;
+          return '0;
+        end
+        return (node == 0) ? 16'h0000 : (node == 1) ? 16'h0003 : 16'h0fff;
+      end
       return '0;
     end
     if (node == 0) begin

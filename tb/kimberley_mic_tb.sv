@@ -111,6 +111,23 @@ module kimberley_mic_tb;
     end
   endfunction
 
+  // no macro is written from core reset until the marker that aligns the
+  // counter, because beats outside a frame are not stored and memory
+  // contents survive the reset
+  function automatic void start_write_bar();
+    fakeram_256x128_pkg::barred_writes = 0;
+    fakeram_256x128_pkg::writes_barred = 1;
+  endfunction
+
+  function automatic void end_write_bar();
+    if (fakeram_256x128_pkg::writes_barred) begin
+      fakeram_256x128_pkg::writes_barred = 0;
+      if (fakeram_256x128_pkg::barred_writes > 0) begin
+        fail($sformatf("%0d macro writes between core reset and the aligning marker", fakeram_256x128_pkg::barred_writes));
+      end
+    end
+  endfunction
+
   // calorimeter source
   localparam int PLAN = 64;
 
@@ -186,6 +203,9 @@ module kimberley_mic_tb;
     slot = int'(src_frame % PLAN);
 
     if (source_on) begin
+      if (markers_on && (plan_marker[slot] == src_phase || plan_extra_marker[slot] == src_phase)) begin
+        end_write_bar();
+      end
       cal_frame <= markers_on && (plan_marker[slot] == src_phase || plan_extra_marker[slot] == src_phase);
       cal_valid <= (src_phase < 32) ? (plan_valid_low[slot] != src_phase) : ($urandom_range(3) != 0);
       cal_data <= (plan_kind[slot] == 1) ? {1536{1'b1}} : (plan_kind[slot] == 2) ? full_range_beat() : random_beat();
@@ -302,6 +322,8 @@ module kimberley_mic_tb;
   longint      last_header_cycle = 0;
   longint      last_header_edge = 0;
   longint      ring_sent_cycle [int];
+  longint      ring_sent_edge [int];
+  longint      ring_rise_edge = 0;
 
   always @(posedge ring_clk) begin
     #1;
@@ -316,6 +338,7 @@ module kimberley_mic_tb;
         d.due = ring_edge + 7;
         ring_wait.push_back(d);
         ring_sent_cycle[tx.tag] = cycle;
+        ring_sent_edge[tx.tag] = ring_edge;
       end else if (tx.tag == -2) begin
         last_header_cycle = cycle;
         last_header_edge = ring_edge;
@@ -474,6 +497,27 @@ module kimberley_mic_tb;
     return e;
   endfunction
 
+  // the whole entry, unused bits included, reaches a macro's data pins
+  bit          entry_watched = 0;
+  int          watched_index = 0;
+
+  // bits 127:80 come from TABLE_DATA5 to 7, which table_entry leaves alone
+  logic [47:0] table_high = '0;
+
+  task automatic table_high_data(input logic [47:0] bits);
+    for (int i = 0; i < 3; i++) begin
+      ring_write(1, 'h025 + i, bits[16 * i +: 16]);
+    end
+    table_high = bits;
+  endtask
+
+  function automatic void check_entry_written();
+    if (entry_watched && !fakeram_256x128_pkg::watched_seen) begin
+      fail($sformatf("entry %0d never reached a macro as written", watched_index));
+    end
+    entry_watched = 0;
+  endfunction
+
   task automatic table_entry(input int index, input logic [127:0] value);
     logic [15:0] status;
     for (int i = 0; i < 5; i++) begin
@@ -487,6 +531,12 @@ module kimberley_mic_tb;
         return;
       end
     end
+    check_entry_written();
+    value[127:80] = table_high;
+    fakeram_256x128_pkg::watched_word = value;
+    fakeram_256x128_pkg::watched_seen = 0;
+    entry_watched = 1;
+    watched_index = index;
     ring_write(1, 'h028, 16'(index));
     entry_value[index] = value;
   endtask
@@ -501,13 +551,12 @@ module kimberley_mic_tb;
         return;
       end
     end
+    check_entry_written();
   endtask
 
   task automatic load_table(input int groups);
     int combos[$];
-    for (int i = 5; i < 8; i++) begin
-      ring_write(1, 'h020 + i, entry_value[0][16 * i +: 16]);
-    end
+    table_high_data(entry_value[0][127:80]);
     for (int g = 0; g < groups; g++) begin
       int combo;
       bit fresh = 0;
@@ -558,6 +607,8 @@ module kimberley_mic_tb;
     ring_rst_n = 0;
     repeat (cycles) @(negedge ring_clk);
     ring_rst_n = 1;
+    ring_rise_edge = ring_edge;
+    table_high = '0;
   endtask
 
   int mu_delay_value = 1;
@@ -570,6 +621,8 @@ module kimberley_mic_tb;
   task automatic bring_up(input int groups, input bit load);
     core_rst_n = 0;
     ring_rst_n = 0;
+    wait_cycles(8);
+    start_write_bar();
     repeat (6) @(negedge ring_clk);
     ring_rst_n = 1;
     core_rst_n = 1;
@@ -643,6 +696,39 @@ module kimberley_mic_tb;
     repeat (12) @(posedge ring_clk);
   endtask
 
+  // The first transfer after a ring reset starts at edge 6 after the rise at
+  // the earliest and returns cfg_ready low, and the next starts 6 ring cycles
+  // later, so a node that samples a STATUS read by edge 12 must answer with
+  // bit 2 low. The reads start at edge 6, behind the one in the first cycle.
+  localparam longint READY_LOW_EDGES = 12;
+
+  task automatic ready_after_ring_reset(input longint rise_edge);
+    int order[5] = '{2, 2, 3, 4, 5};
+    int tags[$];
+    int nodes[$];
+    longint edges[$];
+    logic [15:0] data;
+    while (ring_edge < rise_edge + 4) begin
+      @(negedge ring_clk);
+    end
+    foreach (order[k]) begin
+      nodes.push_back(order[k]);
+      tags.push_back(ring_read_start(order[k], 'h002));
+    end
+    foreach (tags[i]) begin
+      while (!ring_sent_edge.exists(tags[i])) begin
+        @(negedge ring_clk);
+      end
+      edges.push_back(ring_sent_edge[tags[i]] + 1 + nodes[i] - rise_edge);
+    end
+    foreach (tags[i]) begin
+      ring_read_wait(tags[i], data);
+      if (edges[i] <= READY_LOW_EDGES && data[2] !== 1'b0) begin
+        fail($sformatf("node %0d reports cfg_ready at edge %0d after the ring reset", nodes[i], edges[i]));
+      end
+    end
+  endtask
+
   task automatic run_traffic(input int frames);
     auto_muons = 1;
     repeat (frames) wait_frame_start();
@@ -660,7 +746,13 @@ module kimberley_mic_tb;
       direct_mu_cycle = cycle + length + 1;
       direct_mu_data = muon_word($urandom_range(63), any_entry());
     end
-    core_reset(length);
+    fork
+      core_reset(length);
+      begin
+        wait_cycles(7);
+        start_write_bar();
+      end
+    join
   endtask
 
   // test runs
@@ -815,6 +907,34 @@ module kimberley_mic_tb;
       ring_read_wait(tags.pop_front(), data);
       if (data !== 16'h0000) begin
         fail($sformatf("node %0d BIST_FAIL 0x%04h", node, data));
+      end
+    end
+
+    // a run with a coupling fault in every macro sets every fail bit; March
+    // C- finds it only with its ascending elements in ascending address order
+    fakeram_256x128_pkg::coupling_fault = 1;
+    model.macro_fault = 1;
+    ring_write(7, 'h001, 16'h0001);
+    ring_flush();
+    start_cycle = last_header_cycle;
+    while (cycle - start_cycle < late_bound) begin
+      @(negedge core_clk);
+    end
+    fakeram_256x128_pkg::coupling_fault = 0;
+    model.macro_fault = 0;
+    for (int node = 0; node < NODES; node++) begin
+      tags.push_back(ring_read_start(node, 'h002));
+      tags.push_back(ring_read_start(node, 'h003));
+    end
+    for (int node = 0; node < NODES; node++) begin
+      logic [15:0] fail_bits = (node == 0) ? 16'h0000 : (node == 1) ? 16'h0003 : 16'h0fff;
+      ring_read_wait(tags.pop_front(), data);
+      if (data[1:0] !== 2'b01) begin
+        fail($sformatf("node %0d STATUS 0x%04h after the faulty run, expected done and not busy", node, data));
+      end
+      ring_read_wait(tags.pop_front(), data);
+      if (data !== fail_bits) begin
+        fail($sformatf("node %0d BIST_FAIL 0x%04h after the faulty run, expected 0x%04h", node, data, fail_bits));
       end
     end
     reload_table();
@@ -1051,7 +1171,13 @@ module kimberley_mic_tb;
     // minimum length, and a read in the first ring cycle after it
     for (int length = 4; length <= 20; length += 16) begin
       ring_reset(length);
-      first_ring_access();
+      fork
+        first_ring_access();
+        begin
+          @(negedge core_clk);
+          ready_after_ring_reset(ring_rise_edge);
+        end
+      join
       check_ring_defaults("after ring reset");
       wait_config_ready("after ring reset");
       run_traffic(4);
@@ -1183,8 +1309,18 @@ module kimberley_mic_tb;
         wait_cycles(300);
         value = random_entry(hot);
         value[37:36] = ~entry_value[hot][37:36];
-        value[127:80] = entry_value[0][127:80];
+        // the unused bits flip too, so each data pin carries both values
+        value[127:80] = ~entry_value[0][127:80];
+        table_high_data(value[127:80]);
         table_entry(hot, value);
+        // and both ways into the other charge's macro, in an entry that no
+        // muon looks up
+        value = random_entry(hot ^ 256);
+        value[127:80] = ~entry_value[0][127:80];
+        table_entry(hot ^ 256, value);
+        table_high_data(entry_value[0][127:80]);
+        value[127:80] = entry_value[0][127:80];
+        table_entry(hot ^ 256, value);
         table_settle();
       end
     join
