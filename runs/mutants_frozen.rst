@@ -230,9 +230,29 @@ Mutants 90 and 93 change ``u_extrap``'s lane bus outputs in cycles where
 ``lane_valid`` is low, which counts in the partition's own check. The top
 bench cannot see that bus, and no block output depends on it.
 
-Not run
--------
+Netlist runs
+------------
 
-The new checks were run in RTL simulation only. The netlist simulations,
-which start flops and memories from random values, have not been run with
-them. The recorded sign-off folders were left as they were.
+The partitions' netlist simulations were run with the new bench at
+``f4beed8`` (lock, design, bench and gatesim checks alone). Each runs the
+ten runs on the synthesized and on the final netlist of the partition inside
+the RTL top, from random starts of flops and memories and from all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - runs passed
+     - check time (s)
+   * - ``mic_extrap``
+     - 20 of 20
+     - 293
+   * - ``mic_sector``
+     - 20 of 20
+     - 590
+
+In the ``mic_extrap`` run the ten RTL runs took 41 s together, just over the
+40 s that the check advises, against 35.2 s in the top's bench check, so the
+bench time depends on the machine's load. The top's netlist simulation has
+not been run with the new checks. The recorded sign-off folders were left as
+they were.
