@@ -18,65 +18,72 @@ The specification is `doc/plan.rst`, the ports and ring registers are in
 ## Status
 
 Every level is synthesized, placed, clock-tree built, routed and merged to
-GDS by the project's flow at full size, from a clean checkout, in CI. The
-design is **not signed off**: the extrapolation partition has passed a whole
-sign-off run, while the sector and the top still have misses, listed in
-`signoff/pending` and below. RTL freeze is not declared. Layout figures come
-from the clean CI build of commit `91ff85e` unless the table names another
-run; the records are in `runs/`.
+GDS by the project's flow at full size, from a clean checkout. RTL freeze
+is declared at commit `5f7923f` (`runs/rtl_freeze.rst`), and the outlines are
+derived from its netlists in `doc/plan.rst`. Both partitions pass their whole
+sign-off run (SIGNOFF PASS, recorded in `runs/signoff.csv`). The block is
+**not signed off**: the top's whole run misses setup by 3.1 ps on six
+calorimeter inputs and static IR drop (4.0% and 4.3% against 2.0%), both in
+`signoff/pending`. Layout figures come from the build of the
+scripts of `11ee363` (the main build, four threads) unless a row names
+another run; the records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| results per crossing (sustained) | 16 | 16.00 | bench `workload`, RTL of `91ff85e` |
+| results per crossing (sustained) | 16 | 16.00 | bench `workload` on the frozen RTL, at every level |
 | muon-to-result latency | at most 54 cycles | 48 for every muon | bench `workload` |
-| memory BIST, all 50 macros | under 6,000 cycles | 3,361 to the done status read, every macro passing | bench `mbist` on the RTL, and on the extrapolation partition's netlists in its sign-off run |
-| setup at SS, every mode | met | extrapolation +33.1 ps, sector -27.5 ps (18 ends in the bank sums), top -13.7 ps (cal_data inputs behind hold buffers) and -48.5 ps of minimum period in the sector views | sign-off slack check of every routed level in CI |
-| hold at SS and FF, every mode | met | extrapolation +3.9 ps, sector -2.6 ps at FF (2 ends), top +2.3 ps at FF | sign-off slack check of every routed level in CI |
-| clock insertion through both levels | at most 640 ps | 475 ps at SS, flat | flat clock report on the top's own routed build (`runs/top_routing.rst`) |
-| clock skew, flat | at most 120 ps | 88 ps at SS | the same |
-| SRAM clock taps ahead of their input flops | 30 to 40 ps (plan) | 33 to 40 ps at SS | `runs/routing.rst` |
-| SLVT share | at most 25% | synthesis: 10.7% sector, 6.7% extrapolation, 0.4% top | `build/*/synth/summary.txt`, synthesis of `ba6ae33` |
-| partition utilization at freeze | 63% | outlines at 63% of the rows from synthesis; 76% after placement | `doc/plan.rst`, floorplan check |
-| channels between partitions | at most 12 um | 11.98 to 12.03 um | cell report, `runs/measurements.rst` |
-| static IR drop | 1.0% a partition, 2.0% the top | 0.44% extrapolation; sector and top not reported | extrapolation sign-off run |
-| scan chains | at most 500 (450 by design) | at most 442 flops, one clock a chain, 171 chains at the block pins | floorplan check, scan shift simulation |
+| memory BIST, all 50 macros | under 6,000 cycles | 3,361 to the done status read, every macro passing | bench `mbist` on the RTL, and on each partition's netlists in its whole sign-off run |
+| setup at SS, every mode | met | sector +12.1 ps, extrapolation +37.1 ps, top -3.1 ps (6 of 22,595 ends, `cal_data` inputs); flat +1.5 ps | whole sign-off runs; `make measure` |
+| hold at SS and FF, every mode | met | sector +1.3 ps, extrapolation +6.7 ps, top met; flat +3.6 ps at FF | whole sign-off runs; `make measure` |
+| clock insertion through both levels | at most 640 ps | 464.6 ps at SS, flat | `make measure` (`runs/measurements.rst`) |
+| clock skew, flat | at most 120 ps | 76.7 ps at SS | the same |
+| port registers from their level's mean | at most 30 ps | 13.5 ps (flat); sector 14.6 ps and extrapolation 3.7 ps in sign-off | the same, and the sign-off clocks check |
+| SRAM clock taps ahead of their input flops | 30 to 40 ps (plan) | 28.4 to 40.1 ps: bank 9 of each sector at 28.4, bank 2 at 40.1 (miss) | the same |
+| SLVT share | at most 25% | 11.0% sector, 0.8% extrapolation, 5.9% top, 10.0% block | the same |
+| partition utilization at freeze | 63% | outlines at 62.8% (sector) and 63.3% (extrapolation) of the rows | floorplan check |
+| placed row fill | at most 75% | 75.5% sector (miss), 74.4% extrapolation; 81.5% and 78.2% after routing (miss) | floorplan check, `make measure` |
+| channels between partitions | at most 12 um | 11.96 to 11.98 um | `make measure` |
+| static IR drop | 1.0% a partition, 2.0% the top | sector 0.85%, extrapolation 0.51%, top 4.00% VDD and 4.27% VSS (miss) | whole sign-off runs |
+| scan chains | at most 500 (450 by design) | at most 442 flops, one clock a chain, 183 chains at the block pins | floorplan check, scan shift simulation of the final netlists |
 | cells on an SRAM input | the BIST mux only | 1 at every input of every level | floorplan check and the flow's check at every stage |
-| mutants caught by the bench | 85% all, 70% control | 28 of 30, 20 of 20 | `runs/mutants.rst` |
-| line and branch coverage | 90% | 99.6% and 98.7% or more at every level | sign-off coverage check |
-| router violations, overflow | none | 0 violations at every level; 5 sector and 1 top gcell edges over at global route | flow reports |
+| mutants caught by the bench | 85% all, 70% control | top 28 of 30 and 19 of 20; sector 28 of 30 and 18 of 20; extrapolation 26 of 30 and 17 of 20 | sign-off mutants check |
+| line and branch coverage | 90% | 99.6% and 98.6% or more at every level | sign-off coverage check |
+| router violations, overflow | none | 0 violations at every level; 1 sector, 2 extrapolation and 28 top gcell edges over after the repairs at global route | flow reports |
 
 Closed: specification, interface and review table; the RTL of every level,
-the reference model and the ten bench runs, which pass; synthesis,
-placement, clock trees, routing and GDS of every level; the partitions'
-LEF and Liberty views at SS, TT and FF from their routed layouts;
-equivalence of the last netlist of every level with the RTL; scan shift and
-four-state reset simulation of the netlists; flat timing, clock and cell
-measurements across the levels; the whole sign-off of the extrapolation
-partition (SIGNOFF PASS on the layout of `fd7586d`, recorded in
-`runs/signoff.csv`).
+frozen, with the reference model and the ten bench runs; synthesis,
+placement, clock trees, routing, ECO and GDS of every level; the
+partitions' LEF and Liberty views at SS, TT and FF; the whole sign-off of
+both partitions; equivalence of the final netlist of every level with the
+RTL; scan shift and four-state reset simulation of the final netlists; flat
+timing and clock measurements across the levels.
 
 Open:
 
-- The sector misses setup by 27.5 ps in the bank sums after routing, and
-  hold by 2.6 ps at FF on scan inputs hung on kept SRAM input nets. It has
-  had no whole sign-off run.
-- The top misses setup by 13.7 ps on the calorimeter inputs, where hold
-  repair put four or five buffers on each pin for its 0 ps minimum budget.
-- The top's whole run (stopped after 129 minutes) failed design rules on
-  vias in the strip, where the router's own check finds none and the cause
-  is not found, and showed electrical misses (the `scan_en` tree's slew and
-  the gated scan outputs' port buffers) that the flow now repairs; no whole
-  run has confirmed that.
-- The extrapolation partition's current layout has had only the CI's
-  routed checks, not a new whole run.
-- Placed row fill of the partitions is above the floorplan check's 75%
-  bound (pending rows `floorplan/*/placed_utilization`).
+- The top misses setup at SS by 3.1 ps on six `cal_data` inputs: their
+  registers are clocked 72 ps before the register that the port budget
+  counts from, and hold repair at FF put four buffers on each input
+  (`runs/top_signoff.rst`).
+- The top's static IR drop is 4.00% (VDD) and 4.27% (VSS) at the sectors'
+  supply pins against 2.0%; the top's M7 straps and M8/M9 mesh are to be
+  reworked.
+- The top's whole run had passed every other check that had reported
+  when this was written (lock, size, structure, design, equivalence, rtl,
+  bench, coverage, netlist runs, grid, mutants, LVS trace, placement,
+  macros, DRC on 440 of 2,196 windows, crossings, parasitics, electrical, corners and
+  power); its clock, routing, constraint and level checks were still
+  running.
+- Eight SRAM clock taps lie outside the plan's 30 to 40 ps lead (28.4 and
+  40.1 ps), where the ECO kept hold at the macro inputs first; hold and
+  setup at those macros are met in sign-off.
+- The sector's placed rows are 75.5% full against the check's 75% bound
+  (pending row `floorplan/mic_sector/placed_utilization`), and after
+  routing both partitions' rows are over it (81.5% and 78.2%).
 - A table write interrupted by core reset: found by reading the RTL, a
   table write that the core side has taken but not yet written is lost
   without `load_error` if core reset reaches it first. No run covers it
   (review table, R18).
-- RTL freeze, the outline joined to the limits at freeze, and a whole
-  sign-off of every level from one `make signoff`.
+- The outline is not yet among the locked limits.
 
 ## Building and testing
 
@@ -88,25 +95,24 @@ which `.ci/run` calls in CI. It synthesizes every level, runs the sign-off
 command's function checks (lock, design, bench and coverage at every level,
 mutants at the top) beside the layout flow of every level through detailed
 routing and GDS, the floorplan and scan check of every placed level and its
-bad case, the early sign-off of every placed level, and the sign-off
-command's routing, macro, grid, constraint and slack checks on every routed
-level. Then it proves the last netlist of every level equal to the RTL, runs
-the scan shift and four-state reset simulations, and shows every project
-check failing on its bad inputs. A clean run of `91ff85e` on this machine
-reached the routed checks in 34 minutes and ended after 138 minutes, most
-of it in the top's routed checks (106 minutes beside other jobs on the same
-machine). That is well above the 30 minutes aimed at and inside the
-180-minute limit; the top's checks now run six jobs instead of four. That run failed only on rows of
-`signoff/pending`, which were rewritten from its results; the rewritten rows
-were then checked on the same build, with the slack checks of the sector and
-the top (both SIGNOFF PARTIAL with the slack check open), equivalence of every
-level and the simulations.
+bad case, the early sign-off of every placed level (constraints and taps),
+and the sign-off command's routing, macro, grid and slack checks on the
+routed partitions and its macro, grid and slack checks on the routed top.
+Then it proves the final netlist of every level equal to the RTL, runs the
+scan shift and four-state reset simulations on the final netlists, and
+shows every project check failing on its bad inputs. The routed constraint
+checks and the top's GDS trace are left to the whole runs of `make signoff`:
+in the clean CI run of `91ff85e` (138 minutes, 106 of them in the top's
+routed checks) they were the longest part. No clean CI run of the current
+commit has been timed, so whether it comes near the 30 minutes aimed at is
+not known.
 
 `make signoff` rebuilds every level to GDS and runs the whole sign-off of
 each, partitions first, then the project's measurements and simulations.
 `make handoff` gathers the hand-off views (GDS, netlist, SPEF, SDC, and the
 partitions' LEF and Liberty). `make measure` runs the flat timing, clock
-and cell reports.
+and cell reports, and `make pictures` draws the routed levels into `runs/`
+(with OpenROAD's viewer and ImageMagick).
 
 The project needs the sign-off command `signoff` (its checks are the
 project's sign-off; only SIGNOFF PASS is signed off), the OpenROAD flow
