@@ -25,7 +25,8 @@ sign-off run (SIGNOFF PASS, recorded in `runs/signoff.csv`). The block is
 **not signed off**: the top's whole run misses setup by 3.1 ps on six
 calorimeter inputs and static IR drop (4.0% and 4.3% against 2.0%), both in
 `signoff/pending`. Layout figures come from the build of the
-scripts of `11ee363` (the main build, four threads) unless a row names
+scripts of `5c0c2fe` (the main build, four threads; a clean CI build of
+`d2ae756` gave the same DEF checksums at every level) unless a row names
 another run; the records are in `runs/`.
 
 | target | limit | measured | run |
