@@ -296,13 +296,14 @@ Not checked
 - The endpoints by level list only the 5,000 worst of each path group. The
   worst path through each partition's ports is searched separately.
 
-Layouts of 11ee363
-------------------
+Final layouts
+-------------
 
 ``make -k measure`` ran on the main build after the sector's closure, with
 every level at its final stage and its own netlist and SPEF (the layouts of
-Sector timing closure and the frozen outlines, the top rebuilt on the
-partitions' final views). It took 7.5 minutes and failed on the SRAM leads
+Sector timing closure and the frozen outlines, from the scripts of
+``11ee363``; the top rebuilt on the partitions' final views with the
+scripts of ``5c0c2fe``). It took 7.5 minutes and failed on the SRAM leads
 and on the partitions' final row fill:
 
 .. list-table:: Flat timing, all five partition copies linked (ps)
