@@ -5,8 +5,7 @@ Whole sign-off of the top
 layout of ``5c0c2fe`` (the scripts of ``11ee363`` with each sector on the
 last track before its 12 um channel), assembled from the partitions' final
 views and GDS, after both partitions had passed their own whole runs. It
-started at 04:21 and had been running for 145 minutes when this record
-was written.
+took 153 minutes.
 
 GDS and design rules
 --------------------
@@ -44,6 +43,11 @@ Result
    FAIL  ir           0 of 2 items passed, 7822 s
          fail drop/VDD: 4.0021 % (at most 2), 25.2 mV at u_sector2 (401.145, 197.661)
          fail drop/VSS: 4.2697 % (at most 2), 26.9 mV at u_sector1 (265.881, 197.277)
+   PASS  clocks       24 of 24 items passed, 8901 s
+   PASS  sdc          30 of 30 items passed, 8903 s
+   PASS  routing, constrained, exceptions, levels, goals
+   figures: setup_slack_ns=-0.003128 hold_slack_ns=0.006049 power_mw=506.91 cell_area_um2=5875.4
+   SIGNOFF FAIL kimberley_mic (not signed off): 27 passed; failed: ir; open: slack
 
 Hold meets at every corner and mode. The static IR drop of the assembled
 block is twice the top's 2.0% share; it is the first IR figure of the top,
@@ -51,7 +55,8 @@ since no earlier whole run reached it. The top feeds the sectors' M6 pins
 through M7 straps of 0.544 um every 10.8 um under an M8 and M9 mesh of
 1.6 um every 25 um, with the grid fed at all its top straps (no bump plan is
 given), and the worst drop lies at the sectors in the middle of the die. Both
-misses stand in the pending list.
+misses stand in the pending list; the IR row was written after the run
+had read the list, so the run counts that check as failed rather than open.
 
 The miss is the one that the pending list gives:
 

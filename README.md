@@ -68,12 +68,11 @@ Open:
 - The top's static IR drop is 4.00% (VDD) and 4.27% (VSS) at the sectors'
   supply pins against 2.0%; the top's M7 straps and M8/M9 mesh are to be
   reworked.
-- The top's whole run had passed every other check that had reported
-  when this was written (lock, size, structure, design, equivalence, rtl,
-  bench, coverage, netlist runs, grid, mutants, LVS trace, placement,
-  macros, DRC on 440 of 2,196 windows, crossings, parasitics, electrical, corners and
-  power); its clock, routing, constraint and level checks were still
-  running.
+- The top's whole run (153 minutes, recorded in `runs/signoff.csv`) ended
+  SIGNOFF FAIL with 27 checks passed, among them DRC on 440 of 2,196
+  windows, LVS trace, routing, clocks, electrical, constraints and the
+  levels check; slack stood open under its pending row, and the IR check
+  failed because its row was written after the run had started.
 - Eight SRAM clock taps lie outside the plan's 30 to 40 ps lead (28.4 and
   40.1 ps), where the ECO kept hold at the macro inputs first; hold and
   setup at those macros are met in sign-off.
