@@ -127,8 +127,9 @@ come. The runs and the commits they were made on are listed under
        signals.
      - medium
      - M7 straps over the partitions join M8 to the partitions' M6 pins.
-     - the grid check passes at the top's whole sign-off run; its IR check
-       did not report before the run was stopped
+     - the grid check passes at the top's whole sign-off run, but its IR
+       check gives 4.00% (VDD) and 4.27% (VSS) at the sectors' supply pins
+       against the top's 2.0% (Whole sign-off of the top)
      - open
    * - R12
      - Windows leaving the stored columns, eta rows outside 0 to 7, overlap
@@ -148,9 +149,9 @@ come. The runs and the commits they were made on are listed under
      - the flat clock report gives at most 475 ps of insertion and 88 ps of
        skew at SS in function mode, and port registers within 21 ps of their
        level's mean; the sign-off clocks check passed in both partitions
-       (sector port registers within 14.6 ps of the mean at SS) and has not
-       reported at the top
-     - open
+       (sector port registers within 14.6 ps of the mean at SS) and at the
+       top's whole run
+     - closed
    * - R14
      - Overlap flagged only on the later muon of a pair: muon A in slot 0 and
        B in slot 15 overlap, and only B was flagged, so A's ring sum held B's
@@ -241,5 +242,5 @@ Runs behind the status
 
 Clock trees and routing of every level have run since the placement rows
 (Clock trees and routing of the partitions, Clock tree and routing of the
-top). The rows that rest on the top's whole sign-off stay open until it
-passes.
+top). The top's whole run has passed its clocks and grid checks and missed
+its IR drop.
