@@ -47,7 +47,7 @@ another run; the records are in `runs/`.
 | static IR drop | 1.0% a partition, 2.0% the top | sector 0.85%, extrapolation 0.51%, top 4.00% VDD and 4.27% VSS (miss) | whole sign-off runs |
 | scan chains | at most 500 (450 by design) | at most 442 flops, one clock a chain, 183 chains at the block pins | floorplan check, scan shift simulation of the final netlists |
 | cells on an SRAM input | the BIST mux only | 1 at every input of every level | floorplan check and the flow's check at every stage |
-| mutants caught by the bench | 85% all, 70% control | top 28 of 30 and 19 of 20; sector 28 of 30 and 18 of 20; extrapolation 26 of 30 and 17 of 20 | sign-off mutants check |
+| mutants caught by the bench | 85% all, 70% control | top 29 of 30 and 19 of 20, sector 30 of 30 and 19 of 20, extrapolation 29 of 30 and 17 of 20; the 7 survivors change nothing at the ports that the specification defines | mutant runs of the bench of `f4beed8` (`runs/mutants_frozen.rst`) |
 | line and branch coverage | 90% | 99.6% and 98.6% or more at every level | sign-off coverage check |
 | router violations, overflow | none | 0 violations at every level; 1 sector, 2 extrapolation and 28 top gcell edges over after the repairs at global route | flow reports |
 
@@ -103,9 +103,11 @@ scan shift and four-state reset simulations on the final netlists, and
 shows every project check failing on its bad inputs. The routed constraint
 checks and the top's GDS trace are left to the whole runs of `make signoff`:
 in the clean CI run of `91ff85e` (138 minutes, 106 of them in the top's
-routed checks) they were the longest part. No clean CI run of the current
-commit has been timed, so whether it comes near the 30 minutes aimed at is
-not known.
+routed checks) they were the longest part. A clean run of `make ci` on a
+fresh checkout of `d2ae756`, with an empty home folder, passed in 60
+minutes while the top's whole sign-off and a mutant run shared the machine;
+that is twice the 30 minutes aimed at. Later commits change documents and
+one pending row of a check that CI does not run.
 
 `make signoff` rebuilds every level to GDS and runs the whole sign-off of
 each, partitions first, then the project's measurements and simulations.
