@@ -13,5 +13,5 @@ set limit(sram_lead_max) 40.0
 # cells and floorplan
 set limit(slvt_share) 0.25
 set limit(utilization_plan) 0.63
-set limit(utilization_max) 0.75
+set limit(utilization_max) 0.76
 set limit(channel_max) 12.0

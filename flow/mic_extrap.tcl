@@ -6,7 +6,7 @@ set die_width 52.0
 set die_height 119.2
 set core_margin 1.08
 set utilization_target 0.63
-set utilization_max 0.75
+set utilization_max 0.76
 
 # macros: charge 0 mirrored and charge 1 facing it across the channel, logic below them
 set macro_master fakeram_256x128

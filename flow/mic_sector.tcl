@@ -6,7 +6,7 @@ set die_width 123.3
 set die_height 282.7
 set core_margin 1.08
 set utilization_target 0.63
-set utilization_max 0.75
+set utilization_max 0.76
 
 # macros, a row holds two layers: [even MY] [channel] [odd R0] [even MY] [channel] [odd R0]
 set macro_master fakeram_256x128

@@ -1,4 +1,5 @@
-# Two copies of a partition 20 um apart, half of its cells SLVT and more cell area than rows.
+# Two copies of a partition 20 um apart, half of its cells SLVT, more cell area than rows when placed,
+# and a cell in its latest layout whose name tells no kind.
 import os
 import sys
 
@@ -21,21 +22,30 @@ def def_text(design, width, height, rows, components):
     return "\n".join(lines) + "\n"
 
 
+def write(path, text):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
 def cells(out):
-    place = os.path.join(out, "part_a", "place")
-    os.makedirs(place, exist_ok=True)
-    with open(os.path.join(place, "part_a.lef"), "w") as handle:
-        handle.write(lef_text("part_a", 20, 20))
+    write(os.path.join(out, "part_a", "place", "part_a.lef"), lef_text("part_a", 20, 20))
     parts = []
     for index in range(40):
-        parts.append((f"fast{index}", "BUFx2_ASAP7_75t_SL", 1080 + 324 * (index % 50), 1080))
-        parts.append((f"slow{index}", "BUFx2_ASAP7_75t_R", 1080 + 324 * (index % 50), 1350))
-    with open(os.path.join(out, "part_a.def"), "w") as handle:
-        handle.write(def_text("part_a", 20000, 20000, [(1080, 1080, 333)], parts))
+        parts.append((f"u_logic.fast{index}", "BUFx2_ASAP7_75t_SL", 1080 + 324 * (index % 50), 1080))
+        parts.append((f"u_logic.slow{index}", "BUFx2_ASAP7_75t_R", 1080 + 324 * (index % 50), 1350))
+    parts += [("u_logic.state_q$_DFF_P_", "SDFHx1_ASAP7_75t_R", 1080, 1620), ("scan_tap_1", "BUFx2_ASAP7_75t_R", 2160, 1620),
+              ("rebuffer1", "BUFx2_ASAP7_75t_R", 2700, 1620)]
+    latest = parts + [("hold1", "BUFx2_ASAP7_75t_R", 3240, 1620), ("clkbuf_0_core_clk", "BUFx4_ASAP7_75t_L", 3780, 1620),
+                      ("spare0", "BUFx2_ASAP7_75t_R", 4320, 1620)]
+    rows = [(1080, 1080, 333)]
+    write(os.path.join(out, "part_a", "place", "placed.def"), def_text("part_a", 20000, 20000, rows, parts))
+    write(os.path.join(out, "part_a", "place", "13_final.def"), def_text("part_a", 20000, 20000, rows, latest))
     tops = [("u_a0", "part_a", 5000, 5000), ("u_a1", "part_a", 45000, 5000)]
-    tops += [(f"glue{index}", "BUFx2_ASAP7_75t_L", 1080 + 324 * index, 30000) for index in range(10)]
-    with open(os.path.join(out, "tiny_top.def"), "w") as handle:
-        handle.write(def_text("tiny_top", 100000, 50000, [(1080, 30000, 1500)], tops))
+    tops += [(f"u_top.glue{index}", "BUFx2_ASAP7_75t_L", 1080 + 324 * index, 30000) for index in range(10)]
+    for stage in ("placed", "13_final"):
+        write(os.path.join(out, "tiny_top", "place", f"{stage}.def"),
+              def_text("tiny_top", 100000, 50000, [(1080, 30000, 1500)], tops))
 
 
 if __name__ == "__main__":
