@@ -149,19 +149,7 @@ signoff:
 	$(MAKE) -k equiv measure scan-sim xprop-sim || status=1; \
 	exit $$status
 
-# hand-off views of every level, dirty or not: GDS, netlist, SPEF per corner and SDC per mode,
-# and for the partitions their LEF and Liberty per corner
-HANDOFF = build/handoff
-.PHONY: handoff $(LEVELS:%=handoff-%)
-handoff: $(LEVELS:%=handoff-%)
-
-$(LEVELS:%=handoff-%): handoff-%: %-gds $$(if $$(filter $$*,$(PARTITIONS)),$$*-abstract)
-	mkdir -p $(HANDOFF)/$*
-	cp build/$*/place/$*.gds build/$*/place/13_final.v $(HANDOFF)/$*/
-	cp build/$*/place/$*_*.spef $(HANDOFF)/$*/
-	cp $(MODES:%=constraints/$*/%.sdc) $(HANDOFF)/$*/
-	if [ -n "$(filter $*,$(PARTITIONS))" ]; then cp build/$*/place/$*.lef build/$*/place/$*_*.lib $(HANDOFF)/$*/; fi
-	ls -l $(HANDOFF)/$*
+include flow/handoff.mk
 
 # pictures of the routed layouts for runs/, fill and supply wires hidden, reduced to a palette
 .PHONY: pictures
