@@ -80,7 +80,8 @@
       "+test=ring_reset",
       "+test=both_resets",
       "+test=traffic_writes",
-      "+test=no_data"
+      "+test=no_data",
+      "+test=table_reset"
     ],
     "instance": "dut.u_sector0"
   },

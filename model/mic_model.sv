@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module mic_model
   import mic_pkg::*;
 (
@@ -24,11 +26,15 @@ module mic_model
   output logic [15:0]   pred_ring_data
 );
 
-  // the ring-to-core transfer has no stated bound, so a register written on
-  // the ring is taken to be in use at the core within 40 ring cycles, which
-  // covers two handshakes, the ring and a frame with margin. until then a
-  // result may show either value.
+  // mu_delay, tables_loaded and table entries are taken to be in use at the
+  // core within 40 ring cycles of their ring write, which covers two
+  // handshakes, the ring and a frame with margin, and until then a result may
+  // show either value. sector settings are followed exactly instead.
   localparam real CFG_BOUND_NS = 800.0;
+
+  // a sector applies a captured setting at the edge after its port register
+  // takes the frame marker, which is two edges after the pin register
+  localparam int SECTOR_FRAME_EDGES = 2;
 
   // reset reaches the flops 1 to 6 edges after the pin falls, because the
   // synchronizer may clear asynchronously, and leaves them 4 to 6 edges after
@@ -55,6 +61,7 @@ module mic_model
     longint       t;
     longint       settled;
     bit           optional;
+    longint       ring_edge;
   } version_t;
 
   typedef struct {
@@ -108,6 +115,11 @@ module mic_model
     int ec[6];
   } centres_t;
 
+  typedef struct {
+    longint cycle;
+    int     sector[4];
+  } capture_t;
+
   // counters read by the testbench
   int     res_checked = 0;
   int     res_errors = 0;
@@ -127,6 +139,8 @@ module mic_model
   int     frame_errors_seen = 0;
   int     muon_errors_seen = 0;
   int     realigns_seen = 0;
+  int     res_before_change = 0;
+  int     res_after_change = 0;
   longint cycle = 0;
   real    core_period = 0.693;
 
@@ -140,6 +154,7 @@ module mic_model
   bit           fr_ok [FRAMES];
   bit           fr_fuzzy [FRAMES];
   longint       fr_end [FRAMES];
+  longint       fr_start [FRAMES];
   int           fr_muons [FRAMES];
   longint       fr_muon_n [FRAMES][16];
   logic [15:0]  image [FRAMES][6][8][64];
@@ -153,8 +168,28 @@ module mic_model
   realign_t     realigns[$];
   clear_t       clears[$];
 
-  // set by the bench while every macro carries a coupling fault
+  // set by the bench while macros carry a coupling fault: every macro, or those whose fail
+  // bits +mbist_expect_fail gives (NODE:MASK[,NODE:MASK...])
   bit           macro_fault = 0;
+  logic [15:0]  fault_bits [6] = '{16'h0000, 16'h0003, 16'h0fff, 16'h0fff, 16'h0fff, 16'h0fff};
+
+  initial begin
+    string listed;
+    string item;
+    int from = 0;
+    if ($value$plusargs("mbist_expect_fail=%s", listed)) begin
+      fault_bits = '{default: 16'h0000};
+      for (int i = 0; i <= listed.len(); i++) begin
+        if (i == listed.len() || listed[i] == ",") begin
+          item = listed.substr(from, i - 1);
+          if (item.len() >= 3 && item[1] == ":" && item[0] >= "0" && item[0] <= "5") begin
+            fault_bits[item[0] - "0"] = 16'(item.substr(2, item.len() - 1).atohex());
+          end
+          from = i + 1;
+        end
+      end
+    end
+  end
 
   // ring side registers and version histories
   version_t     mu_delay_hist[$];
@@ -163,7 +198,6 @@ module mic_model
   version_t     table_hist[512][$];
   int           mu_delay_floor = 0;
   int           loaded_floor = 0;
-  int           sector_floor[4];
   int           table_floor[512];
 
   logic [4:0]   reg_mu_delay;
@@ -203,6 +237,19 @@ module mic_model
   bit           core_clear_open = 0;
   int           core_clear_index = 0;
 
+  // configuration transfer, followed edge by edge. every node's transfer
+  // runs in step, from the same resets and clocks.
+  bit           link_request = 0;
+  bit           link_done = 0;
+  bit           link_ack_meta = 0;
+  bit           link_ack_ring = 0;
+  bit           link_request_meta = 0;
+  bit           link_request_core = 0;
+  bit           link_ack = 0;
+  int           link_sent [4];
+  longint       link_start_edge = -1;
+  capture_t     captures[$];
+
   function automatic void note(input string text);
     messages++;
     if (messages <= 40) begin
@@ -235,6 +282,7 @@ module mic_model
     v.t = cycle;
     v.settled = cycle + bound_cycles();
     v.optional = 0;
+    v.ring_edge = ring_cycle;
     case (kind)
       MU_DELAY: mu_delay_hist.push_back(v);
       LOADED: loaded_hist.push_back(v);
@@ -282,7 +330,7 @@ module mic_model
     push_version(MU_DELAY, 0, 128'd1, 1);
     push_version(LOADED, 0, 128'd0, 1);
     for (int q = 0; q < 4; q++) begin
-      sector_floor[q] = 0;
+      link_sent[q] = 0;
       push_version(SECTOR, q, sector_word(q), 1);
     end
     for (int e = 0; e < 512; e++) begin
@@ -349,6 +397,7 @@ module mic_model
     frame_index++;
     s = frame_slot(frame_index);
     fr_index[s] = frame_index;
+    fr_start[s] = cycle;
     fr_ok[s] = 1;
     fr_fuzzy[s] = 0;
     fr_end[s] = NEVER;
@@ -413,6 +462,31 @@ module mic_model
     if (floor > lo) begin
       lo = (floor > hi) ? hi : floor;
     end
+  endfunction
+
+  // the setting of a crossing in a sector: the last transfer captured by the
+  // edge at which the sector's port register takes the crossing's marker
+  function automatic int sector_version(input int q, input longint frame);
+    longint boundary;
+    if (frame < 0) begin
+      return 0;
+    end
+    boundary = fr_start[frame_slot(frame)] + SECTOR_FRAME_EDGES;
+    for (int i = captures.size() - 1; i >= 0; i--) begin
+      if (captures[i].cycle <= boundary) begin
+        return captures[i].sector[q];
+      end
+    end
+    return 0;
+  endfunction
+
+  // whether the crossing before or after this one runs on another setting
+  function automatic bit setting_changes(input int q, input longint frame, input longint other);
+    int slot = frame_slot(other);
+    if (other < 0 || fr_index[slot] != other) begin
+      return 0;
+    end
+    return sector_hist[q][sector_version(q, other)].value != sector_hist[q][sector_version(q, frame)].value;
   endfunction
 
   // result arithmetic
@@ -774,7 +848,8 @@ module mic_model
     candidates(MU_DELAY, 0, mu_delay_floor, m.n, dl, dh);
     candidates(LOADED, 0, loaded_floor, m.n, ll, lh);
     candidates(TABLE, entry_index(m.data), table_floor[entry_index(m.data)], m.n, tl, th);
-    candidates(SECTOR, q, sector_floor[q], m.n, sl, sh);
+    sl = sector_version(q, m.frame);
+    sh = sl;
     text = $sformatf("[frame %0d, drop %0d, np %0d, crossing %0d valid %0d, loaded %0d..%0d, entry %0d versions %0d..%0d",
                      m.frame, drop_state(m), np_state(m, by_rank), m.frame - longint'(mu_delay_hist[dh].value[4:0]),
                      crossing_valid(m.frame - longint'(mu_delay_hist[dh].value[4:0]), m.n),
@@ -819,7 +894,8 @@ module mic_model
     candidates(MU_DELAY, 0, mu_delay_floor, m.n, dl, dh);
     candidates(LOADED, 0, loaded_floor, m.n, ll, lh);
     candidates(TABLE, entry, table_floor[entry], m.n, tl, th);
-    candidates(SECTOR, q, sector_floor[q], m.n, sl, sh);
+    sl = sector_version(q, m.frame);
+    sh = sl;
     nd = no_data_state(m, dh, lh);
     word[62:59] = m.slot[3:0];
     if (np != NO || nd != NO) begin
@@ -857,7 +933,6 @@ module mic_model
     int m_dl = -1;
     int m_ll = -1;
     int m_tl = -1;
-    int m_sl = -1;
     logic [63:0] expected;
     bit has_muon;
 
@@ -898,7 +973,8 @@ module mic_model
     candidates(MU_DELAY, 0, mu_delay_floor, m.n, dl, dh);
     candidates(LOADED, 0, loaded_floor, m.n, ll, lh);
     candidates(TABLE, entry, table_floor[entry], m.n, tl, th);
-    candidates(SECTOR, q, sector_floor[q], m.n, sl, sh);
+    sl = sector_version(q, m.frame);
+    sh = sl;
 
     if (got[63] || (!m.unaligned && got[62:59] != m.slot[3:0])) begin
       res_errors++;
@@ -941,7 +1017,6 @@ module mic_model
                     m_dl = d;
                     m_ll = l;
                     m_tl = t;
-                    m_sl = s;
                   end
                   matched = 1;
                 end
@@ -974,9 +1049,6 @@ module mic_model
     if (m_tl > table_floor[entry]) begin
       table_floor[entry] = m_tl;
     end
-    if (m_sl > sector_floor[q]) begin
-      sector_floor[q] = m_sl;
-    end
 
     if (got[57]) begin
       res_not_processed++;
@@ -989,6 +1061,8 @@ module mic_model
     end
     if (!got[57] && !got[58]) begin
       res_processed++;
+      res_before_change += int'(setting_changes(q, m.frame, m.frame + 1));
+      res_after_change += int'(setting_changes(q, m.frame, m.frame - 1));
       res_overlap += int'(got[56]);
       res_isolated += int'(got[55]);
       res_mip += int'(got[48]);
@@ -1012,6 +1086,65 @@ module mic_model
     return "";
   endfunction
 
+  // transfer, ring side: a new request when the last acknowledge has fallen,
+  // with a snapshot of the registers, and its end when the acknowledge is seen
+  function automatic int register_version(input int q, input longint start);
+    int found = 0;
+    for (int i = 0; i < sector_hist[q].size(); i++) begin
+      if (sector_hist[q][i].ring_edge < start) begin
+        found = i;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic void link_ring_edge(input bit in_reset);
+    bit start;
+    if (in_reset) begin
+      link_request = 0;
+      link_done = 0;
+      link_ack_meta = 0;
+      link_ack_ring = 0;
+      return;
+    end
+    start = !link_request && !link_ack_ring && !link_done;
+    link_done = 0;
+    if (start) begin
+      link_request = 1;
+      link_start_edge = ring_cycle;
+      for (int q = 0; q < 4; q++) begin
+        link_sent[q] = register_version(q, ring_cycle);
+      end
+    end else if (link_request && link_ack_ring) begin
+      link_request = 0;
+      link_done = 1;
+    end
+    link_ack_ring = link_ack_meta;
+    link_ack_meta = link_ack;
+  endfunction
+
+  // transfer, core side: the request passes two flops, so it is captured at
+  // the third core edge after it rises
+  function automatic void link_core_edge(input bit in_reset);
+    if (in_reset) begin
+      link_request_meta = 0;
+      link_request_core = 0;
+      link_ack = 0;
+      return;
+    end
+    if (link_request_core && !link_ack) begin
+      capture_t c;
+      c.cycle = cycle;
+      c.sector = link_sent;
+      captures.push_back(c);
+      link_ack = 1;
+    end else if (!link_request_core) begin
+      link_ack = 0;
+    end
+    link_request_core = link_request_meta;
+    link_request_meta = link_request;
+  endfunction
+
   // core clock
 
   always @(posedge core_clk) begin
@@ -1025,6 +1158,10 @@ module mic_model
       core_period = real'($realtime - core_last_edge);
     end
     core_last_edge = $realtime;
+    if (ring_last_edge == $realtime) begin
+      model_gaps++;
+      note($sformatf("core edge %0d at the same instant as a ring edge; the transfer cannot be followed", cycle));
+    end
 
     // pin history and reset episodes
     if (!core_rst_n && !core_pin_low[0]) begin
@@ -1040,6 +1177,7 @@ module mic_model
     end
     core_pin_low = {core_pin_low[6:0], !core_rst_n};
     in_reset = |core_pin_low[5:2];
+    link_core_edge(in_reset);
     maybe_reset = |core_pin_low[ASSERT_LATE:ASSERT_EARLY] && !(core_pin_low[ASSERT_LATE] && core_pin_low[RELEASE_EARLY]);
 
     if (maybe_reset && (cal_frame || mu_valid)) begin
@@ -1175,6 +1313,11 @@ module mic_model
     muon[cycle % MUONS] = m;
   endfunction
 
+  // a muon sampled at an edge, for the testbench
+  function automatic bit muon_sampled(input longint n);
+    return n >= 0 && muon[n % MUONS].valid && muon[n % MUONS].n == n && !muon[n % MUONS].ignored;
+  endfunction
+
   // outputs count once the first core reset has surely reached every flop
   always @(negedge core_clk) begin
     if (core_resets.size() > 0 && cycle >= core_resets[0].fall + ASSERT_LATE) begin
@@ -1284,7 +1427,10 @@ module mic_model
         if (addr == 'h032) begin
           reg_mip[q] = data[2:0];
         end
+        // the node takes the data word node ring edges after the top, and
+        // its register holds the value from the next edge
         push_version(SECTOR, q, sector_word(q), 1);
+        sector_hist[q][sector_hist[q].size() - 1].ring_edge = ring_cycle + node + 1;
       end
     end
   endfunction
@@ -1362,15 +1508,15 @@ module mic_model
       known = 0;
       return '0;
     end
-    // a run on faulty macros sets every fail bit of the partitions by the
-    // time it has ended and its status has come back over the ring
+    // a run on faulty macros sets their fail bits by the time it has ended
+    // and its status has come back over the ring
     if (addr == 'h003) begin
       if (bists.size() > 0 && bists[$].faulty) begin
         if (cycle < bists[$].command + BIST_END_CYCLES + ring_cycles(12)) begin
           known = 0;
           return '0;
         end
-        return (node == 0) ? 16'h0000 : (node == 1) ? 16'h0003 : 16'h0fff;
+        return fault_bits[node];
       end
       return '0;
     end
@@ -1498,6 +1644,10 @@ module mic_model
       ring_period = real'($realtime - ring_last_edge);
     end
     ring_last_edge = $realtime;
+    if (core_last_edge == $realtime) begin
+      model_gaps++;
+      note($sformatf("ring edge %0d at the same instant as a core edge; the transfer cannot be followed", ring_cycle));
+    end
 
     if (!ring_rst_n && !ring_pin_low[0]) begin
       reset_t r;
@@ -1574,6 +1724,7 @@ module mic_model
       end
     end
     ring_pipe[ring_cycle % PIPE] = word;
+    link_ring_edge(rst_now);
 
     // ring_out for the next host edge left ring_in six edges ago
     pred_ring_valid <= ring_pipe[(ring_cycle + 1 + PIPE - 7) % PIPE].valid;

@@ -26,13 +26,55 @@ module fakeram_256x128 (
 
   logic [127:0] mem [256];
 
+  // +sram_fault=PATH[,PATH...] keeps the fault to the macros named, as %m gives them
+  // without escapes; without it, every macro carries the fault while coupling_fault is set
+  bit faulty = 1;
+
+  function automatic string plain(input string name);
+    string result = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] != "\\" && name[i] != " ") begin
+        result = {result, name.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic bit named(input string list, input string here);
+    int from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        string path = plain(list.substr(from, i - 1));
+        if (path.len() > 0 && path.len() <= here.len() &&
+            here.substr(here.len() - path.len(), here.len() - 1) == path &&
+            (path.len() == here.len() || here[here.len() - path.len() - 1] == ".")) begin
+          return 1;
+        end
+        from = i + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // no declaration in this block, so that %m names the macro and no block inside it
+  string fault_list;
+
+  initial begin
+    if ($value$plusargs("sram_fault=%s", fault_list)) begin
+      faulty = named(fault_list, plain($sformatf("%m")));
+      if (faulty) begin
+        $display("%m carries the coupling fault");
+      end
+    end
+  end
+
   // read data is the word before a write to the same address
   always @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= wd_in;
-        if (fakeram_256x128_pkg::coupling_fault && addr_in == AGGRESSOR) begin
+        if (fakeram_256x128_pkg::coupling_fault && faulty && addr_in == AGGRESSOR) begin
           mem[VICTIM] <= mem[VICTIM] | (wd_in & ~mem[AGGRESSOR]);
         end
       end

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module kimberley_mic_tb;
   import mic_pkg::*;
 
@@ -89,10 +91,33 @@ module kimberley_mic_tb;
     end
   end
 
+  // A ring edge that would fall on a core edge is moved 100 ps later. The
+  // order of two edges at one instant is not defined in a netlist run, and the
+  // model follows the transfer between the clocks edge by edge.
+  function automatic longint core_high_ps();
+    return longint'($rtoi(period_ns * 500.0 + 0.5));
+  endfunction
+
+  function automatic longint core_period_ps();
+    return longint'($rtoi(period_ns * 1000.0 + 0.5));
+  endfunction
+
+  function automatic longint ring_rise_ps(input longint edge_number);
+    longint t = longint'($rtoi((RING_PHASE_NS + RING_PERIOD_NS / 2.0) * 1000.0 + 0.5)) +
+                (edge_number - 1) * longint'($rtoi(RING_PERIOD_NS * 1000.0 + 0.5));
+    if ((t - core_high_ps()) % core_period_ps() == 0) begin
+      t += 100;
+    end
+    return t;
+  endfunction
+
   initial begin
     #(RING_PHASE_NS);
-    forever begin
-      #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    for (longint edge_number = 1; ; edge_number++) begin
+      #(real'(ring_rise_ps(edge_number)) / 1000.0 - $realtime);
+      ring_clk = 1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 0;
     end
   end
 
@@ -794,6 +819,35 @@ module kimberley_mic_tb;
     logic [15:0] data;
     int processed_before;
     longint late_bound;
+    logic [15:0] fail_bits [NODES] = '{16'h0000, 16'h0003, 16'h0fff, 16'h0fff, 16'h0fff, 16'h0fff};
+    string expected_fail;
+    int from = 0;
+
+    // +mbist_expect_fail=NODE:MASK[,NODE:MASK...] gives the fail bits of the faulty run, for a fault
+    // planted in some macros alone (+sram_fault); nodes not named expect none
+    if ($value$plusargs("mbist_expect_fail=%s", expected_fail)) begin
+      fail_bits = '{default: 16'h0000};
+      for (int i = 0; i <= expected_fail.len(); i++) begin
+        if (i == expected_fail.len() || expected_fail[i] == ",") begin
+          string item = expected_fail.substr(from, i - 1);
+          int colon = -1;
+          for (int k = 0; k < item.len(); k++) begin
+            if (item[k] == ":") begin
+              colon = k;
+            end
+          end
+          if (colon != 1 || item.len() < 3 || item[0] < "0" || item[0] > "5") begin
+            fail($sformatf("mbist_expect_fail: item '%s' is not NODE:MASK", item));
+          end else begin
+            fail_bits[item[0] - "0"] = 16'(item.substr(2, item.len() - 1).atohex());
+          end
+          from = i + 1;
+        end
+      end
+      foreach (fail_bits[node]) begin
+        $display("mbist: node %0d expects BIST_FAIL 0x%04h after the faulty run", node, fail_bits[node]);
+      end
+    end
     mu_delay_value = 18;
     bring_up(1, 1);
     wait_config_ready("before traffic");
@@ -910,8 +964,9 @@ module kimberley_mic_tb;
       end
     end
 
-    // a run with a coupling fault in every macro sets every fail bit; March
-    // C- finds it only with its ascending elements in ascending address order
+    // a run with a coupling fault in every macro, or in those that +sram_fault names, sets
+    // exactly their fail bits; March C- finds it only with its ascending elements in ascending
+    // address order
     fakeram_256x128_pkg::coupling_fault = 1;
     model.macro_fault = 1;
     ring_write(7, 'h001, 16'h0001);
@@ -927,14 +982,14 @@ module kimberley_mic_tb;
       tags.push_back(ring_read_start(node, 'h003));
     end
     for (int node = 0; node < NODES; node++) begin
-      logic [15:0] fail_bits = (node == 0) ? 16'h0000 : (node == 1) ? 16'h0003 : 16'h0fff;
       ring_read_wait(tags.pop_front(), data);
       if (data[1:0] !== 2'b01) begin
         fail($sformatf("node %0d STATUS 0x%04h after the faulty run, expected done and not busy", node, data));
       end
       ring_read_wait(tags.pop_front(), data);
-      if (data !== fail_bits) begin
-        fail($sformatf("node %0d BIST_FAIL 0x%04h after the faulty run, expected 0x%04h", node, data, fail_bits));
+      $display("mbist: node %0d BIST_FAIL 0x%04h after the faulty run", node, data);
+      if (data !== fail_bits[node]) begin
+        fail($sformatf("node %0d BIST_FAIL 0x%04h after the faulty run, expected 0x%04h", node, data, fail_bits[node]));
       end
     end
     reload_table();
@@ -1286,6 +1341,8 @@ module kimberley_mic_tb;
   task automatic test_traffic_writes();
     int hot;
     int processed_before;
+    int before_change;
+    int after_change;
     logic [127:0] value;
     mu_delay_value = 1 + $urandom_range(17);
     bring_up(1, 1);
@@ -1338,6 +1395,187 @@ module kimberley_mic_tb;
     run_traffic(36);
     wait_cycles(100);
     expect_count("results with the new values", model.res_processed - processed_before, 16 * 50);
+
+    // Thresholds swing between their extremes at changing ring phases. Every
+    // muon's isolation and MIP bits then depend on the setting, and the lanes
+    // of the crossing before each change are still running when it applies.
+    before_change = model.res_before_change;
+    after_change = model.res_after_change;
+    for (int k = 0; k < 12; k++) begin
+      int node = 2 + k % 4;
+      bit wide = (k / 4) % 2 == 0;
+      ring_write(node, 'h030, wide ? 16'hffff : 16'h0000);
+      ring_write(node, 'h031, wide ? 16'h00ff : 16'h0000);
+      ring_write(node, 'h032, wide ? 16'd0 : 16'd7);
+      ring_flush();
+      repeat (2 + $urandom_range(9)) @(posedge ring_clk);
+    end
+    run_traffic(4);
+    wait_cycles(100);
+    expect_count("results of lanes running when a new setting applied", model.res_before_change - before_change, 40);
+    expect_count("results of the first crossing on a new setting", model.res_after_change - after_change, 40);
+  endtask
+
+  // the core edge that captures a transfer started at a ring edge: the third one after it
+  function automatic longint capture_edge(input longint start_edge);
+    return (ring_rise_ps(start_edge) - core_high_ps()) / core_period_ps() + 4;
+  endfunction
+
+  function automatic int phase_at(input longint edge_number);
+    longint ahead = longint'(model.phase) + edge_number - model.cycle;
+    return int'((ahead % FRAME_CYCLES + FRAME_CYCLES) % FRAME_CYCLES);
+  endfunction
+
+  // no marker within five edges of the fall, nor at the rise's last uncertain edges
+  function automatic bit markers_clear(input longint fall, input int length);
+    for (int x = 1; x <= 5; x++) begin
+      if (phase_at(fall + x) == 0) begin
+        return 0;
+      end
+    end
+    for (int x = 4; x <= 5; x++) begin
+      if (phase_at(fall + length + x) == 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // the first edge at which the core side can load a table write captured at
+  // an edge into the SRAM registers: a lookup takes the cycle of a muon
+  // sampled three edges before
+  function automatic longint table_load_edge(input longint capture);
+    longint x = capture + 2;
+    while (model.muon_sampled(x - 3)) begin
+      x++;
+    end
+    return x;
+  endfunction
+
+  // a table write under lookup traffic, and a core reset that acts a number
+  // of edges after the core side has captured it
+  task automatic table_write_reset(input int hot, input int offset, input int length, inout int in_window);
+    logic [127:0] value;
+    logic [15:0]  data;
+    longint       start;
+    longint       capture;
+    longint       fall;
+    longint       load;
+    realtime      rise_ns;
+    int           tries = 0;
+    int           tag = -1;
+    int           processed_before;
+    bit           captured = 0;
+
+    value = random_entry(hot);
+    value[37:36] = ~entry_value[hot][37:36];
+    value[127:80] = table_high;
+    for (int i = 0; i < 5; i++) begin
+      ring_write(1, 'h020 + i, value[16 * i +: 16]);
+    end
+    ring_flush();
+
+    // a reset that acts after the capture needs one at frame phase 1 to 5,
+    // where the lookups of a full crossing hold the SRAM write back
+    start = model.link_start_edge;
+    do begin
+      start += 6;
+      capture = capture_edge(start);
+      fall = capture + offset - 2;
+      tries++;
+    end while (tries < 40 && (start - 8 <= ring_edge || !markers_clear(fall, length) ||
+                              (offset > 0 && (phase_at(capture) < 1 || phase_at(capture) > 5))));
+    if (tries >= 40) begin
+      fail($sformatf("no transfer found for a table write and a core reset %0d edges after its capture", offset));
+      return;
+    end
+
+    // the data word reaches the top five ring edges before the transfer starts
+    while (ring_edge < start - 8) begin
+      @(negedge ring_clk);
+    end
+    ring_write(1, 'h028, 16'(hot));
+    entry_value[hot] = value;
+    while (cycle < fall - 1) begin
+      @(negedge core_clk);
+    end
+    if (last_header_edge != start - 7 || cycle != fall - 1) begin
+      fail($sformatf("table write header at ring edge %0d and core reset at edge %0d, not %0d and %0d",
+                     last_header_edge, cycle + 1, start - 7, fall));
+    end
+
+    quiet_from = fall + 1;
+    quiet_to = fall + length + 12;
+    core_rst_n = 0;
+    repeat (length) begin
+      @(negedge core_clk);
+      // with a long reset, the pending bit is read while the core side is held
+      if (length > 200 && tag < 0 && ring_edge >= start + 6) begin
+        tag = ring_read_start(1, 'h002);
+      end
+    end
+    core_rst_n = 1;
+    rise_ns = $realtime;
+
+    for (int i = model.captures.size() - 1; i >= 0 && model.captures[i].cycle >= capture; i--) begin
+      captured |= (model.captures[i].cycle == capture);
+    end
+    load = table_load_edge(capture);
+    if (fall + 2 <= capture) begin
+      $display("table write: core reset acts from edge %0d, before the capture at edge %0d", fall + 2, capture);
+    end else if (!captured) begin
+      fail($sformatf("the table write was not captured at edge %0d", capture));
+    end else if (fall + 2 <= load) begin
+      in_window++;
+      $display("table write: core reset acts from edge %0d, after the capture at edge %0d and before the SRAM load at edge %0d",
+               fall + 2, capture, load);
+    end else begin
+      $display("table write: core reset acts from edge %0d, after the SRAM load at edge %0d", fall + 2, load);
+    end
+
+    if (tag >= 0) begin
+      ring_read_wait(tag, data);
+      if (real'(ring_rise_ps(ring_sent_edge[tag] + 2)) / 1000.0 > rise_ns) begin
+        fail("the pending bit was read after the core reset");
+      end else if (data[4] !== 1'b1) begin
+        fail("table write not pending while the core side is held in reset");
+      end
+    end
+
+    wait_config_ready("after a core reset in a table write");
+    table_settle();
+    expect_register(1, 'h004, 16'h0001, 16'h0000, "load_error after a core reset in a table write");
+    set_loaded(1);
+    expect_register(1, 'h029, 16'h0001, 16'h0001, "tables_loaded after a core reset in a table write");
+
+    // every slot of a crossing at least 100 cycles after the settling read looks the entry up
+    processed_before = model.res_processed;
+    for (int p = 0; p < 16; p++) begin
+      plan_muon(next_frame() + 3, p, 16 * (p % 4) + $urandom_range(15), hot);
+    end
+    run_traffic(6);
+    expect_count("results after a core reset in a table write", model.res_processed - processed_before, 16 * 3);
+  endtask
+
+  task automatic test_table_reset();
+    int hot;
+    int in_window = 0;
+    int offsets[6] = '{0, 1, 5, 10, 15, 24};
+    mu_delay_value = 1 + $urandom_range(3);
+    bring_up(1, 1);
+    wait_config_ready("before traffic");
+    run_traffic(mu_delay_value + 2);
+    hot = any_entry();
+    foreach (offsets[i]) begin
+      table_write_reset(hot, offsets[i], 16, in_window);
+    end
+
+    // A long reset late in the window. At 1.443 GHz the ring side cannot see
+    // the acknowledge before the SRAM write is due, so the core side takes
+    // the same transfer again after a short reset. A slower core clock lets
+    // the ring side count the write as delivered while it is still waiting.
+    table_write_reset(hot, 14, 400, in_window);
+    expect_count("core resets between a table write's capture and its SRAM load", in_window, 4);
   endtask
 
   // register map corners: ignored values, masked bits, unmapped addresses, node 7 reads
@@ -1437,6 +1675,7 @@ module kimberley_mic_tb;
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
       "traffic_writes": test_traffic_writes();
+      "table_reset": test_table_reset();
       "no_data": test_no_data();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
@@ -1448,6 +1687,8 @@ module kimberley_mic_tb;
              model.res_checked, model.res_processed, model.res_not_processed, model.res_rank_np, model.res_no_data,
              model.res_dropped, model.res_overlap, model.res_isolated, model.res_mip);
     $display("ring words checked %0d, frame errors %0d, muon errors %0d", model.ring_checked, model.frame_errors_seen, model.muon_errors_seen);
+    $display("sector setting changes: %0d results of the crossing before one, %0d of the crossing after one",
+             model.res_before_change, model.res_after_change);
     $display("mismatches: results %0d, ring %0d, model gaps %0d, bench %0d",
              model.res_errors, model.ring_errors, model.model_gaps, failures);
     if (model.res_errors + model.ring_errors + model.model_gaps + failures == 0 && model.res_checked > 0) begin

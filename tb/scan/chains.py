@@ -284,6 +284,8 @@ class Chains:
         inversions = 0
         visited = set()
         order = []
+        # each flop as (path, inversions from its QN to scan_out, partition chain or None)
+        detail = []
         for _ in range(len(drivers) + 1):
             found = drivers.get(net)
             if found is None:
@@ -291,7 +293,7 @@ class Chains:
             if found[0] == "port":
                 if found[1][0] != "scan_in":
                     return None, flops, f"reaches input {found[1][0]}"
-                return found[1][1], flops, inversions, visited, order
+                return found[1][1], flops, inversions, visited, order, detail
             if found[0] == "assign":
                 net = found[1]
                 if net[0] == "const":
@@ -306,6 +308,7 @@ class Chains:
                 order.append(name)
                 flops += 1
                 inversions += 1
+                detail.append(((name,), inversions, None))
                 net = inputs.get((name, ("SI", None)))
             elif re.match(r"(BUF|HB)", cell):
                 net = inputs.get((name, ("A", None)))
@@ -326,6 +329,8 @@ class Chains:
                 if inner[0] is None:
                     return None, flops, f"inside {name}: {inner[2]}"
                 flops += inner[1]
+                detail += [((name,) + path, inversions + count, segment or (name, pin[1]))
+                           for path, count, segment in inner[5]]
                 inversions += inner[2]
                 visited.add(name + f".scan_out[{pin[1]}]")
                 order += [f"{name}.{inner_name}" for inner_name in inner[4]]
@@ -381,7 +386,7 @@ def main():
             print(f"chain {index}: broken after {chain[1]} flops from scan_out: {chain[2]}")
             words.append(0)
             continue
-        entry, flops, inversions, visited, _ = chain
+        entry, flops, inversions, visited = chain[:4]
         print(f"chain {index}: {flops} flops, from scan_in[{entry}], {'inverted' if inversions % 2 else 'true'} at scan_out")
         if entry != index:
             failures.append(f"chain {index}: enters at scan_in[{entry}]")
