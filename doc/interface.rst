@@ -318,3 +318,81 @@ Where requests meet
    * - ring reset during traffic
      - results carry not-processed until the default configuration has been
        replayed
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on all 50 ``fakeram_256x128`` macros at once, one
+controller in each partition, with both clocks at their functional periods,
+``test_mode`` and ``scan_en`` low. A broadcast ring write starts every
+partition, the top's ``STATUS`` shows when all of them have finished, and the
+``BIST_FAIL`` register of each partition's node holds one sticky bit per
+macro. The test data are all-zero and all-one words, so faults between bits
+of one word are not found.
+
+.. list-table:: Procedure
+   :header-rows: 1
+
+   * - step
+     - ring transaction
+     - header, data
+     - condition
+   * - start
+     - write node 7, ``COMMAND`` (0x001), bit 0 ``bist_start``
+     - 0x7001, 0x0001
+     - no run busy, or the start is ignored
+   * - poll
+     - read node 0, ``STATUS`` (0x002)
+     - 0x8002, any
+     - repeat until bit 0 is 1 and bit 1 is 0
+   * - results
+     - read nodes 1 to 5, ``BIST_FAIL`` (0x003)
+     - 0x9003, 0xA003, 0xB003, 0xC003, 0xD003
+     - a set bit is a failing macro, as below
+
+The partitions start as the command passes their nodes, the last about 115
+core cycles after the first, and each run takes 2,571 core cycles from its
+start to done.
+The specification bounds the whole run to 3,000 core cycles from the command
+and its limit is 6,000, so a run that has not reported done 6,000 core
+cycles (4.2 us, 208 ring cycles) after the start header has failed. With
+``STATUS`` of node 0 read in every other transaction, the bench first saw
+done 3,361 core cycles after the start header entered ``ring_in``, on the RTL
+and on the final netlists of every level of commit ``26863ef``.
+
+``bist_done`` and the fail bits are cleared by the next start, and the fail
+bits are set during the run, so they are read only once done is seen. Every
+node's own ``STATUS`` also shows ``bist_done`` (bit 0) and ``bist_busy``
+(bit 1) for its partition. Node 0 reads 0 in ``BIST_FAIL``.
+
+.. list-table:: Fail bits of ``BIST_FAIL`` (0x003)
+   :header-rows: 1
+
+   * - node
+     - bits
+     - macro of bit i
+   * - 1
+     - 1:0
+     - ``u_extrap/u_table.g_charge[i].u_sram.u_ram``, the table of muon
+       charge i
+   * - 2
+     - 11:0
+     - ``u_sector0/g_bank[i].u_bank.u_sram.u_ram``
+   * - 3
+     - 11:0
+     - ``u_sector1/g_bank[i].u_bank.u_sram.u_ram``
+   * - 4
+     - 11:0
+     - ``u_sector2/g_bank[i].u_bank.u_sram.u_ram``
+   * - 5
+     - 11:0
+     - ``u_sector3/g_bank[i].u_bank.u_sram.u_ram``
+
+Instances are named as in the final netlists, where each partition is flat
+and ``/`` divides the top from the partition. Bank i of a sector holds
+calorimeter layer i div 2 and eta parity i mod 2.
+
+A run overwrites every word of every macro. Afterwards the extrapolation
+tables must be written again and ``TABLES_LOADED`` set, and every crossing
+stored before the end of the run is invalid, as the specification's BIST
+section describes.
