@@ -497,12 +497,20 @@ Table writes: the host writes the eight data registers, then
 into the transfer and keeps ``STATUS`` bit 4 set until a transfer has
 carried them. The core side writes the entry into its SRAM in the first
 cycle without a lookup, before the acknowledge returns, so the entry is in
-the table once bit 4 reads 0. A ``table_write`` that finds the core side in
-reset is held, and the entry is written after the reset. A ``table_write``
-while another is still pending is dropped and sets the sticky
-``load_error``. A table write during traffic is allowed: a lookup of the same
-entry in the same cycle reads the old entry, and a lookup in a later cycle
-reads the new one.
+the table once bit 4 reads 0. Lookups occupy at most the 16 phases 0 to 15
+of a frame, so the write follows the capture of the transfer by at most 19
+core cycles, while the ring side, whose two synchronizer flops take the
+acknowledge on ``ring_clk``, sees it no earlier than about 26 core cycles
+after that capture. A core reset that falls between capture
+and write also clears the acknowledge before the ring side has seen it, so
+the ring side goes on requesting and the core side takes the same transfer
+again after the reset. This margin rests on the ratio of the two clocks, and
+it is gone for a ``core_clk`` period above about 0.95 ns. A ``table_write``
+that finds the core side in reset is held, and the entry is written after
+the reset. A ``table_write`` while another is still pending is dropped and
+sets the sticky ``load_error``. A table write during traffic is allowed: a
+lookup of the same entry in the same cycle reads the old entry, and a lookup
+in a later cycle reads the new one.
 
 Realignment
 -----------
@@ -773,9 +781,182 @@ The top follows. Its width is 5 + 52.0 + 12 + 4 x 123.3 + 3 x 12 + 7 =
 die of 0.2135 mm2. The strip keeps
 its 48 um, which the routing of its buses sets, not its cell area.
 
-Scan flops, the scan buffers on kept nets and placement repair add eleven to
-thirteen points, and a placed partition must stay at or below 75% of its
-rows.
+The outline's aspect ratio is therefore 1.72:1, against the rough 2:1 of the
+requirements. The width is set by the row of four sectors and ``u_extrap``
+with the 12 um channels between them, and the height by one sector above the
+48 um strip. Both follow from partitions sized at 63% utilization. A 2:1 die
+of this height would be 705 um wide and leave about 100 um of the row empty,
+and one of this width would be 50 um lower than a sector and the strip need.
+
+Cell counts
+~~~~~~~~~~~
+
+The requirements estimate 60,000 cells for a sector, 35,000 for ``u_extrap``
+and 30,000 for the top's own logic, about 305,000 as placed with ``LANES`` at
+4. The counts as built are given below as standard cells without fill and
+taps, with the 50 macros apart, and the block counts every sector copy.
+Synthesized counts are those of the netlists of the frozen RTL (``5f7923f``).
+Placed and routed counts are from the cell report (``make cell-report``) on
+the layouts of commit ``26863ef``, placed after detailed placement and routed
+in the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed
+     - routed
+   * - ``mic_sector``, each
+     - 60,000
+     - 53,157
+     - 60,479
+     - 68,130
+   * - ``mic_extrap``
+     - 35,000
+     - 9,373
+     - 9,978
+     - 10,725
+   * - ``kimberley_mic``, own logic
+     - 30,000
+     - 20,243
+     - 22,879
+     - 40,978
+   * - block
+     - 305,000
+     - 242,244
+     - 274,773
+     - 324,223
+
+A sector synthesizes to 11% below its estimate and is placed at it. Flops
+are 31% of its cells (16,421): four lanes with two contexts each, three
+stages of cell sums, and the read data, bank select and window select
+registers beside each of the twelve macros, which fill the 38 scan chains.
+Placement adds 1,992 scan buffers on kept SRAM input nets, a ``scan_en`` tree
+of 856 buffers and 4,748 repair cells, 3,330 of them on nets of 16 loads or
+more. The widest are the lane launch registers, each of which drives about
+545 loads across the partition. After placement come 5,201 hold cells, 795
+clock buffers and 909 port buffers.
+
+``u_extrap`` comes to about a quarter of its estimate because it handles one
+muon a cycle, in slot order. One port register feeds one table lookup a
+cycle and one window calculation, and the overlap test compares each
+arriving muon with the up to 15 stored muons of its crossing (16 x 6
+distance tests) rather than all 120 pairs at once.
+
+The top's own logic is mostly pipelines: the 1,536-bit calorimeter pin
+register, the four 640-bit stream builders, the edge links, all pipelined to
+one depth, and the lane and result buses. Its 9,637 flops come with 9,479
+inverters, because the plain flop has only an inverted output and synthesis
+keeps the polarity of every register. After routing the top holds 9,542 hold
+cells, 5,868 of them behind the block's input pins (5,796 on ``cal_data``),
+and 7,638 repair cells, 4,579 of them on nets of fewer than 16 loads that run
+60 um or more.
+
+The block is therefore 274,773 cells as placed, 10% below the estimate
+because of ``u_extrap``, and 324,223 routed, 6% above it mostly by the
+30,797 hold cells. These counts replace the estimate as the block's size.
+
+Row fill
+~~~~~~~~
+
+After synthesis the rows of a partition are filled further by scan and
+placement repair, and after placement by the clock tree, port buffers and
+hold cells. The cell report splits the fill by the names that synthesis and
+each stage of the flow give to cells. A scan flop counts as synthesized
+logic at the area of the plain flop of its size, and its extra area
+(0.073 um2 at sizes 1 to 3) is counted as scan. Tap cells are left out of
+the fill. The table gives points of the rows from the cell report on the
+layouts of commit ``26863ef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - sector placed
+     - sector routed
+     - ``u_extrap`` placed
+     - ``u_extrap`` routed
+   * - synthesized logic
+     - 62.54
+     - 62.08
+     - 63.24
+     - 62.94
+   * - scan flops, extra area
+     - 8.59
+     - 8.59
+     - 8.94
+     - 8.94
+   * - scan buffers on kept SRAM input nets
+     - 1.04
+     - 1.05
+     - 0.60
+     - 0.60
+   * - ``scan_en`` tree
+     - 0.57
+     - 0.57
+     - 0.56
+     - 0.52
+   * - repair buffers and remapped logic
+     - 2.53
+     - 3.68
+     - 0.80
+     - 0.82
+   * - port buffers
+     - 0.00
+     - 0.54
+     - 0.00
+     - 0.77
+   * - hold cells
+     - 0.00
+     - 2.97
+     - 0.01
+     - 1.47
+   * - clock buffers and gates
+     - 0.24
+     - 1.98
+     - 0.23
+     - 2.09
+   * - row fill
+     - 75.52
+     - 81.47
+     - 74.38
+     - 78.16
+   * - tap cells, left out
+     - 0.87
+     - 0.87
+     - 1.13
+     - 1.13
+
+Scan costs either partition about 10 points whatever the placement. The
+scan flops take 8.6 and 8.9 points, set by the flop count, and the scan
+buffers and the ``scan_en`` tree 1.6 and 1.2 more. Placement repair adds 2.5
+and 0.8 points. A placed partition must stay at or below 76% of its rows,
+which is the outline's 63% with 10 points for scan and 3 for placement
+repair. The bound keeps room for the cells that follow placement, another
+6.0 points in a sector and 3.8 in ``u_extrap``, and for the router. Routed,
+the partitions fill 81.5% and 78.2% of their rows, route with no violations
+and pass their whole sign-off run on these layouts. Beyond placement,
+routability is judged by the router's results, not by a fill bound.
+
+Two kinds of cell have a cause that the flow could remove. The chains are
+stitched by location before the clock tree is built, and 9,128 of a
+sector's 16,383 scan links between flops therefore join flops on different
+clock nets. Those links carry 3,069 hold cells (1.72 points routed), while the
+7,255 links within one clock net carry none. A chain reordered after the
+tree to take the flops of one clock net at a time would cross between the
+sector's 607 clock nets about 650 times. At the same rate that saves about
+2,850 hold cells, or 1.6 points of the routed sector and 1.0 of
+``u_extrap``, and leaves the placed fill as it is. Of the placed repair
+cells, only those on nets from the partition's pins (0.04 points of a
+sector) stand on wires that placement could have kept short, since every
+port is registered beside its pin. The long nets of fewer than 16 loads
+(0.51 points) mostly run between the band and the macro rows, where the
+floorplan puts their ends, and the wide nets (1.86 points) follow from their
+fan-out. The other hold cells stand behind the input ports, whose budgets
+have a minimum delay of 0 ps (1.13 points), and on functional paths (about
+0.1 points), and stay.
 
 Clocks and power
 ----------------
