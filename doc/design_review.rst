@@ -185,22 +185,30 @@ come. The runs and the commits they were made on are listed under
      - medium
      - New values apply to muons that start after the boundary; each lane
        captures its thresholds at its start.
-     - bench run ``traffic_writes`` passes, but the model takes either
-       setting for 800 ns after a write, so the run does not show at which
-       frame a setting changed; a check of that frame is still to come
-     - open
+     - bench run ``traffic_writes`` passes with an exact model: each muon is
+       checked against the setting that applies at its start, across twelve
+       threshold swings, and the run fails on a copy of the RTL that applies
+       a new setting to lanes already running (case ``r17_running_lanes``)
+     - closed
    * - R18
      - A table write that the extrapolation partition's core side has taken
-       but not yet written into its SRAM is cleared by a core reset that
-       arrives in the next two to eighteen cycles, while the ring side has
-       already counted it as delivered: the entry is lost without
-       ``load_error``. Found by reading ``mic_extrap_table`` and
+       but not yet written into its SRAM is cleared by a core reset, while
+       the ring side has already counted it as delivered: the entry is lost
+       without ``load_error``. Found by reading ``mic_extrap_table`` and
        ``mic_extrap_regs``.
-     - medium
-     - None yet. The ring side must count a write as delivered only once the
-       core side has written it, or a core reset must set ``load_error``.
-     - no run covers it
-     - open
+     - none at the specified clocks
+     - No change to the frozen RTL. Lookups occupy at most phases 0 to 15,
+       so the SRAM write follows the capture by at most 19 core cycles, and
+       the ring side sees the acknowledge no earlier than about 26 cycles
+       after it; a core reset in between clears the acknowledge, and the
+       transfer is taken again after the reset. The specification states
+       this margin, which is gone above a ``core_clk`` period of about
+       0.95 ns.
+     - bench run ``table_reset`` (seven writes under full lookup traffic,
+       each followed by a core reset in the window) passes on the frozen
+       RTL; the same run at a 1.45 ns period loses entries (case
+       ``r18_table_reset``), which shows that the run would see the fault
+     - closed
 
 Runs behind the status
 ----------------------
