@@ -97,7 +97,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) -j6 function flow-ci kimberley_mic-route $(LEVELS:%=%-gds)
 	$(MAKE) -j3 route-ci
-	$(MAKE) equiv equiv-cases scan-sim xprop-sim sim-cases measure-cases
+	$(MAKE) equiv equiv-cases scan-sim xprop-sim sim-cases measure-cases mbist-fault-cases scan-description-cases handoff-cases
 
 # the routed layout of each level, judged by the sign-off command's routing, macro, grid and slack
 # checks: an unrouted net, a router violation, an illegal macro, an unconnected supply or a negative
@@ -135,7 +135,8 @@ flow-ci: floorplan check-cases
 include tb/sim.mk
 
 # sign-off: every level rebuilt to GDS, partitions first, then one whole run of the sign-off command
-# at a time and the project's own measurements and netlist simulations of the final layouts
+# at a time, then the project's own measurements, the netlist simulations of the final layouts (scan
+# shift against the committed chain description and BIST with planted faults) and the hand-off views' check
 # The top's levels check reads each partition's run from build/signoff/NAME, the command's own folder.
 .PHONY: signoff
 signoff:
@@ -146,7 +147,7 @@ signoff:
 	for level in $(PARTITIONS) kimberley_mic; do \
 	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
 	done; \
-	$(MAKE) -k equiv measure scan-sim xprop-sim || status=1; \
+	$(MAKE) -k equiv measure scan-sim xprop-sim scan-description-check mbist-fault handoff-check || status=1; \
 	exit $$status
 
 include flow/handoff.mk
