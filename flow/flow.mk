@@ -54,7 +54,10 @@ flow_env = FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1)/place PLATFORM_DIR=$(PLAT
   FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1))
 flow_run = $(flow_env) $(PNR) -threads $(PNR_THREADS) -no_init -exit
 
-flow_inputs = flow/flow.mk flow/common.tcl flow/$(1).tcl flow/$(flow_script_$(2)).tcl \
+# a level with partitions also sources the partition clock procedures at every stage
+flow_level_inputs_kimberley_mic := flow/top_clock.tcl
+
+flow_inputs = flow/flow.mk flow/common.tcl flow/$(1).tcl flow/$(flow_script_$(2)).tcl $(flow_level_inputs_$(1)) \
   $(if $(flow_previous_$(2)),$(FLOW_BUILD)/$(1)/place/$(flow_previous_$(2)).odb,$(flow_views_$(1))) \
   $(if $(filter 1_floorplan 2_macros 3_pins 4_pdn 5_taps,$(2)),,$(SDC_$(1)))
 
