@@ -5,6 +5,13 @@ open_stage 11_route $timing_corners
 read_timing
 set cones [macro_input_cones]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The top's port budgets count from the register nearest the mean clock arrival, which read_timing
+# chose before any wires were known. The top reads its constraints again on the extracted wires, as
+# sign-off does, and extracts once more after the loads that they set.
+if {[llength $blocks]} {
+  read_timing
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
 
 proc worst_slack {side} {
   with_output_to_variable text [list report_worst_slack $side -digits 3]
@@ -132,16 +139,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# hold padding on the top's input ports, sized against their setup at SS
+set port_trims {}
+if {[llength $blocks]} {
+  source [file join [file dirname [info script]] top_clock.tcl]
+  set port_trims [port_padding_trims $port_setup_margin $hold_margin]
+}
+
 # repair where the routed design misses, then the routes of what moved
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts "eco: routed worst setup $setup ps, hold $hold ps, [llength $retapped] macro taps sized anew, [llength $far_taps] scan buffers to move"
-if {$setup < 0 || $hold < 0 || [llength $retapped] || [llength $far_taps]} {
+if {$setup < 0 || $hold < 0 || [llength $retapped] || [llength $far_taps] || [llength $port_trims]} {
   global_route -start_incremental
   foreach inst $far_taps {
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
     $inst setLocation {*}[[$driver getInst] getLocation]
     $inst setPlacementStatus PLACED
+  }
+  if {[llength $port_trims]} {
+    remove_buffers [get_cells $port_trims]
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts "eco: worst setup $setup ps, hold $hold ps without [llength $port_trims] hold buffers on input ports"
   }
   if {$setup < 0} {
     repair_timing -setup

@@ -104,6 +104,8 @@ set case_ports {scan_en test_mode}
 
 # repair after the tree and on routes, hold at SS and FF
 set hold_margin 5
+# hold padding comes off an input port whose routed setup at SS is under this
+set port_setup_margin 10
 
 # routing
 set route_adjustment {}

@@ -196,3 +196,123 @@ proc balance_partitions {clock low high cell} {
   }
   error "partition balance: no balance within 12 rounds"
 }
+
+# slack at an end pin in one scene
+proc scene_slack {pin scene side} {
+  with_output_to_variable text [list report_checks -scenes $scene -to $pin -path_delay $side -format end -digits 3]
+  if {![regexp {(-?[\d.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+    error "port padding: no $side slack at [get_full_name $pin] in $scene"
+  }
+  return $slack
+}
+
+# the time a buffer adds in one scene: the most of its early delays and the least of its late ones
+proc buffer_delay {cell scene} {
+  set times {}
+  foreach pin {A Y} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $cell/$pin]]
+    if {![regexp {r (-?[\d.]+):(-?[\d.]+) f (-?[\d.]+):(-?[\d.]+)} $text -> rise_early rise_late fall_early fall_late]} {
+      error "port padding: no arrival at $cell/$pin in $scene"
+    }
+    lappend times [list $rise_early $rise_late $fall_early $fall_late]
+  }
+  lassign $times in out
+  set early [expr {max([lindex $out 0] - [lindex $in 0], [lindex $out 2] - [lindex $in 2])}]
+  set late [expr {min([lindex $out 1] - [lindex $in 1], [lindex $out 3] - [lindex $in 3])}]
+  return [list $early $late]
+}
+
+# buffers from an input port to the one pin it feeds, and that pin
+proc port_chain {bterm} {
+  set cells {}
+  set net [$bterm getNet]
+  set ports 1
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != $ports} {
+      return {}
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [list $cells [get_pins [$inst getName]/[[[lindex $loads 0] getMTerm] getName]]]
+    }
+    lappend cells [$inst getName]
+    set net [[$inst findITerm Y] getNet]
+    set ports 0
+  }
+  return {}
+}
+
+# worst setup (0) or hold (1) slack of a dict of scenes
+proc worst_slack_of {slacks index} {
+  return [tcl::mathfunc::min {*}[lmap {scene pair} $slacks {lindex $pair $index}]]
+}
+
+# hold buffers to take off input ports whose setup at SS is under the margin
+# A port budget counts from the reference register's late clock to the capture register's early
+# one, with no credit for their shared path, so the derates take about 7% of the insertion at each
+# end. Hold repair on estimated wires pads these inputs for FF, where a buffer gives half of what
+# it costs at SS. Buffers come off one at a time, the one that gains most first, while hold at
+# every corner stays above the hold margin.
+proc port_padding_trims {setup_margin hold_margin} {
+  set trims {}
+  set scenes [string tolower $::timing_corners]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set chain [port_chain $bterm]
+    if {![llength $chain]} {
+      continue
+    }
+    lassign $chain cells end
+    set padding [lsearch -all -inline $cells hold*]
+    if {![llength $padding]} {
+      continue
+    }
+    set slacks {}
+    foreach scene $scenes {
+      dict set slacks $scene [list [scene_slack $end $scene max] [scene_slack $end $scene min]]
+    }
+    set before [worst_slack_of $slacks 0]
+    set taken {}
+    while {[worst_slack_of $slacks 0] < $setup_margin} {
+      set best {}
+      foreach cell $padding {
+        if {$cell in $taken} {
+          continue
+        }
+        set after {}
+        foreach scene $scenes {
+          lassign [buffer_delay $cell $scene] early late
+          lassign [dict get $slacks $scene] setup hold
+          dict set after $scene [list [expr {$setup + $late}] [expr {$hold - $early}]]
+        }
+        if {[worst_slack_of $after 1] >= $hold_margin &&
+            ($best eq "" || [worst_slack_of $after 0] > [worst_slack_of [lindex $best 1] 0])} {
+          set best [list $cell $after]
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best cell slacks
+      lappend taken $cell
+    }
+    set hold [join [lmap {scene pair} $slacks {format "%.1f ps at %s" [lindex $pair 1] [string toupper $scene]}] ", "]
+    if {[llength $taken]} {
+      puts [format "port padding: %s setup %.1f ps, %.1f ps without %s, hold %s" [$bterm getName] $before \
+        [worst_slack_of $slacks 0] [join $taken " and "] $hold]
+      lappend trims {*}$taken
+    } elseif {$before < $setup_margin} {
+      puts [format "port padding: %s setup %.1f ps, hold %s, and no hold buffer can come off" [$bterm getName] $before $hold]
+    }
+  }
+  puts "port padding: [llength $trims] hold buffers to take off input ports"
+  return $trims
+}
