@@ -67,11 +67,94 @@ The miss is the one that the pending list gives:
    g_quadrant[1].u_stream.cal_word[127]/CLK                       1.1107 (417.7 ps + period)
    setup -0.0031 ns, 6 of 22595 ends, function and BIST mode at SS
 
-The calorimeter input registers are clocked 72 ps before the register that
-the port budget counts from, which takes that much from the 313 ps between the
-input delay and the capture edge. At FF the same registers lie later than the
-reference, so hold repair put four buffers on each such input for its 0 ps
-minimum budget, about 160 ps at SS. The flow's own final timing gave +0.7 ps
-on these paths. A fix needs these registers' taps moved towards the
-reference, or the hold padding sized against the SS setup slack; neither is
-done.
+The 72 ps between the two clock arrivals in this path do not come from a
+misplaced tap. How they arise, and the change that closed the miss, are
+described in the next section.
+
+Calorimeter inputs
+------------------
+
+A port budget starts at the reference register's late clock arrival and ends
+at the capture register's early one. The two clock paths share the first
+thirteen stages of the tree, but no reconvergence credit applies to the
+reference pin of an input delay, so the 5% derates act on the whole insertion
+at both ends. Of the 71.6 ps in the path above, 65.6 ps come from the derates
+(the reference register's late arrival lies 32.9 ps after its midpoint, and the
+capture register's early arrival 32.7 ps before its own), 46.3 ps of them on
+the shared stages. Midway between early and late, as the budgets count,
+``cal_word[127]`` lies 6.0 ps before the reference at SS, 3.3 ps at TT and
+1.6 ps at FF. Every calorimeter input register lies within 9.4 ps of the mean
+at every corner (table below), so the taps track the reference, and a tap
+moved on the tree cannot recover more than those few picoseconds.
+
+Hold at FF is limited by the same derates. On the flow's extracted wires,
+timed at FF alone, the capture register's late arrival lies 34.4 ps after the
+reference's early one. With the 10 ps hold uncertainty and 6.9 ps of hold
+time, the data must take 51 ps, and the port buffer gives 17 ps. Every
+calorimeter input therefore needs padding at FF, unless its register were
+clocked about 32 ps before the mean at FF, and so about 55 ps at SS, beyond
+the specification's 30 ps for port registers. A hold buffer on
+these inputs adds about 17 ps at FF and 40 ps at SS. Hold repair after the
+tree and after global routing worked on estimated wires and put three to five
+buffers on each input. On the routed wires ``cal_data[511]`` kept 32.0 ps of
+hold at FF, one buffer more than it needed, and missed setup by 3.1 ps at SS.
+
+The routed ECO stage of the top now takes hold buffers off any input port
+whose setup at SS is under ``port_setup_margin`` (10 ps). It takes them one at
+a time, the one that gains most first, while the estimated hold at SS and FF
+stays at or above the 5 ps hold margin, and then routes the changed nets
+again. Before this step the top reads its constraints again on the extracted
+wires, as sign-off does. The reference register chosen at the start of the
+stage had been picked before any wires were known. On the routed wires it lay
+1.1 ps before the mean at SS and 3.1 ps before it at FF, which made the flow's
+setup on these paths 2.5 ps better than sign-off's. The step took 297 hold
+buffers off 297 calorimeter inputs. The muon inputs keep 101.9 ps of setup
+at SS, and the scan inputs carry no padding, so neither group had any removed.
+The partitions run neither step. Their ECO stages, rerun from their routed
+layouts, gave the same DEF checksums as before.
+
+The stages from the clock tree on were rerun on the top's placed layout of
+``5c0c2fe`` with the scripts of this change (four threads, about five
+minutes). Up to detailed routing they gave the same DEF checksums as the main
+build, so the clock tree is unchanged. ``signoff run --only slack,clocks``
+on the result (four jobs, 104 minutes) gave:
+
+.. code-block:: text
+
+   FAIL  slack        63 of 64 items passed, 2281 s
+         fail pending/setup/*: nothing fails under the pending row kimberley_mic:slack:setup/*: remove the row
+   PASS  clocks       24 of 24 items passed, 6216 s
+   figures: period_ns=0.693 setup_slack_ns=0.007252 hold_slack_ns=0.006049
+   setup/func/SS  0.0073 ns, cal_data[387] to g_quadrant[1].u_stream.cal_word[3]$_DFF_P_/D
+
+====================================  ======================  ======================
+ figure                                whole run               after the change
+====================================  ======================  ======================
+ setup at SS, function and BIST        -3.1 ps (6 ends)        +7.3 ps
+ setup at SS, shift                    +364.9 ps               +364.9 ps
+ setup at TT, function and BIST        +97.9 ps                +101.8 ps
+ hold at SS, TT and FF, every mode     +15.4, +9.8, +6.0 ps    +15.4, +9.8, +6.0 ps
+ calorimeter inputs, hold at FF        +13.5 ps                +6.1 ps
+ hold buffers on calorimeter inputs    5,796                   5,499
+====================================  ======================  ======================
+
+Port registers against the mean of the top's flops, from the sign-off runs'
+own arrivals in function mode (ps). The change left every entry the same to
+0.1 ps.
+
+=======  ==============  ==============  ==============  ==============  =========
+ corner   calorimeter     muons           results         scan inputs     largest
+=======  ==============  ==============  ==============  ==============  =========
+ SS       -8.8 to +9.4    -4.7 to +6.6    -5.4 to +6.1    -7.3 to +9.0    9.4
+ TT       -6.8 to +7.7    -4.3 to +5.7    -4.7 to +5.2    -5.3 to +7.3    7.7
+ FF       -6.6 to +7.1    -4.1 to +5.0    -4.4 to +4.5    -4.6 to +6.7    7.1
+=======  ==============  ==============  ==============  ==============  =========
+
+Hold at FF on the inputs that lost a buffer now lies near the top's worst
+register path (6.0 ps). The final stage's own report still reads the
+constraints before extraction, so on this layout it gives 12.5 ps of setup and
+3.5 ps of hold where sign-off gives 7.3 ps and 6.0 ps. Every setup and hold
+item is met, and the slack check fails only on the pending row of the setup
+miss, which now matches nothing. The slack and clocks checks are the only ones
+run on this layout. Design rules, LVS, equivalence, IR drop and gate-level
+simulation have not been run on it.
