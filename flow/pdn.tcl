@@ -22,12 +22,31 @@ add_pdn_connect -grid core -layers {M5 M6}
 if {$supply_top_layer eq "M9"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-  define_pdn_grid -name partitions -macro -cells $blocks -halo 0
-  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+  # M7 pairs and the full M8 over each partition, in place of the core straps
+  # The IR solver draws a partition's current at the middle of each of its supply pins, so one M7
+  # pair straddles that middle. M8 stays sparse over the strip and the channels, where its
+  # coupling would slow the top's M7 wires.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach block $blocks {
+    set pin [lindex [[[[ord::get_db] findMaster $block] findMTerm VDD] getMPins] 0]
+    set box [lindex [$pin getGeometry] 0]
+    set offset [expr {fmod(([$box xMin] + [$box xMax]) / 2.0 / $dbu - 0.308, 1.848)}]
+    if {$offset < 0.5} {
+      set offset [expr {$offset + 1.848}]
+    }
+    define_pdn_grid -name $block -macro -cells $block -halo 0
+    add_pdn_stripe -grid $block -layer M7 -width 0.544 -spacing 0.072 -pitch 1.848 -offset [format %.3f $offset] \
+      -starts_with POWER
+    add_pdn_stripe -grid $block -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
+    add_pdn_connect -grid $block -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid $block -layers {M7 M8}
+    add_pdn_connect -grid $block -layers {M8 M9} -cut_pitch 0.114
+  }
 }
 
 # SRAM supply pins on M4, joined to the M5 straps

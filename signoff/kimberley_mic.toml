@@ -1,4 +1,4 @@
-include = ["signoff/kimberley_mic.limits.toml", "signoff/kimberley_mic.layout.toml"]
+include = ["signoff/kimberley_mic.limits.toml", "signoff/kimberley_mic.layout.toml", "signoff/kimberley_mic.bumps.toml"]
 design = "designs/kimberley_mic.json"
 # the top's netlist checks read four sectors and the extrapolation partition, so every time-out is tripled
 patience = 3
@@ -8,7 +8,8 @@ patience = 3
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
-# activity of the steady window of the sustained workload
+# activity of the steady window of the sustained workload; the supplies are fed at the bumps
+# of signoff/kimberley_mic.bumps.toml (power.sources), which flow/bump_sources.py writes
 [power]
 workload = "test=workload"
 from_ns = "steady_from_ns"
