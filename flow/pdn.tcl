@@ -21,7 +21,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M6 to M7 cuts need a pitch of their own, because the default array breaks the V6 spacing rule.
 if {$supply_top_layer eq "M9"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+  # the offset keeps one M8 pair at the top of the strip, just below the partitions, whose own M8
+  # replaces the core straps over them
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 1.5
   add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}

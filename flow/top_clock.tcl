@@ -275,9 +275,15 @@ proc port_padding_trims {setup_margin hold_margin} {
     if {![llength $padding]} {
       continue
     }
-    set slacks {}
-    foreach scene $scenes {
-      dict set slacks $scene [list [scene_slack $end $scene max] [scene_slack $end $scene min]]
+    # a chain that ends on a gate rather than a register input has no check of its own, and keeps its padding
+    if {[catch {
+      set slacks {}
+      foreach scene $scenes {
+        dict set slacks $scene [list [scene_slack $end $scene max] [scene_slack $end $scene min]]
+      }
+    } message]} {
+      puts "port padding: [$bterm getName] keeps its padding, $message"
+      continue
     }
     set before [worst_slack_of $slacks 0]
     set taken {}
