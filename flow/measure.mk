@@ -125,3 +125,21 @@ measure-cases:
 	  fi; \
 	  echo "$$case: fails as listed"; \
 	done
+
+# static drop per partition copy and rail: the top's at the copy's supply pins plus the partition's
+# own, from the whole sign-off runs in the command's own folders
+MEASURE_IR_TOP ?= build/signoff/$(MEASURE_TOP)/ir
+MEASURE_IR_LIMIT ?= 3.0
+measure_ir_inputs = $(foreach level,$(FLOW_PARTITIONS),--partition $(level)=build/signoff/$(level)/report.json \
+  $(foreach instance,$(MEASURE_INSTANCES_$(level)),--instance $(instance)=$(level)))
+
+$(MEASURE_BUILD)/ir_sum/ir_sum.log: flow/ir_sum.py FORCE
+	@mkdir -p $(@D)
+	@echo "ir_sum"
+	@start=$$(date +%s); $(PYTHON) flow/ir_sum.py --top $(MEASURE_IR_TOP) --limit $(MEASURE_IR_LIMIT) $(measure_ir_inputs) > $@ 2>&1; \
+	  status=$$?; echo "run: $$(( $$(date +%s) - start )) s, exit $$status" >> $@
+
+.PHONY: ir-sum
+ir-sum: $(MEASURE_BUILD)/ir_sum/ir_sum.log
+	@$(call measure_judge,$^)
+measure: $(MEASURE_BUILD)/ir_sum/ir_sum.log
