@@ -972,13 +972,128 @@ macro's 50 ps input hold without delay cells. No cell other than the BIST
 mux may stand between a macro input and its driving flop.
 
 Static IR drop is 3% per rail in all: 1.0% inside a partition and 2.0% in
-the top, with 3 mW for every macro.
+the top, with 3 mW for every macro. The two shares add at the supply pins of
+each partition copy, and ``make ir-sum`` checks that sum for every copy and
+rail from the whole sign-off runs. The grid that holds the top's share is
+given under `Supply grid`_.
 
 Timing sign-off is SS (0.63 V, 100 C) with 5% OCV for setup and hold, and
 FF for hold. The macros have only a typical view, so their arcs carry a
 further 10% derate; figures that rest on them are estimates. SLVT is at
 most 25% of cells, with LVT named first so that flops and clock buffers are
 LVT.
+
+Supply grid
+~~~~~~~~~~~
+
+The block is fed at the ASIC's bumps. Each rail has 16 um pads on a 50 um
+grid in x and y, and the two rails are staggered by half a pitch in both
+directions. In the block's coordinates the VDD bumps lie at (10 + 50i,
+25 + 50j) um and the VSS bumps at (35 + 50i, 50 + 50j) um, every pad wholly on
+the die, which gives 84 VDD and 72 VSS bumps. Chip integration must keep this
+pitch, stagger and pad size. The phase of the bump grid is free within what
+was tried: estimates with the bumps moved together in x by -10 to 30 um, or in
+y by -25 to 15 um, gave 1.37% to 1.51% at the partitions' pins. Sign-off
+models each bump as the points of its rail's M9 straps that lie wholly under
+its pad, one point for every strap width along the pad. The sign-off
+configuration lists them, as written by ``flow/bump_sources.py`` from the
+top's layout.
+
+At SS a sector draws 115.2 mW in its own run (183 mA a rail at 0.63 V),
+``u_extrap`` 17.9 mW (28 mA) and the top's own cells 28.1 mW (45 mA), which
+makes 805 mA a rail. The sign-off solver draws a partition's current at the
+middle of each of its supply pins rather than along them. Each of a sector's
+52 VDD pins (0.288 um on M6, 5.4 um apart) thus takes about 3.5 mA at one
+point 61.6 um from the sector's west edge, and the top has to bring the
+current to that line in every partition.
+
+.. list-table:: Supply grid of the top (widths, spacings and pitches in um; pitch for each rail)
+   :header-rows: 1
+
+   * - layer
+     - over the partitions
+     - over the strip and channels
+     - vias to the layer below
+   * - M9
+     - 2.0, spaced 1.0, pitch 6.0
+     - the same
+     - V8 at a 0.114 um cut pitch, 17 x 18 cuts at a 2.0 um M8
+   * - M8
+     - 2.0, spaced 1.0, pitch 6.0
+     - 1.6, spaced 1.6, pitch 25.0
+     - V7, 26 x 7 cuts at a 2.0 um M8, 21 x 7 at 1.6 um
+   * - M7
+     - pairs of 0.544, spaced 0.072, pitch 1.848, one pair astride the
+       middle of the pins
+     - 0.544, spaced 0.544, pitch 10.8
+     - V6 at a 0.34 x 0.08 um cut pitch, 2 x 3 cuts at a 0.288 um M6
+
+M8 and M9 carry only power. Each takes the widest strap that the kit allows,
+2.0 um (the M8 maximum and the deck's M9 width rule), at the 1.0 um spacing
+that long straps of that width need, with VDD and VSS alternating, so each
+rail has a third of the layer. M9 covers the whole die, so that every pad
+lies over two or three straps of its rail whatever the phase of the bumps.
+M8 carries the current across to the middle of each partition, up to 25 um
+from the nearest column of bumps, and over the partitions it is as dense as
+M9. Over the strip and the channels M8 keeps the sparse straps, because the
+full M8 over the top's M7 wires cost 0.56 ps on the worst routed path (one
+routed layout extracted with and without it). Its offset keeps one pair at
+the top of the strip, just below the partitions. M7 may be at most 0.544 um
+wide, so over a partition it is a row of pairs, and the pair astride the
+pins' middle leaves 0.308 um of M6 to the point where the solver draws the
+current. The 0.688 um between pairs leaves eight M7 tracks for the top.
+Over the strip and the channels M7 keeps its 10.8 um pitch and the tracks of
+the top's own M7 wires. The V6 array at a crossing is fixed by the deck's
+cut pitch at 1.37 ohm, the largest single resistance on the way. In the
+sign-off run below a bump carried 9.6 mA (VDD) and 11.2 mA (VSS) on average,
+and the largest currents in one piece were 4.6 mA in an M9 strap, 4.1 mA in
+M8, 2.3 mA in M7, 0.8 mA in a V8 array, 1.4 mA in a V7 array and 3.1 mA in the
+V6 array beside a pin's middle.
+
+Each layer's share of the drop at the worst partition pin is the change of
+that drop with the layer's resistance, times the resistance. The shares add
+up to the drop. They were taken with the sign-off solver and the kit's
+resistances on the grid before placement, with the partitions' power. The
+last run of the old grid (M7 at 10.8 um over the partitions, M8 and M9 of
+1.6 um at 25 um) fed each rail along the whole length of its M9 straps.
+
+.. list-table:: Drop at the worst partition pin by layer (% of 0.63 V, VDD / VSS)
+   :header-rows: 1
+
+   * - layer
+     - old grid, fed along the M9 straps
+     - this grid, fed at the bumps
+   * - M9
+     - 0.00 / 0.00
+     - 0.06 / 0.08
+   * - V8
+     - 0.04 / 0.04
+     - 0.05 / 0.05
+   * - M8
+     - 0.77 / 0.79
+     - 0.65 / 0.64
+   * - V7
+     - 0.05 / 0.04
+     - 0.05 / 0.05
+   * - M7
+     - 0.60 / 0.62
+     - 0.09 / 0.09
+   * - V6
+     - 0.23 / 0.20
+     - 0.20 / 0.21
+   * - M6 of the partition pins
+     - 2.30 / 2.58
+     - 0.34 / 0.33
+   * - total
+     - 4.00 / 4.27
+     - 1.44 / 1.44
+
+The sign-off IR check, run alone on a top routed with this grid (the flow of
+commit ``e080142`` with the M8 offset above), gave 1.45% on VDD (9.13 mV at
+``u_sector0``) and 1.45% on VSS (9.15 mV at ``u_sector2``), and 0.99% and
+1.26% at the top's own cells. With the sector's own 0.82% and 0.85% and
+``u_extrap``'s 0.51% and 0.44%, the sums for each partition copy reach at
+most 2.31% (``u_sector2``, VSS) against 3%.
 
 Partition port budgets
 ----------------------
