@@ -61,3 +61,8 @@ kimberley_mic,global route,-11.6,-34.4,5.1,28,,5863.4,41148,11ee363
 kimberley_mic,detailed route,-3.8,-7.3,4.3,,0,5863.4,41148,11ee363
 kimberley_mic,eco,0.2,0.0,4.3,,0,5863.2,41148,11ee363
 kimberley_mic,final,0.2,0.0,4.3,,0,5863.2,41148,11ee363
+kimberley_mic,clock tree,-5.0,-5.0,5.6,,,5199.9,33107,e5e1b26
+kimberley_mic,global route,-8.4,-22.9,6.0,1,,5989.2,42842,e5e1b26
+kimberley_mic,detailed route,-2.5,-8.7,6.4,,0,5989.2,42842,e5e1b26
+kimberley_mic,eco,10.0,0.0,6.4,,0,5978.1,42726,e5e1b26
+kimberley_mic,final,7.2,0.0,6.4,,0,5978.1,42726,e5e1b26
