@@ -127,10 +127,10 @@ come. The runs and the commits they were made on are listed under
        signals.
      - medium
      - M7 straps over the partitions join M8 to the partitions' M6 pins.
-     - the grid check passes at the top's whole sign-off run, but its IR
-       check gives 4.00% (VDD) and 4.27% (VSS) at the sectors' supply pins
-       against the top's 2.0% (Whole sign-off of the top)
-     - open
+     - the grid check passes at the top's whole sign-off runs; with the
+       reworked grid of R19 the sign-off IR check gives 1.45% on each rail
+       at the sectors' supply pins against the top's 2.0%
+     - closed
    * - R12
      - Windows leaving the stored columns, eta rows outside 0 to 7, overlap
        across the wrap, and overlap flags of one crossing still needed when
@@ -209,6 +209,80 @@ come. The runs and the commits they were made on are listed under
        RTL; the same run at a 1.45 ns period loses entries (case
        ``r18_table_reset``), which shows that the run would see the fault
      - closed
+   * - R19
+     - The top's IR check fed each rail over the whole length of its M9
+       straps, not at the chip's bumps, and the grid over the partitions
+       (M7 straps of 0.544 um every 10.8 um, M8 and M9 of 1.6 um every
+       25 um) was not sized from the current that four sectors of 115 mW
+       draw: 4.00% (VDD) and 4.27% (VSS) at the sectors' supply pins against
+       the top's 2.0%.
+     - high
+     - The check is fed at the bumps of the specification (each rail on a
+       50 um grid, each bump as the points of its straps under a 16 um pad,
+       ``flow/bump_sources.py``). Over each partition the top lays M7 pairs
+       on a 1.848 um pitch, straddling the middle of every partition supply
+       pin, under M8 at 2 um on a 6 um pitch; M9 is 2 um on a 6 um pitch.
+     - sign-off IR run (``--only ir``) on the top of ``e5e1b26``'s scripts,
+       whose DEF is the final one: 1.45% on ``VDD`` and on ``VSS`` at the
+       sectors' pins, the top's own rows at 0.99% and 1.26%; ``make ir-sum``
+       gives at most 2.31% for a partition copy against 3%
+     - closed
+   * - R20
+     - Hold repair on estimated wires put three to five buffers on each
+       calorimeter input for its 0 ps minimum budget. A buffer gives about
+       17 ps at FF and costs about 40 ps at SS, and ``cal_data[511]`` ended
+       one buffer over: setup -3.1 ps at SS.
+     - medium
+     - The routed ECO of the top reads the constraints again on the
+       extracted wires and takes hold buffers off any input port whose setup
+       at SS is under 10 ps, one at a time, while hold at SS and FF stays at
+       5 ps or more.
+     - sign-off slack and clocks checks of the top's whole run
+     - open
+   * - R21
+     - A placed partition was bounded at 75% of its rows, but scan alone
+       adds about ten points to the 63% of the outline, and the sector
+       placed at 75.5%.
+     - low
+     - The specification's bound is 76% (63% at freeze, 10 for scan, 3 for
+       placement repair), with the fill split by kind of cell; routability
+       beyond placement is judged by the router.
+     - floorplan check and cell report (``make cell-report``) on the layouts
+       of ``26863ef``: sector 75.5% placed, 81.5% routed, no router
+       violation
+     - closed
+   * - R22
+     - Two SRAM clock taps of the sector lie outside the 30 to 40 ps lead
+       (bank 9 at 28.4 ps, bank 2 at 40.1 ps): the routed ECO chose among
+       only the tree's five tap sizes, whose steps are wider than the
+       window.
+     - low
+     - Every LVT drive of the tap buffer and a 1 ps guard at the window's
+       edges (``runs/sram_leads_eco.patch``), not yet applied.
+     - runs on copies of both partitions (SRAM clock leads): every SRAM at
+       33.3 to 37.8 ps, hold and setup at the SRAM inputs met
+     - open
+   * - R23
+     - The block's Liberty cannot carry the reset pins' bound, a
+       ``set_max_delay`` that ignores clock latency, so the views give a
+       plain setup arc (-274.6 ps for a rising ``core_rst_n`` at SS) that a
+       chip timer would report.
+     - low
+     - The integration note states the bound that the chip must apply to
+       ``core_rst_n`` and ``ring_rst_n``; the views' check lifts those
+       exceptions to compare and says so.
+     - ``make handoff-check`` on the routed top
+     - closed
+   * - R24
+     - The scan description gives shift only. Capture (``scan_en`` 0 with
+       ``test_mode`` 1) is not among the timed modes, and the switch of
+       ``scan_en`` is not timed, so a capture pattern's timing is not signed
+       off.
+     - medium
+     - None yet; the chain description and the test hand-off record state
+       it.
+     - no run covers it
+     - open
 
 Runs behind the status
 ----------------------
