@@ -158,3 +158,29 @@ item is met, and the slack check fails only on the pending row of the setup
 miss, which now matches nothing. The slack and clocks checks are the only ones
 run on this layout. Design rules, LVS, equivalence, IR drop and gate-level
 simulation have not been run on it.
+
+Whole runs of the final build
+-----------------------------
+
+The final build put every level in one clean folder at four threads: the
+partitions from the scripts of ``36e6ea4`` (their DEFs byte-identical to the
+earlier build's, so their layouts are those of the sector's closure) and the
+top from those of ``e5e1b26`` (reworked grid, padding trim), unchanged in
+``c3a8729``. Each whole run ran from a clean checkout of its commit, one
+at a time, partitions first.
+
+.. code-block:: text
+
+   signoff run signoff/mic_extrap.toml --record -j 6    (36e6ea4, 18 minutes)
+   SIGNOFF PASS mic_extrap: 28 passed; setup +37.1 ps, hold +6.7 ps, IR 0.51%
+   signoff run signoff/mic_sector.toml --record -j 4    (36e6ea4, 87 minutes)
+   SIGNOFF PASS mic_sector: 28 passed; setup +12.1 ps, hold +1.3 ps, IR 0.85%
+
+Two earlier sector runs on the same layout ended with the rtl check in
+error: the synthesis tool that reads the RTL for it grew past 31 GB and was
+stopped by the machine's out-of-memory killer while other checks and
+unrelated runs shared the 47 GB. The run above had a 16 GB swap file beside
+it and four jobs, and its rtl check passed after 46 minutes. A whole run of
+the sector therefore needs most of this machine to itself.
+
+The top's whole run of ``c3a8729`` started after the sector's, with ``-j 10``.
