@@ -10,10 +10,10 @@ metal layer.
 
 The views below are written by ``make handoff`` from the routed layouts and
 compared with them by ``make handoff-check``. Every figure in this note comes
-from the layouts of the top's whole sign-off run: the top of ``5c0c2fe`` and
-the partitions of ``11ee363``. The views and the check ran with the
-hand-off scripts of the commit that adds this note. The block is not signed
-off, and what stays open is listed at the end.
+from the layouts of the final build: the top of ``e5e1b26``'s scripts
+(unchanged in ``c3a8729``) and the partitions of ``36e6ea4``'s, whose
+layouts are those of ``11ee363``. The views and the check ran with the
+hand-off scripts of ``c3a8729``. What stays open is listed at the end.
 
 Views
 -----
@@ -109,13 +109,15 @@ Layers
      - obstruction
    * - M7
      - the top's signals and clock trunk, the only signal layer over the
-       partitions, supply straps (0.544 um every 10.8 um)
+       partitions; supply straps of 0.544 um, every 10.8 um over the strip
+       and channels and in pairs every 1.848 um over the partitions
      - obstruction
    * - M8
-     - supply mesh only, 1.6 um every 25 um, horizontal
+     - supply mesh only, horizontal: 2 um every 6 um over the partitions,
+       1.6 um every 25 um over the strip and channels
      - obstruction
    * - M9
-     - supply mesh only, 1.6 um every 25 um, vertical
+     - supply mesh only, vertical, 2 um every 6 um
      - supply pins, obstruction
 
 The abstract blocks M1 to M9 and the threshold layers over the whole
@@ -153,8 +155,8 @@ changes no wire length.
      - a multiple of 0.048 um
      - a multiple of 0.048 um
    * - left edges of the M9 straps, block coordinates
-     - ``VSS`` 5.28 + 25k um, ``VDD`` 8.48 + 25k um
-     - ``VDD`` 20.12 + 25k um, ``VSS`` 23.32 + 25k um
+     - ``VSS`` 1.08 + 6k um, ``VDD`` 4.08 + 6k um
+     - ``VDD`` 1.12 + 6k um, ``VSS`` 4.12 + 6k um
 
 The origin conditions keep every pin on the 0.048 um tracks of M4 and M5 at
 the same 0.012 um offset that the block's own top level uses. The die width
@@ -162,8 +164,8 @@ of 605.2 um is 0.016 um past a multiple of 0.048 um, which moves the mirrored
 pins by 0.004 um unless the origin makes up for it. In a mirrored copy the
 track finder and decision block lie to the east, the calorimeter receivers
 see the quadrants in reverse order along the south edge, and each rail's M9
-straps sit at another phase of the 25 um pitch than in R0, so the chip's
-supply must be placed for each copy. Rotations and the mirror about the x
+straps sit at another phase of the 6 um pitch than in R0, so the chip's
+bumps must be placed for each copy. Rotations and the mirror about the x
 axis are not declared, because they would turn the calorimeter and clock
 pins away from the south.
 
@@ -245,22 +247,22 @@ direction, use, layer and rectangle, and its size the die.
      - clock to output, early
    * - SS
      - 7,344
-     - +0.005
+     - +0.007
      - -0.005
-     - +1.372
-     - -0.826
+     - +1.329
+     - -0.633
    * - TT
      - 7,344
+     - -0.007
      - +0.005
-     - -0.005
-     - +0.776
-     - -0.583
+     - +0.806
+     - -0.477
    * - FF
      - 7,344
+     - -0.006
      - -0.005
-     - +0.005
-     - +0.609
-     - -0.324
+     - +0.637
+     - -0.326
 
 The 2,076 pins of the LEF equal the DEF's, and the check ended with
 ``handoff: 0 failed``. The TT view held against the SS timing fails on
@@ -276,7 +278,7 @@ Clock
 The chip's clock at the block pin reaches the registers and macros of every
 level through the top's trunk and the partitions' trees. The figures are
 from the flat measurements of the assembled block (Flat measurements, Final
-layouts) and the top's whole sign-off run.
+layouts).
 
 .. list-table:: ``core_clk`` from the block pin (ps)
    :header-rows: 1
@@ -287,24 +289,24 @@ layouts) and the top's whole sign-off run.
      - mean arrival at the top's registers
      - clock tree path in the view, min and max
    * - SS
-     - 464.6
-     - 76.7
-     - 456.4
-     - 371.4, 464.7
+     - 478.5
+     - 81.6
+     - 461.5
+     - 366.2, 462.5
    * - TT
-     - 352.6
-     - 57.5
-     - 338.4
-     - 283.6, 353.2
+     - 354.3
+     - 53.3
+     - 340.9
+     - 281.7, 345.7
    * - FF
-     - 294.8
-     - 56.8
-     - 273.1
-     - 229.3, 295.8
+     - 293.2
+     - 50.5
+     - 273.5
+     - 229.3, 289.5
 
 The specification's limits are 640 ps of insertion and 120 ps of skew. The
-mean arrival of ``ring_clk`` at the top's registers is 413.3, 313.7 and
-256.7 ps at SS, TT and FF. The view's figures are at zero input slew.
+mean arrival of ``ring_clk`` at the top's registers is 373.3 ps at SS in the
+flow's final report. The view's figures are at zero input slew.
 
 Port budgets
 ------------
@@ -387,11 +389,14 @@ without cell delays.
 Static IR drop and supply pins
 ------------------------------
 
-.. note::
-
-   The top's grid is being redesigned for feeding at bumps on a 50 um pitch
-   for each rail. The figures of this section describe the grid of
-   ``5c0c2fe`` and will be replaced by those of the new grid.
+The block is fed at the chip's bumps. The IR figures assume each rail's
+bumps on a 50 um grid, ``VDD`` at (10 + 50i, 25 + 50j) um and ``VSS`` at
+(35 + 50i, 50 + 50j) um in block coordinates of R0, each a 16 um pad over the
+M9 straps of its rail, as the specification's supply grid section derives.
+Bumps moved by up to 30 um in x or 25 um in y changed the top's drop by
+at most 0.08 points in that derivation. The chip's bumps of each rail must
+lie on this block's M9 straps of that rail, on a grid no coarser than
+50 um.
 
 .. list-table:: Static IR drop at SS (% of 0.63 V)
    :header-rows: 1
@@ -409,19 +414,20 @@ Static IR drop and supply pins
      - 0.44
      - 1.0
    * - ``kimberley_mic``, to the partitions' pins
-     - 4.00
-     - 4.27
+     - 1.45
+     - 1.45
      - 2.0
-   * - sum of the worst figures (top and sector)
-     - 4.82
-     - 5.12
+   * - worst sum for one partition copy
+     - 2.27
+     - 2.31
      - 3.0
 
-The top's figures assume every M9 strap fed over its whole length. Each
-rail has 24 straps on M9, 1.6 um wide, from y = 1.071 to 351.549 um, every
-25 um, in pairs 1.6 um apart with ``VSS`` to the west of ``VDD`` in R0
-(left edges under `Orientations`_). The M8 mesh below them has the same
-width and pitch. The chip's grid must connect every strap of each rail.
+The top's figures come from a sign-off IR run on the top of ``e5e1b26``'s
+scripts (the DEF of this note's layout, checksum for checksum), the
+partitions' from their whole runs, and the sums from ``make ir-sum``
+(worst at ``u_sector2``). Each rail has 100 or 101 straps on M9, 2 um wide
+on a 6 um pitch, from y = 1.071 to 351.549 um (left edges under
+`Orientations`_).
 
 Not analysed
 ------------
@@ -438,16 +444,13 @@ Not analysed
 Open
 ----
 
-The block is not signed off. These stay open (the README's Status):
+These stay open (the README's Status):
 
-- The top misses setup at SS by 3.1 ps on six ``cal_data`` inputs.
-- The top's static IR drop is 4.00% (``VDD``) and 4.27% (``VSS``) against
-  2.0%.
-- Eight SRAM clock taps lie outside the planned 30 to 40 ps lead, and the
-  partitions' rows are fuller than 75% after routing.
-- A table write that the core side has taken but not yet written is lost
-  without ``load_error`` if core reset reaches it first.
-- The outline is not yet among the locked limits.
+- The top's whole sign-off run of ``c3a8729``, which decides whether the
+  block is signed off.
+- Eight SRAM clock taps lie outside the planned 30 to 40 ps lead; hold and
+  setup at those SRAMs are met.
+- Scan capture is not a timed mode.
 
 Sources
 -------
@@ -459,15 +462,21 @@ Sources
      - run
      - layouts
    * - views, check, sizes and times, pin map
-     - ``make handoff handoff-check handoff-cases handoff-pins`` on the main
-       build, four threads
-     - top ``5c0c2fe``, partitions ``11ee363``
+     - ``make handoff handoff-check handoff-cases handoff-pins`` on the final
+       build
+     - top ``e5e1b26``, partitions ``36e6ea4``
    * - clock insertion and skew
      - ``make measure`` (Flat measurements, Final layouts)
      - the same
-   * - mean arrivals, power, top IR drop
-     - the top's whole sign-off run (Whole sign-off of the top)
+   * - mean arrivals
+     - the flat measurements and the top's final flow report
      - the same
+   * - top IR drop
+     - sign-off IR run (``--only ir``) on a top of the same DEF
+     - the same
+   * - power of the top's own cells
+     - the top's whole sign-off run of the earlier top
+     - top ``5c0c2fe``
    * - partition IR drop and power
      - the partitions' whole sign-off runs (Sector timing closure and the
        frozen outlines, Whole sign-off runs)
