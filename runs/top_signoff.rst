@@ -184,3 +184,8 @@ it and four jobs, and its rtl check passed after 46 minutes. A whole run of
 the sector therefore needs most of this machine to itself.
 
 The top's whole run of ``c3a8729`` started after the sector's, with ``-j 10``.
+After 61 minutes it had passed lock, design, bench, coverage, gatesim,
+mutants, grid, LVS, DRC (52 minutes), slack (63 of 63 items, setup met in
+every mode and corner with no pending row), electrical, corners, placement
+and crossings; the routing trace, macros, power, IR and the constraint and
+clock checks were still running.
