@@ -184,8 +184,21 @@ it and four jobs, and its rtl check passed after 46 minutes. A whole run of
 the sector therefore needs most of this machine to itself.
 
 The top's whole run of ``c3a8729`` started after the sector's, with ``-j 10``.
-After 61 minutes it had passed lock, design, bench, coverage, gatesim,
-mutants, grid, LVS, DRC (52 minutes), slack (63 of 63 items, setup met in
-every mode and corner with no pending row), electrical, corners, placement
-and crossings; the routing trace, macros, power, IR and the constraint and
-clock checks were still running.
+After 115 minutes it had passed every check but four:
+
+.. code-block:: text
+
+   PASS  lock, design, rtl, equiv, size, structure, bench, coverage, gatesim, mutants
+   PASS  grid         7 of 7 items passed, 914 s
+   PASS  lvs          7 of 7 items passed, 1771 s
+   PASS  drc          3 of 3 items passed, 3135 s
+   PASS  electrical   19 of 19 items passed, 3617 s
+   PASS  slack        63 of 63 items passed, 3618 s
+   PASS  corners, placement, crossings
+   PASS  clocks       24 of 24 items passed, 6854 s
+   PASS  exceptions, constrained, sdc (30 of 30), 6858 s
+
+Setup is met in every mode and corner with no pending row. The power, IR,
+macro and routing-trace checks were still to run; the IR figure of this
+layout comes from an earlier sign-off IR run on the same DEF (1.45% on
+each rail).
