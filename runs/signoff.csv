@@ -4,19 +4,19 @@ kimberley_mic,bench_mbist_cycles,3361
 kimberley_mic,bench_results_per_crossing,16
 kimberley_mic,bench_steady_from_ns,10553.7
 kimberley_mic,bench_steady_to_ns,13048.5
-kimberley_mic,cell_area_um2,5875.39
+kimberley_mic,cell_area_um2,5978.72
 kimberley_mic,core_area_um2,211334
 kimberley_mic,die_area_um2,213454
 kimberley_mic,excepted_endpoints,158
 kimberley_mic,exceptions,16
-kimberley_mic,hold_slack_ns,0.006049
+kimberley_mic,hold_slack_ns,0.004332
 kimberley_mic,max_delays_ns,0.693
 kimberley_mic,period_ns,0.693
-kimberley_mic,power_mw,506.912
-kimberley_mic,setup_slack_ns,-0.003128
+kimberley_mic,power_mw,507.32
+kimberley_mic,setup_slack_ns,0.006796
 kimberley_mic,synth_cells,20243
 kimberley_mic,timed_endpoints,68227
-kimberley_mic,wire_length_um,544430
+kimberley_mic,wire_length_um,546680
 mic_extrap,bench_latency_cycles,48
 mic_extrap,bench_mbist_cycles,3361
 mic_extrap,bench_results_per_crossing,16
