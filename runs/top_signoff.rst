@@ -183,22 +183,57 @@ unrelated runs shared the 47 GB. The run above had a 16 GB swap file beside
 it and four jobs, and its rtl check passed after 46 minutes. A whole run of
 the sector therefore needs most of this machine to itself.
 
-The top's whole run of ``c3a8729`` started after the sector's, with ``-j 10``.
-After 115 minutes it had passed every check but four:
+The top's whole run of ``c3a8729`` followed, with ``-j 10``, and took 147
+minutes:
 
 .. code-block:: text
 
-   PASS  lock, design, rtl, equiv, size, structure, bench, coverage, gatesim, mutants
+   PASS  lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants
    PASS  grid         7 of 7 items passed, 914 s
    PASS  lvs          7 of 7 items passed, 1771 s
    PASS  drc          3 of 3 items passed, 3135 s
    PASS  electrical   19 of 19 items passed, 3617 s
    PASS  slack        63 of 63 items passed, 3618 s
-   PASS  corners, placement, crossings
-   PASS  clocks       24 of 24 items passed, 6854 s
-   PASS  exceptions, constrained, sdc (30 of 30), 6858 s
+   PASS  corners, placement, crossings, clocks, exceptions, constrained, sdc
+   PASS  power        4 of 4 items passed, 7008 s
+   PASS  macros       11 of 11 items passed, 7079 s
+   PASS  ir           2 of 2 items passed, 8118 s
+         static, VDD at the 1568 points of power.sources; VSS at the 1344 points
+   PASS  routing      6 of 6 items passed, 8780 s
+   PASS  levels, goals
+   figures: setup_slack_ns=0.006796 hold_slack_ns=0.004332 power_mw=507.32
+            cell_area_um2=5978.7 die_area_um2=2.1345e+05
+   SIGNOFF PASS kimberley_mic: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Setup is met in every mode and corner with no pending row. The power, IR,
-macro and routing-trace checks were still to run; the IR figure of this
-layout comes from an earlier sign-off IR run on the same DEF (1.45% on
-each rail).
+With the two partitions' passes on the same build, every level is signed
+off. The IR check, fed at the bumps, read 1.45% on each rail at the
+sectors' pins, and ``make ir-sum`` on these runs gives at most 2.307% for
+a partition copy and rail (``u_sector2``, ``VSS``) against 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - whole run of ``5c0c2fe``
+     - whole run of ``c3a8729``
+   * - setup at SS
+     - -3.1 ps (6 ends)
+     - +6.8 ps
+   * - hold
+     - +6.0 ps
+     - +4.3 ps
+   * - IR drop, VDD / VSS
+     - 4.00% / 4.27% (fed along the M9 straps)
+     - 1.45% / 1.45% (fed at the bumps)
+   * - cells, area
+     - 41,148, 5,875 um2
+     - 42,726, 5,979 um2
+   * - verdict
+     - SIGNOFF FAIL
+     - SIGNOFF PASS
+
+The partitions' runs are of ``36e6ea4`` and the top's of ``c3a8729``: the
+commits between change only the top's scripts, the top's sign-off
+configuration and documents, and the partitions' stages that ran again
+rebuilt byte-identical databases, so all three runs judge one build. Not
+run on this build: a single clean ``make ci``, and ``--release``.
