@@ -444,10 +444,9 @@ Not analysed
 Open
 ----
 
-These stay open (the README's Status):
+Every level passed its whole sign-off run on the build of this note. These
+stay open (the README's Status):
 
-- The top's whole sign-off run of ``c3a8729``, which decides whether the
-  block is signed off.
 - Eight SRAM clock taps lie outside the planned 30 to 40 ps lead; hold and
   setup at those SRAMs are met.
 - Scan capture is not a timed mode.

@@ -21,21 +21,22 @@ Every level is synthesized, placed, clock-tree built, routed and merged to
 GDS by the project's flow at full size, from a clean checkout. RTL freeze
 is declared at commit `5f7923f` (`runs/rtl_freeze.rst`), and the outlines,
 derived from its netlists in `doc/plan.rst`, are among the locked limits.
-Both partitions pass their whole sign-off run (SIGNOFF PASS, recorded in
-`runs/signoff.csv`) on the final build of this session: the partitions from
-the scripts of `36e6ea4`, whose DEFs are byte-identical to those of
-`26863ef`'s build, and the top from the scripts of `c3a8729`, all built in
-one clean folder at four threads. The top's whole run of `c3a8729` on that
-build is recorded in `runs/top_signoff.rst`; until it has ended SIGNOFF
-PASS the block is **not signed off**. `signoff/pending` is empty.
+All three levels pass their whole sign-off run (SIGNOFF PASS, recorded in
+`runs/signoff.csv` and `runs/top_signoff.rst`) on one final build, made in
+a clean folder at four threads: the partitions' runs of `36e6ea4` (their
+DEFs byte-identical to those of `26863ef`'s build) and the top's run of
+`c3a8729`; the commits between rebuilt the partitions' databases byte for
+byte. `signoff/pending` is empty. The project's own checks pass on that
+build except the SRAM clock leads (below). Figures come from that build
+unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | results per crossing (sustained) | 16 | 16.00 | bench `workload` on the frozen RTL, at every level |
 | muon-to-result latency | at most 54 cycles | 48 for every muon | bench `workload` |
 | memory BIST, all 50 macros | under 6,000 cycles | 3,361 to the done status read; a planted fault in one macro of each partition sets that macro's bit and no other | bench `mbist` on the RTL and on the final netlists; `make mbist-fault` (`runs/test_handoff.rst`) |
-| setup at SS, every mode | met | sector +12.1 ps, extrapolation +37.1 ps (whole runs); top +7.2 ps in the flow's final report; flat +1.5 ps | whole sign-off runs; `make measure` |
-| hold at SS and FF, every mode | met | sector +1.3 ps, extrapolation +6.7 ps (whole runs); top +6.4 ps in the flow; flat +3.6 ps at FF | the same |
+| setup at SS, every mode | met | sector +12.1 ps, extrapolation +37.1 ps, top +6.8 ps; flat +1.5 ps | whole sign-off runs; `make measure` |
+| hold at SS and FF, every mode | met | sector +1.3 ps, extrapolation +6.7 ps, top +4.3 ps; flat +3.6 ps at FF | the same |
 | clock insertion through both levels | at most 640 ps | 478.5 ps at SS, flat | `make measure` (`runs/measurements.rst`, Final layouts) |
 | clock skew, flat | at most 120 ps | 81.6 ps at SS | the same |
 | port registers from their level's mean | at most 30 ps | 17.2 ps flat; sector 14.6 ps and extrapolation 4.8 ps in sign-off | the same, and the sign-off clocks check |
@@ -44,19 +45,19 @@ PASS the block is **not signed off**. `signoff/pending` is empty.
 | partition utilization at freeze | 63% | outlines at 62.8% (sector) and 63.3% (extrapolation) of the rows | floorplan check |
 | placed row fill | at most 76% | 75.5% sector, 74.4% extrapolation (81.5% and 78.2% routed) | floorplan check, cell report |
 | channels between partitions | at most 12 um | 11.96 to 11.98 um | cell report |
-| static IR drop, fed at the bumps | 1.0% a partition, 2.0% the top, 3% in all | sector 0.85%, extrapolation 0.51%; top 1.45% on each rail; at most 2.31% for any partition copy | whole runs of the partitions; sign-off IR run on a top of the same DEF; `make ir-sum` |
+| static IR drop, fed at the bumps | 1.0% a partition, 2.0% the top, 3% in all | sector 0.85%, extrapolation 0.51%, top 1.45% on each rail; at most 2.31% for any partition copy | whole sign-off runs; `make ir-sum` |
 | scan chains | at most 500 (450 by design) | at most 442 flops, one clock a chain, 183 chains at the block pins | floorplan check; `make scan-description-check` shifts the final netlists against the committed chain description (`doc/scan/`) |
 | cells on an SRAM input | the BIST mux only | 1 at every input of every level | floorplan check and the flow's check at every stage |
-| mutants caught by the bench | 85% all, 70% control | sector 100% and 95%, extrapolation 96.7% and 85% | whole sign-off runs |
+| mutants caught by the bench | 85% all, 70% control | sector 100% and 95%, extrapolation 96.7% and 85%; top passed | whole sign-off runs |
 | line and branch coverage | 90% | sector 100% and 99.1%, extrapolation 100% and 99.5% | whole sign-off runs |
 | router violations, overflow | none | 0 violations at every level; the top 2 tracks over on 1 gcell edge after the repairs at global route | flow reports |
 
 Closed: specification, interface and review table; the RTL of every level,
 frozen, with the reference model and eleven bench runs, the model exact
 about the frame at which a setting applies; synthesis, placement, clock
-trees, routing, ECO and GDS of every level; the partitions' whole sign-off;
-the top's power grid, fed at the bumps (review R19), and its calorimeter
-inputs' setup (R20); the partitions' LEF and Liberty views, and the block's
+trees, routing, ECO and GDS of every level;
+the whole sign-off of every level; the top's power grid, fed at the bumps
+(review R19), and its calorimeter inputs' setup (R20); the partitions' LEF and Liberty views, and the block's
 own LEF, Liberty at SS, TT and FF and hierarchical netlist with their check
 (`doc/handoff.rst`); the scan chain description and the memory BIST
 procedure with its fault runs; equivalence of the final netlist of every
@@ -65,7 +66,6 @@ netlists; flat timing and clock measurements across the levels.
 
 Open:
 
-- The top's whole sign-off run of `c3a8729` (see `runs/top_signoff.rst`).
 - Eight SRAM clock taps lie outside the plan's 30 to 40 ps lead (28.4 and
   40.1 ps). The routed ECO change in `runs/sram_leads_eco.patch` brings all
   50 inside with hold and setup met at the SRAM inputs, on copies of both
@@ -74,6 +74,8 @@ Open:
 - Scan capture (`scan_en` 0 with `test_mode` 1) is not a timed mode, so a
   capture pattern's timing is not signed off (review R24).
 - `make ci` took 60 minutes in its last clean run, twice the 30 aimed at.
+- No release is made yet: the `--release` runs, the release notes and a
+  `make signoff` from a clean checkout of a release commit are still to come.
 
 ## Building and testing
 
