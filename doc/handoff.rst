@@ -375,15 +375,15 @@ counts with the power of its own whole run.
      - 17.9
    * - ``kimberley_mic`` own cells
      - 1
-     - 28.1
-     - 28.1
+     - 28.5
+     - 28.5
    * - block
      -
      -
-     - 506.9
+     - 507.3
 
 The block draws 805 mA from each rail at 0.63 V, and the ASIC's two copies
-1,013.8 mW. Glitch power is left out, because the activity comes from a run
+1,014.6 mW. Glitch power is left out, because the activity comes from a run
 without cell delays.
 
 Static IR drop and supply pins
@@ -422,10 +422,8 @@ lie on this block's M9 straps of that rail, on a grid no coarser than
      - 2.31
      - 3.0
 
-The top's figures come from a sign-off IR run on the top of ``e5e1b26``'s
-scripts (the DEF of this note's layout, checksum for checksum), the
-partitions' from their whole runs, and the sums from ``make ir-sum``
-(worst at ``u_sector2``). Each rail has 100 or 101 straps on M9, 2 um wide
+The figures come from the whole sign-off runs of each level on the final
+build, and the sums from ``make ir-sum`` on them (worst at ``u_sector2``). Each rail has 100 or 101 straps on M9, 2 um wide
 on a 6 um pitch, from y = 1.071 to 351.549 um (left edges under
 `Orientations`_).
 
@@ -470,12 +468,9 @@ Sources
    * - mean arrivals
      - the flat measurements and the top's final flow report
      - the same
-   * - top IR drop
-     - sign-off IR run (``--only ir``) on a top of the same DEF
+   * - power, top IR drop
+     - the top's whole sign-off run of ``c3a8729``
      - the same
-   * - power of the top's own cells
-     - the top's whole sign-off run of the earlier top
-     - top ``5c0c2fe``
    * - partition IR drop and power
      - the partitions' whole sign-off runs (Sector timing closure and the
        frozen outlines, Whole sign-off runs)
