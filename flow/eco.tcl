@@ -19,11 +19,32 @@ proc worst_slack {side} {
   return $slack
 }
 
+# every drive of the macro tap buffers, in their threshold
+# The tree's five sizes leave steps of up to 17 ps at an SRAM's clock pin, wider than the window.
+set tap_cells {}
+foreach cell $macro_clock_buffers {
+  if {![regexp {^(.*?)x\d+f?(_ASAP7_75t_\w+)$} $cell -> function threshold]} {
+    continue
+  }
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      if {[regexp "^${function}x\\d+f?${threshold}\$" [$other getName]]} {
+        lappend tap_cells [$other getName]
+      }
+    }
+  }
+}
+set tap_cells [lsort -unique $tap_cells]
+puts "eco: tap buffers $tap_cells"
+
 # macro taps that routing moved out of their window or that miss hold
 # The buffers of each such tap are sized anew, each choice timed on the routed wires, and the one
-# nearest the middle of the window kept among those that meet hold at the macro's inputs.
+# nearest the middle of the window kept among those that meet hold at the macro's inputs. A tap
+# within 1 ps of either edge is sized anew too, because the flat measurement through the top's
+# tree reads a lead up to 0.8 ps away from this level's own.
 lassign $macro_early early_low early_high
 set early_aim [expr {($early_low + $early_high) / 2.0}]
+set early_guard 1.0
 set block [ord::get_db_block]
 set retapped {}
 dict for {macro cone} $cones {
@@ -31,7 +52,7 @@ dict for {macro cone} $cones {
   lassign [macro_tap $macro $flops] own mean
   set early [expr {$mean - $own}]
   set hold [macro_hold $macro]
-  if {$early >= $early_low && $early <= $early_high && $hold >= 0} {
+  if {$early >= $early_low + $early_guard && $early <= $early_high - $early_guard && $hold >= 0} {
     continue
   }
   set near [[[[$block findInst $macro] findITerm $macro_clock_pin] getNet] getFirstOutput]
@@ -44,7 +65,7 @@ dict for {macro cone} $cones {
   foreach buffer $buffers {
     set longer {}
     foreach choice $choices {
-      foreach cell $macro_clock_buffers {
+      foreach cell $tap_cells {
         lappend longer [concat $choice [list $cell]]
       }
     }

@@ -9,11 +9,9 @@ ECO. A change that lets it choose from every LVT drive of the tap buffer and
 also size a tap that lies within 1 ps of either edge of the window was run
 on a copy of both partitions: every SRAM of the block then leads its input
 flops by 33.3 to 37.8 ps, and hold and setup at the SRAM inputs stay met at
-SS and FF. The change is kept as ``runs/sram_leads_eco.patch`` against
-``flow/eco.tcl``. It is not in the layouts that the whole sign-off runs of
-this commit judge, because it changes both partitions, whose whole runs
-take longer than the time left for them; the eight leads stay listed as a
-miss until it is applied and those runs are repeated.
+SS and FF. The change was first kept as a patch against ``flow/eco.tcl``
+and is now part of that script, from the commit that follows the whole
+sign-off runs of ``36e6ea4`` and ``c3a8729``.
 
 The runs below took the main build's routed partitions (``11_route``, the
 layouts of Sector timing closure) and ran the ECO and final stages on a copy,
