@@ -138,17 +138,26 @@ include tb/sim.mk
 # at a time, then the project's own measurements, the netlist simulations of the final layouts (scan
 # shift against the committed chain description and BIST with planted faults) and the hand-off views' check
 # The top's levels check reads each partition's run from build/signoff/NAME, the command's own folder.
-.PHONY: signoff
+# The sector's logic check reads the flat RTL in one process of over 31 GB, so its run takes four jobs
+# to leave memory for it on a 47 GB machine.
+SIGNOFF_FLAGS =
+SIGNOFF_JOBS_mic_extrap = 6
+SIGNOFF_JOBS_mic_sector = 4
+SIGNOFF_JOBS_kimberley_mic = 10
+.PHONY: signoff release
 signoff:
 	$(MAKE) synth
 	$(MAKE) -j2 $(PARTITIONS:%=%-gds) $(PARTITIONS:%=%-abstract)
 	$(MAKE) kimberley_mic-gds
 	status=0; \
-	for level in $(PARTITIONS) kimberley_mic; do \
-	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
-	done; \
+	$(foreach level,$(PARTITIONS) kimberley_mic,\
+	  $(SIGNOFF) run signoff/$(level).toml -j $(SIGNOFF_JOBS_$(level)) $(SIGNOFF_FLAGS) || status=1;) \
 	$(MAKE) -k equiv measure scan-sim xprop-sim scan-description-check mbist-fault handoff-check || status=1; \
 	exit $$status
+
+# release: the same, with the release bars (an open item fails) and each run's figures in runs/signoff.csv
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS='--release --record'
 
 include flow/handoff.mk
 
