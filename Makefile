@@ -155,9 +155,10 @@ signoff:
 	$(MAKE) -k equiv measure scan-sim xprop-sim scan-description-check mbist-fault handoff-check || status=1; \
 	exit $$status
 
-# release: the same, with the release bars (an open item fails) and each run's figures in runs/signoff.csv
+# release: the same, with the release bars, under which an open item fails and each level's main figures
+# must lie within 2% of runs/signoff.csv (written by make signoff SIGNOFF_FLAGS=--record, in a run of its own)
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS='--release --record'
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 include flow/handoff.mk
 
