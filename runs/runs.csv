@@ -66,3 +66,9 @@ kimberley_mic,global route,-8.4,-22.9,6.0,1,,5989.2,42842,e5e1b26
 kimberley_mic,detailed route,-2.5,-8.7,6.4,,0,5989.2,42842,e5e1b26
 kimberley_mic,eco,10.0,0.0,6.4,,0,5978.1,42726,e5e1b26
 kimberley_mic,final,7.2,0.0,6.4,,0,5978.1,42726,e5e1b26
+mic_sector,eco,1.5,0.0,3.4,,0,11349.2,68128,b93cc2e
+mic_sector,final,1.5,0.0,3.4,,0,11349.2,68128,b93cc2e
+mic_extrap,eco,32.4,0.0,6.1,,0,1848.9,10725,b93cc2e
+mic_extrap,final,32.4,0.0,6.1,,0,1848.9,10725,b93cc2e
+kimberley_mic,eco,4.5,0.0,6.2,,0,5934.6,41639,b93cc2e
+kimberley_mic,final,4.5,0.0,3.0,,0,5934.6,41639,b93cc2e

@@ -218,3 +218,18 @@ Not checked
   clock buffers and adds no cell.
 - The leads at TT and FF, which the measurement prints and does not judge
   (14.6 to 26.8 ps at FF in the sector, flow).
+
+In the release build
+--------------------
+
+The change is in ``flow/eco.tcl`` from ``1fd4b00`` on, and the release build
+(Release runs) made both partitions with it from an empty folder. Their
+layouts up to detailed routing are byte-identical to the main build's, and
+the ECO chose the same tap buffers as on the copies above: the flat leads at
+SS of ``make measure`` on the release build equal the table's figures after
+(33.3 to 37.8 ps in the sectors, 35.1 and 35.3 ps in the extrapolation
+partition), and no SRAM lies outside 30 to 40 ps. Both partitions passed
+their whole sign-off under the release bars, the sector with hold +1.3 ps
+and the extrapolation partition with +4.1 ps. The top was placed and routed
+anew on the partitions' new views. Of the items above, equivalence, GDS,
+DRC and LVS of the new layouts ran inside those whole runs.
