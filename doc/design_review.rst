@@ -259,11 +259,13 @@ come. The runs and the commits they were made on are listed under
        only the tree's five tap sizes, whose steps are wider than the
        window.
      - low
-     - Every LVT drive of the tap buffer and a 1 ps guard at the window's
-       edges (``runs/sram_leads_eco.patch``), not yet applied.
-     - runs on copies of both partitions (SRAM clock leads): every SRAM at
-       33.3 to 37.8 ps, hold and setup at the SRAM inputs met
-     - open
+     - The routed ECO tries every LVT drive of the tap buffer, and sizes
+       anew a tap within 1 ps of either edge of the window.
+     - ``make measure`` on the release build (Release runs): every SRAM at
+       33.3 to 37.8 ps flat at SS; both partitions' whole runs under the
+       release bars passed, hold +1.3 ps (sector) and +4.1 ps
+       (extrapolation)
+     - closed
    * - R23
      - The block's Liberty cannot carry the reset pins' bound, a
        ``set_max_delay`` that ignores clock latency, so the views give a
@@ -284,6 +286,20 @@ come. The runs and the commits they were made on are listed under
      - None yet; the chain description and the test hand-off record state
        it.
      - no run covers it
+     - open
+   * - R25
+     - The port budgets are referred to the register nearest the mean clock
+       arrival. The top's flow and sign-off take the mean of the top's own
+       registers (460.9 ps at SS), and the block seen flat takes all of
+       them, the partitions' included, whose arrivals lie lower. On the
+       release build the flat reference is clocked earlier, and
+       ``scan_in[12]`` misses flat hold at SS by 0.5 ps, where the top's
+       sign-off reads +19.0 ps on the same path.
+     - low
+     - The top's routed ECO must keep the input ports' hold margin against
+       the block's mean as well as its own. Not yet made.
+     - ``make measure`` on the release build (Release runs): flat hold at SS
+       -0.5 ps, at FF +3.4 ps
      - open
 
 Runs behind the status

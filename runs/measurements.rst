@@ -44,11 +44,77 @@ are written from its database with wires estimated from placement. Clocks
 stay ideal until every level has its tree, and the clock report then fails,
 since no arrival can be measured.
 
-Final layouts
+Release build
 -------------
 
+``make measure`` ran on the release build (Release runs), made from an empty
+folder by ``make release`` in a clean checkout of ``b93cc2e``, whose layout
+scripts equal those of ``2f8a906``. It took 6.2 minutes on four threads and
+passed every item except flat hold at SS, by 0.5 ps on one path, and the
+summed IR drop, which read the top's sign-off IR report before that run had
+written it and ran again at the end of ``make release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - TT
+     - FF
+     - limit
+   * - insertion, block pin to the latest flop or SRAM
+     - 479.5 ps
+     - 355.1 ps
+     - 295.4 ps
+     - 640 ps
+   * - skew, every flop and SRAM
+     - 83.7 ps
+     - 53.1 ps
+     - 50.7 ps
+     - 120 ps
+   * - port registers from their level's mean, worst
+     - 13.4 ps
+     - 
+     - 
+     - 30 ps
+   * - flat setup, function and BIST (shift)
+     - +1.5 ps (+209.8 ps)
+     - 
+     - 
+     - 0
+   * - flat hold, every mode
+     - -0.5 ps (miss)
+     - 
+     - +3.4 ps
+     - 0
+   * - across a partition boundary, setup and hold
+     - +4.6 ps, +64.2 ps
+     - 
+     - hold +15.0 ps
+     - 0
+   * - SRAM leads over their input flops
+     - 33.3 to 37.8 ps, none outside
+     - 
+     - 
+     - 30 to 40 ps
+
+The hold miss is the top's own path from ``scan_in[12]`` into
+``g_quadrant[0].u_stream.str_data[412]``, in every mode. The top's sign-off
+reads +19.0 ps on it, because there the port budget is referred to a
+register near the mean of the top's own registers, and flat to one near
+the mean of all registers, which the partitions' earlier arrivals pull
+down (Release runs, review R25). The cell report gives SLVT at 11.0% of
+the sector's cells, 0.8% of the extrapolation partition's, 6.5% of the
+top's and 10.1% of the block's 324,897 cells, with rows and channels as in
+the previous build. Setup across a partition boundary fell from +40.0 to
++4.6 ps at SS with the top placed anew, and stays inside the partitions'
+own worst.
+
+Previous final build
+--------------------
+
 ``make flat-timing clock-report cell-report`` ran on the layouts that the
-whole sign-off runs of this session judge: the partitions from the scripts
+whole sign-off runs of ``36e6ea4`` and ``c3a8729`` judge: the partitions from the scripts
 of ``36e6ea4`` (DEF checksums equal to those of ``26863ef``'s build) and the
 top from the scripts of ``c3a8729``, built in a clean folder at four
 threads. It took 5.6 minutes and passed every item except the SRAM leads.
