@@ -296,10 +296,12 @@ come. The runs and the commits they were made on are listed under
        ``scan_in[12]`` misses flat hold at SS by 0.5 ps, where the top's
        sign-off reads +19.0 ps on the same path.
      - low
-     - The top's routed ECO must keep the input ports' hold margin against
-       the block's mean as well as its own. Not yet made.
+     - The top's routed ECO pads every input port whose hold is under the
+       margin plus the distance from the top's mean to the block's
+       (``runs/flat_hold_eco.patch``, not yet applied).
      - ``make measure`` on the release build (Release runs): flat hold at SS
-       -0.5 ps, at FF +3.4 ps
+       -0.5 ps, at FF +3.4 ps; on a copy with the change (Flat hold at the
+       top's input ports): +15.2 ps at SS, one buffer added
      - open
 
 Runs behind the status
