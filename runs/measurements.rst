@@ -52,7 +52,8 @@ folder by ``make release`` in a clean checkout of ``b93cc2e``, whose layout
 scripts equal those of ``2f8a906``. It took 6.2 minutes on four threads and
 passed every item except flat hold at SS, by 0.5 ps on one path, and the
 summed IR drop, which read the top's sign-off IR report before that run had
-written it and ran again at the end of ``make release``.
+written it. At the end of ``make release`` it ran again and passed, at most
+2.306% for a partition copy and rail (``u_sector2``, ``VSS``).
 
 .. list-table::
    :header-rows: 1
