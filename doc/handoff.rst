@@ -10,18 +10,19 @@ metal layer.
 
 The views below are written by ``make handoff`` from the routed layouts and
 compared with them by ``make handoff-check``. Every figure in this note comes
-from the layouts of the final build: the top of ``e5e1b26``'s scripts
-(unchanged in ``c3a8729``) and the partitions of ``36e6ea4``'s, whose
-layouts are those of ``11ee363``. The views and the check ran with the
-hand-off scripts of ``c3a8729``. What stays open is listed at the end.
+from the release build (Release runs), which ``make release`` made from an
+empty folder in a clean checkout of ``b93cc2e`` and judged from
+``2f8a906``. ``make handoff handoff-check`` ran on that build from the same
+checkout. What stays open is listed at the end.
 
 Views
 -----
 
 ``make handoff`` synthesizes a clean checkout, builds every level to GDS and
 the partitions' views, and gathers the views into ``build/handoff/LEVEL``.
-With the layouts in place it takes 30 s, most of it in the three sessions
-that write the block's LEF and Liberty (10 s and 1.2 GB each, four threads).
+With the layouts in place it takes under three minutes together with the
+check, most of it in the sessions that write and time the block's views
+(four threads, about 1.2 GB each).
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +67,7 @@ The constraints set their port delays with ``at_mean_arrival`` from the
 sign-off command's ``sdc.tcl``. A chip flow without that file must replace
 those lines by delays against the mean arrivals under `Clock`_. The
 Liberty's ``area`` is the sum of the instances' areas, macros and
-partitions included (121,918 um2), not the outline, which the LEF gives.
+partitions included (121,979 um2), not the outline, which the LEF gives.
 The Liberty carries no power data.
 
 Pins
@@ -247,22 +248,22 @@ direction, use, layer and rectangle, and its size the die.
      - clock to output, early
    * - SS
      - 7,344
-     - +0.007
-     - -0.005
-     - +1.329
-     - -0.633
+     - +0.006
+     - +0.005
+     - +1.332
+     - -0.587
    * - TT
      - 7,344
-     - -0.007
+     - +0.006
      - +0.005
-     - +0.806
-     - -0.477
+     - +0.783
+     - -0.467
    * - FF
      - 7,344
-     - -0.006
+     - +0.006
      - -0.005
-     - +0.637
-     - -0.326
+     - +0.626
+     - -0.348
 
 The 2,076 pins of the LEF equal the DEF's, and the check ended with
 ``handoff: 0 failed``. The TT view held against the SS timing fails on
@@ -277,8 +278,8 @@ Clock
 
 The chip's clock at the block pin reaches the registers and macros of every
 level through the top's trunk and the partitions' trees. The figures are
-from the flat measurements of the assembled block (Flat measurements, Final
-layouts).
+from the flat measurements of the assembled block (Flat measurements, Release
+build).
 
 .. list-table:: ``core_clk`` from the block pin (ps)
    :header-rows: 1
@@ -289,23 +290,23 @@ layouts).
      - mean arrival at the top's registers
      - clock tree path in the view, min and max
    * - SS
-     - 478.5
-     - 81.6
-     - 461.5
-     - 366.2, 462.5
+     - 479.5
+     - 83.7
+     - 460.9
+     - 364.6, 465.1
    * - TT
-     - 354.3
-     - 53.3
-     - 340.9
-     - 281.7, 345.7
+     - 355.1
+     - 53.1
+     - 339.5
+     - 282.6, 347.4
    * - FF
-     - 293.2
-     - 50.5
-     - 273.5
-     - 229.3, 289.5
+     - 295.4
+     - 50.7
+     - 271.4
+     - 230.9, 291.4
 
 The specification's limits are 640 ps of insertion and 120 ps of skew. The
-mean arrival of ``ring_clk`` at the top's registers is 373.3 ps at SS in the
+mean arrival of ``ring_clk`` at the top's registers is 348.5 ps at SS in the
 flow's final report. The view's figures are at zero input slew.
 
 Port budgets
@@ -375,15 +376,15 @@ counts with the power of its own whole run.
      - 17.9
    * - ``kimberley_mic`` own cells
      - 1
-     - 28.5
-     - 28.5
+     - 28.4
+     - 28.4
    * - block
      -
      -
-     - 507.3
+     - 507.2
 
 The block draws 805 mA from each rail at 0.63 V, and the ASIC's two copies
-1,014.6 mW. Glitch power is left out, because the activity comes from a run
+1,014.4 mW. Glitch power is left out, because the activity comes from a run
 without cell delays.
 
 Static IR drop and supply pins
@@ -422,8 +423,8 @@ lie on this block's M9 straps of that rail, on a grid no coarser than
      - 2.31
      - 3.0
 
-The figures come from the whole sign-off runs of each level on the final
-build, and the sums from ``make ir-sum`` on them (worst at ``u_sector2``). Each rail has 100 or 101 straps on M9, 2 um wide
+The figures come from the release runs of each level, and the sums from
+``make ir-sum`` on them (worst at ``u_sector2``). Each rail has 100 or 101 straps on M9, 2 um wide
 on a 6 um pitch, from y = 1.071 to 351.549 um (left edges under
 `Orientations`_).
 
@@ -442,11 +443,14 @@ Not analysed
 Open
 ----
 
-Every level passed its whole sign-off run on the build of this note. These
-stay open (the README's Status):
+Every level passed its whole sign-off run under the release bars on the
+build of this note. These stay open (the README's Status):
 
-- Eight SRAM clock taps lie outside the planned 30 to 40 ps lead; hold and
-  setup at those SRAMs are met.
+- The flat timing of the block misses hold at SS by 0.5 ps from
+  ``scan_in[12]``, where it refers the port budget to a register near the
+  mean of every level's registers. Under `Port budgets`_, which count from
+  the top's mean, the same path has 19.0 ps. The views carry the arc as the
+  layout has it, so a chip timing them sees the path's true hold.
 - Scan capture is not a timed mode.
 
 Sources
@@ -457,21 +461,13 @@ Sources
 
    * - figures
      - run
-     - layouts
-   * - views, check, sizes and times, pin map
-     - ``make handoff handoff-check handoff-cases handoff-pins`` on the final
-       build
-     - top ``e5e1b26``, partitions ``36e6ea4``
-   * - clock insertion and skew
-     - ``make measure`` (Flat measurements, Final layouts)
-     - the same
-   * - mean arrivals
-     - the flat measurements and the top's final flow report
-     - the same
-   * - power, top IR drop
-     - the top's whole sign-off run of ``c3a8729``
-     - the same
-   * - partition IR drop and power
-     - the partitions' whole sign-off runs (Sector timing closure and the
-       frozen outlines, Whole sign-off runs)
-     - partitions ``11ee363``
+   * - views, check, sizes and times
+     - ``make handoff handoff-check`` on the release build
+   * - pin map
+     - ``make handoff-pins`` on the release build, which wrote the committed
+       table again unchanged
+   * - clock insertion, skew and mean arrivals
+     - ``make measure`` on the release build (Flat measurements, Release
+       build)
+   * - power and IR drop of every level
+     - the release runs of every level (Release runs)
