@@ -1,0 +1,88 @@
+Kimberley-MIC release notes
+===========================
+
+Release 1.0 candidate
+---------------------
+
+The candidate for release 1.0 is the build that ``make release`` made from
+an empty folder in a clean checkout of ``b93cc2e`` and judged from
+``2f8a906``, whose only change is the release target (Release runs). It is
+not released, because the flat timing of the whole block misses hold at SS
+by 0.5 ps on one input port (review R25). That miss stands in
+``signoff/pending`` as ``measure/flat_hold/ss``, and no fix has been tried
+on a layout, so the requirements do not let it stand in a release.
+
+Every level ended SIGNOFF PASS in its whole sign-off run under the release
+bars. Of the project's own checks, only the flat hold above still fails.
+The scan chain descriptions in ``doc/scan`` were written again from the
+candidate's layouts, since the top's chains follow its new placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold
+     - static IR drop
+     - power
+   * - ``mic_sector``
+     - +12.9 ps
+     - +1.3 ps
+     - 0.85%
+     - 115.2 mW
+   * - ``mic_extrap``
+     - +37.1 ps
+     - +4.1 ps
+     - 0.51%
+     - 17.9 mW
+   * - ``kimberley_mic``
+     - +4.0 ps
+     - +6.0 ps
+     - 1.45%
+     - 507.2 mW (block)
+
+What the candidate contains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL of every level, frozen at ``5f7923f``, with its reference model and
+  a testbench of eleven runs.
+- Constraints for the function, BIST and shift modes of every level.
+- The layout flow of every level from synthesis to the merged GDS, with the
+  routed ECO, and the sign-off configurations.
+- The hand-off views that ``make handoff`` gathers: GDS, SPEF of every corner
+  and SDC of every mode for every level, the partitions' LEF, Liberty and
+  final netlists, and the block's own LEF, Liberty at SS, TT and FF and
+  hierarchical netlist.
+- The integration note (Kimberley-MIC integration), the scan chain
+  descriptions in ``doc/scan`` and the memory BIST procedure in the interface
+  specification (Memory BIST).
+
+Changes since the previous signed-off build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed ECO of both partitions chooses the SRAM clock tap buffers from
+every LVT drive, and sizes anew a tap within 1 ps of either edge of the 30
+to 40 ps lead window. Every SRAM now leads its input flops by 33.3 to
+37.8 ps at SS, flat (review R22). The partitions' timing views changed with
+it, so the top was placed and routed anew from its floorplan. Its setup
+margin across the partition boundaries fell from +40.0 to +4.6 ps at SS.
+
+``make signoff`` takes the sign-off command's jobs per level, four for the
+sector, whose logic check holds over 31 GB. ``make release`` runs it with
+the release bars, under which every level's main figures must also lie
+within 2% of ``runs/signoff.csv``.
+
+Open
+~~~~
+
+- Flat hold at SS is -0.5 ps from ``scan_in[12]`` into a stream register
+  (review R25). The top's sign-off reads +19.0 ps on the same path, against
+  a different reference register.
+- Scan capture (``scan_en`` low with ``test_mode`` high) is not a timed mode,
+  and the switching of ``scan_en`` is not timed, so a capture pattern's
+  timing is not signed off (review R24).
+- Not analysed: crosstalk, electromigration, dynamic IR drop, and the SRAM
+  macros beyond their one typical view, so figures that rest on them are
+  estimates (Kimberley-MIC integration, Not analysed).
+- A clean ``make ci`` took 81 minutes with a whole sign-off run sharing the
+  machine, against the 30 aimed at.
