@@ -141,9 +141,11 @@ and ``make measure`` on the result.
 Unchecked
 ---------
 
-Applying the patch reruns the partitions' ECO stage. The new code runs only
-at the top, so their databases are expected to come out byte-identical, but
-that was not run.
+Applying the patch reruns the partitions' ECO stage, since ``flow/eco.tcl``
+is one of its inputs. With the patch applied to ``69e2c33``, the ECO stages
+of both partitions ran again on copies of the release build's layouts
+(2.6 minutes) and wrote databases byte-identical to the release build's, so
+their final stages, views and GDS did not run again.
 
 The top's final hold at FF, 3.0 ps at
 ``g_quadrant[2].u_stream.cal_word[26]$_DFF_P_/D``, is under the hold margin of 5 ps before and after this
