@@ -298,7 +298,7 @@ come. The runs and the commits they were made on are listed under
      - low
      - The top's routed ECO pads every input port whose hold is under the
        margin plus the distance from the top's mean to the block's
-       (``runs/flat_hold_eco.patch``, not yet applied).
+       (``flow/eco.tcl``, port hold floors).
      - ``make measure`` on the release build (Release runs): flat hold at SS
        -0.5 ps, at FF +3.4 ps; on a copy with the change (Flat hold at the
        top's input ports): +15.2 ps at SS, one buffer added

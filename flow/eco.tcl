@@ -160,18 +160,167 @@ foreach inst [$block getInsts] {
   }
 }
 
+# registers of a partition's clock, from its own flow report
+proc partition_registers {block clock} {
+  set file $::build/$block/place/13_final.rpt
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {![regexp "clock tree: $clock (\\d+) registers" $text -> count]} {
+    error "port hold: no register count of $clock in $file"
+  }
+  return $count
+}
+
+# distance from the top's mean clock arrival to the flat mean of every level, at one scene
+# A partition's registers are taken midway between its view's earliest and latest sink. The
+# earliest sink is an SRAM tap, so the flat mean comes out early and the distance errs large.
+proc flat_mean_offset {clock scene} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [clock_arrival $pin $scene]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set count [llength $arrivals]
+  set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+  set total [expr {$top_mean * $count}]
+  set view_corner $::corner
+  set ::corner [string toupper $scene]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set block [[$inst getMaster] getName]
+    if {$block ni $::blocks} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/$clock]
+    lassign [view_tree_paths $block $clock [get_property $pin slew_max]] inside_min inside_max
+    set registers [partition_registers $block $clock]
+    set total [expr {$total + $registers * ([clock_arrival $pin $scene] + ($inside_min + $inside_max) / 2.0)}]
+    incr count $registers
+  }
+  set ::corner $view_corner
+  set flat_mean [expr {$total / $count}]
+  puts [format "port hold: %s at %s, top mean %.1f ps, flat mean %.1f ps, offset %.1f ps" \
+    $clock [string toupper $scene] $top_mean $flat_mean [expr {$top_mean - $flat_mean}]]
+  return [expr {$top_mean - $flat_mean}]
+}
+
+# hold floor of the input ports for each clock and scene
+proc port_hold_floors {margin} {
+  set floors {}
+  foreach clock {core_clk ring_clk} {
+    foreach scene [string tolower $::timing_corners] {
+      dict set floors $clock $scene [expr {$margin + max(0.0, [flat_mean_offset $clock $scene])}]
+    }
+  }
+  return $floors
+}
+
+# slack of the path from a port to a pin in one scene
+proc port_slack {port pin scene side} {
+  set ends [find_timing_paths -from $port -to $pin -path_delay $side -scenes $scene]
+  if {![llength $ends]} {
+    error "port hold: no $side path from [get_full_name $port] to [get_full_name $pin] in $scene"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# ends of input port paths that miss their hold floor in some scene
+proc ports_under_floor {floors} {
+  set highest [tcl::mathfunc::max {*}[concat {*}[lmap {clock scenes} $floors {dict values $scenes}]]]
+  set short {}
+  foreach end [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $highest] {
+    set port [get_property $end startpoint]
+    set pin [get_property $end endpoint]
+    set clock [get_name [get_property $end endpoint_clock]]
+    if {![get_property $port is_port] || ![dict exists $floors $clock]} {
+      continue
+    }
+    dict for {scene floor} [dict get $floors $clock] {
+      if {[port_slack $port $pin $scene min] < $floor} {
+        lappend short [list $port $pin $clock]
+        break
+      }
+    }
+  }
+  return $short
+}
+
+# hold buffers in front of port path ends under their floor, while setup at SS keeps its margin
+proc pad_port_holds {floors cell setup_margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  foreach item [ports_under_floor $floors] {
+    lassign $item port pin clock
+    set name [get_full_name $port]
+    set buffers {}
+    while {[llength $buffers] < 4} {
+      set holds [dict map {scene floor} [dict get $floors $clock] {port_slack $port $pin $scene min}]
+      set short 0
+      dict for {scene floor} [dict get $floors $clock] {
+        if {[dict get $holds $scene] < $floor} {
+          set short 1
+        }
+      }
+      if {!$short} {
+        break
+      }
+      set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+      lassign [$iterm getAvgXY] found x y
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name hold -net_name hold]
+      set setup [port_slack $port $pin ss max]
+      if {$setup < $setup_margin} {
+        # an empty argument would take every buffer out, the clock tree's too
+        set undo [get_cells [get_full_name $buffer]]
+        if {[llength $undo] != 1} {
+          error "port hold: buffer [get_full_name $buffer] not found to take out"
+        }
+        remove_buffers $undo
+        break
+      }
+      lappend buffers [get_full_name $buffer]
+    }
+    set holds [dict map {scene floor} [dict get $floors $clock] {port_slack $port $pin $scene min}]
+    set short {}
+    dict for {scene floor} [dict get $floors $clock] {
+      if {[dict get $holds $scene] < $floor} {
+        lappend short [format "%.1f ps at %s" $floor [string toupper $scene]]
+      }
+    }
+    puts [format "port hold: %s to %s, %d buffers, hold %s, setup %.1f ps at SS%s" $name [get_full_name $pin] \
+      [llength $buffers] [join [lmap {scene hold} $holds {format "%.1f ps at %s" $hold [string toupper $scene]}] ", "] \
+      [port_slack $port $pin ss max] [expr {[llength $short] ? ", still under its floor of [join $short { and }]" : ""}]]
+    incr added [llength $buffers]
+  }
+  return $added
+}
+
 # hold padding on the top's input ports, sized against their setup at SS
+# Flat, the port budgets count from the register nearest the mean of every level's registers,
+# which lies earlier than the top's own mean at SS. Ports whose hold here is under the margin
+# plus that distance get hold buffers, so that they keep the margin flat as well.
 set port_trims {}
+set port_floors {}
+set short_ports {}
+set port_hold_cell BUFx2_ASAP7_75t_R
 if {[llength $blocks]} {
   source [file join [file dirname [info script]] top_clock.tcl]
+  set port_floors [port_hold_floors $hold_margin]
   set port_trims [port_padding_trims $port_setup_margin $hold_margin]
+  set short_ports [ports_under_floor $port_floors]
 }
 
 # repair where the routed design misses, then the routes of what moved
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts "eco: routed worst setup $setup ps, hold $hold ps, [llength $retapped] macro taps sized anew, [llength $far_taps] scan buffers to move"
-if {$setup < 0 || $hold < 0 || [llength $retapped] || [llength $far_taps] || [llength $port_trims]} {
+if {$setup < 0 || $hold < 0 || [llength $retapped] || [llength $far_taps] || [llength $port_trims] || [llength $short_ports]} {
   global_route -start_incremental
   foreach inst $far_taps {
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
@@ -183,6 +332,9 @@ if {$setup < 0 || $hold < 0 || [llength $retapped] || [llength $far_taps] || [ll
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts "eco: worst setup $setup ps, hold $hold ps without [llength $port_trims] hold buffers on input ports"
+  }
+  if {[llength $port_floors]} {
+    puts "eco: [pad_port_holds $port_floors $port_hold_cell $port_setup_margin] hold buffers on input ports under their floor"
   }
   if {$setup < 0} {
     repair_timing -setup

@@ -6,9 +6,10 @@ by 0.5 ps, on the scan input ``scan_in[12]`` into a top flop. The top's own
 timing, with the partitions as views, gives the same path 16 to 19 ps of hold.
 A change to the top's routed ECO pads such ports against the flat reference
 as well. On a copy of the release build it brought every item of the flat
-timing to a pass. It is kept as ``runs/flat_hold_eco.patch`` against ``flow/eco.tcl``
-and is not applied, because the top's whole sign-off run on the new layout
-takes two and a half hours and was not made (review R25).
+timing to a pass. The change was first kept as a patch against ``flow/eco.tcl``
+while the top's whole sign-off run on the new layout was outstanding; it now
+stands in ``flow/eco.tcl`` (review R25). The runs below were made with the
+patch; the build with the change applied is recorded in Release runs.
 
 Cause
 -----
