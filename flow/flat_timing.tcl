@@ -77,4 +77,34 @@ foreach delay [expr {$corner eq "SS" ? {max min} : {min}}] {
       [format "worst across a partition boundary %.1f ps against %.1f ps" [lindex $crossing 0] $bound]
   }
 }
+# The switch of scan_en in the capture mode: the lead that a change of scan_en needs before the next
+# clock edge at the block's pin, to reach every SE pin and scan output, one clock at a time. With an
+# input delay of 0 on the clock's edge, a path's slack is one period less that lead.
+if {$mode eq "capture"} {
+  set port [get_ports scan_en]
+  if {$port eq ""} {
+    report 0 scan_en_lead/$name "no port scan_en"
+  } else {
+    unset_case_analysis $port
+    puts "\nscan_en switch: lead before the next edge at the block pin, by capturing clock (ps):"
+    set timed 0
+    foreach clock [all_clocks] {
+      set_input_delay 0 -clock $clock $port
+      set end [worst_of [find_timing_paths -from $port -to $clock -path_delay max -group_path_count 1 \
+        -endpoint_path_count 1]]
+      if {$end eq ""} {
+        puts [format "  %-10s no path" [get_name $clock]]
+        continue
+      }
+      incr timed
+      set lead [expr {[get_property $clock period] - [get_property $end slack]}]
+      puts [format "  %-10s %8.1f  at %s" [get_name $clock] $lead [get_full_name [get_property $end endpoint]]]
+      report [expr {$lead <= $limit(scan_en_lead)}] scan_en_lead/$name/[get_name $clock] \
+        [format "%.1f ps at %s against %.1f ps" $lead [get_full_name [get_property $end endpoint]] $limit(scan_en_lead)]
+    }
+    if {!$timed} {
+      report 0 scan_en_lead/$name "no timed path from scan_en"
+    }
+  }
+}
 finish

@@ -6,6 +6,8 @@ MEASURE_THREADS ?= 4
 MEASURE_TIMEOUT ?= 3600
 MEASURE_TOP := kimberley_mic
 MEASURE_MODES := func bist shift
+# flat timing also reads scan capture, a mode of the project's own beside the sign-off command's
+MEASURE_TIMING_MODES := $(MEASURE_MODES) capture
 MEASURE_TIMING_CORNERS := ss ff
 MEASURE_CLOCK_CORNERS := ss tt ff
 MEASURE_INSTANCES_mic_sector := u_sector0 u_sector1 u_sector2 u_sector3
@@ -68,8 +70,9 @@ $(MEASURE_BUILD)/$(1)/$(2)_$(3).log: $(measure_netlists) $(call measure_spefs,$(
 	@start=$$$$(date +%s); $$(call measure_env,$(2),$(3)) $(measure_run) flow/$(1).tcl > $$@ 2>&1; \
 	  status=$$$$?; echo "run: $$$$(( $$$$(date +%s) - start )) s, exit $$$$status" >> $$@
 endef
+$(foreach mode,$(MEASURE_TIMING_MODES),\
+  $(foreach corner,$(MEASURE_TIMING_CORNERS),$(eval $(call measure_flat,flat_timing,$(mode),$(corner)))))
 $(foreach mode,$(MEASURE_MODES),\
-  $(foreach corner,$(MEASURE_TIMING_CORNERS),$(eval $(call measure_flat,flat_timing,$(mode),$(corner))))\
   $(foreach corner,$(MEASURE_CLOCK_CORNERS),$(eval $(call measure_flat,clock_report,$(mode),$(corner)))))
 
 $(MEASURE_BUILD)/cell_report/cells.log: $(foreach level,$(FLOW_LEVELS),$(abspath $(MEASURE_DEF_$(level)))) flow/cell_report.tcl \
@@ -89,7 +92,7 @@ measure_judge = status=0; for log in $(1); do \
 	  grep -q '^measure: [0-9]* failed' $$log || echo "$$log: ended without its summary"; \
 	done; exit $$status
 
-measure_timing_logs := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_TIMING_CORNERS),$(MEASURE_BUILD)/flat_timing/$(mode)_$(corner).log))
+measure_timing_logs := $(foreach mode,$(MEASURE_TIMING_MODES),$(foreach corner,$(MEASURE_TIMING_CORNERS),$(MEASURE_BUILD)/flat_timing/$(mode)_$(corner).log))
 measure_clock_logs := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CLOCK_CORNERS),$(MEASURE_BUILD)/clock_report/$(mode)_$(corner).log))
 
 .PHONY: flat-timing clock-report cell-report measure measure-cases

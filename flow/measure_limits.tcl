@@ -1,6 +1,10 @@
 # flat timing (ps)
 set limit(setup_slack) 0.0
 set limit(hold_slack) 0.0
+# A change of scan_en comes within the scan ports' budget of 1.8 ns after the start of a 4 ns tester
+# cycle that has no clock pulse: it may take up to 6.2 ns to settle before the next pulse at the
+# block's pins (ps). The pulse before that cycle lies over 4 ns before the change, so hold is not at risk.
+set limit(scan_en_lead) 6200.0
 
 # core_clk tree from the block pin, flat (ps)
 set limit(insertion) 640.0
