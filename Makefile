@@ -89,15 +89,34 @@ $(LEVELS:%=function-%): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(function_checks_$*) --out build/signoff/$*.function
 
 # the CI run: synthesis, then the function checks beside the layout flow of every level to detailed
-# routing, then the routed checks, equivalence and the netlist simulations of the last layouts, and
-# every project check on its bad cases
+# routing, then the routed timing of every level and the routed checks of the extrapolation partition,
+# equivalence and the netlist simulations of the last layouts, and every project check on its bad cases
 # Placing never starts synthesis, so synthesis runs first. The function checks and the three levels of
 # the layout flow go side by side.
 ci:
 	$(MAKE) synth
 	$(MAKE) -j6 function flow-ci kimberley_mic-route $(LEVELS:%=%-gds)
-	$(MAKE) -j3 route-ci
-	$(MAKE) equiv equiv-cases scan-sim xprop-sim sim-cases measure-cases mbist-fault-cases scan-description-cases handoff-cases
+	$(MAKE) final-slack route-ci
+	$(MAKE) equiv equiv-cases scan-sim xprop-sim sim-cases measure-cases mbist-fault-cases scan-description-cases \
+	  handoff-cases final-slack-cases
+
+# the routed timing of every level as the flow's final stage reports it (function mode, SS and FF):
+# a negative or missing worst slack fails
+.PHONY: final-slack final-slack-cases
+final-slack:
+	@status=0; for level in $(LEVELS); do \
+	  sh flow/final_slack.sh $$level $(FLOW_BUILD)/$$level/place/13_final.rpt || status=1; \
+	done; exit $$status
+
+# the check must fail on its bad case, with exactly the failures listed beside it
+final-slack-cases:
+	@out=$$(sh flow/final_slack.sh case tests/cases/final_slack_bad/13_final.rpt); status=$$?; \
+	found=$$(printf '%s\n' "$$out" | grep -o '^FAIL [^:]*' | sort); \
+	if [ $$status -ne 1 ] || [ "$$found" != "$$(sort tests/cases/final_slack_bad/expected.txt)" ]; then \
+	  echo "tests/cases/final_slack_bad: exit $$status, failures differ from the list"; \
+	  printf '%s\n' "$$out"; exit 1; \
+	fi; \
+	echo "tests/cases/final_slack_bad: fails as listed"
 
 # the routed layout of each level, judged by the sign-off command's routing, macro, grid and slack
 # checks: an unrouted net, a router violation, an illegal macro, an unconnected supply or a negative
@@ -105,11 +124,16 @@ ci:
 # The constraint checks run on every placed level in the early sign-off, and on the routed ones
 # in the whole runs of make signoff; in the CI run of 91ff85e they took 75 minutes on the sector
 # and 103 on the top. The top's routing check, which traces every net of the merged GDS (106
-# minutes in that run), is left to the whole run too.
+# minutes in that run), is left to the whole run too. In the CI run of c87da88, beside a whole
+# sign-off run of the sector, these checks took 19 minutes on the sector, 44 on the top and 3 on
+# the extrapolation partition, so CI runs them on the extrapolation partition alone and judges the
+# routed timing of the sector and the top by their final stage. Each level's routed checks run in
+# its whole sign-off run, and route-ci-LEVEL runs them alone.
 route_checks = routing,macros,grid,slack
 route_checks_kimberley_mic = macros,grid,slack
+ROUTE_CI_LEVELS = mic_extrap
 .PHONY: route-ci $(LEVELS:%=route-ci-%)
-route-ci: $(LEVELS:%=route-ci-%)
+route-ci: $(ROUTE_CI_LEVELS:%=route-ci-%)
 
 route_jobs_kimberley_mic = 6
 $(LEVELS:%=route-ci-%): route-ci-%:
