@@ -290,7 +290,10 @@ def main():
     if "core_rst_n" in top.ports:
         header.append("  resets      core_rst_n and ring_rst_n act directly, low active, while test_mode is 1")
     header += [
-        "  capture     scan_en 0 and test_mode 1 together are not among the timed modes",
+        "  capture     scan_en 0 with test_mode 1 and the same clocks, timed flat across the block by the",
+        "              project's capture mode, not by the sign-off command",
+        f"  switch      scan_en changes only in a tester cycle without a clock pulse, within "
+        f"{nanoseconds(budgets[('core', 'in', 'max')])} of its start",
         "",
         "order",
         "  Flops are listed from scan_in (position 1) to scan_out (the chain's length), with the",
