@@ -283,10 +283,17 @@ come. The runs and the commits they were made on are listed under
        ``scan_en`` is not timed, so a capture pattern's timing is not signed
        off.
      - medium
-     - None yet; the chain description and the test hand-off record state
-       it.
-     - no run covers it
-     - open
+     - The project's flat timing reads a capture mode
+       (``constraints/kimberley_mic/capture.sdc``) and measures the lead
+       that a change of ``scan_en`` needs before the next clock edge. That
+       lead is 2.83 ns at SS, more than one tester cycle leaves after the
+       scan ports' 1.8 ns, so the test protocol in the chain descriptions
+       gives ``scan_en`` a tester cycle without a clock pulse (6.2 ns).
+     - flat timing, capture mode, on the build of ``d8304de`` (Scan capture
+       timing): setup +209.8 ps at SS, hold +15.2 ps at SS and +3.4 ps at
+       FF, ``scan_en`` lead 2,828 ps against 6,200 ps; no capture pattern
+       simulated
+     - closed
    * - R25
      - The port budgets are referred to the register nearest the mean clock
        arrival. The top's flow and sign-off take the mean of the top's own

@@ -19,9 +19,13 @@ DEF of each level) can be named on the command line.
    * - ``flat-timing``
      - setup at SS and hold at SS and FF of the whole block, with the partitions
        linked as netlists and each level's parasitics read under every copy, in
-       the function, BIST and shift modes with the top's constraints, by level
-       and through the partition ports
-     - worst slack is negative, overall or across a partition boundary
+       the function, BIST and shift modes with the top's constraints and in the
+       project's scan capture mode, by level and through the partition ports;
+       in capture also the lead that a change of ``scan_en`` needs before the
+       next clock edge at the block's pins
+     - worst slack is negative, overall or across a partition boundary, or
+       the ``scan_en`` lead exceeds 6.2 ns (a tester cycle without a clock
+       pulse, Scan capture timing)
    * - ``clock-report``
      - ``core_clk`` arrival at every flop and SRAM clock pin from the block pin,
        at SS, TT and FF in every mode, the port registers of each partition on

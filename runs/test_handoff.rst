@@ -153,7 +153,8 @@ Not run
 - The fault runs on the RTL after ``26863ef``, whose netlists do not exist.
 - Capture: no pattern was captured, and the chains' clocks are checked by
   the trace and the comparison only, since the scan testbench drives both
-  clocks from one source. Capture with ``scan_en`` low and ``test_mode``
-  high is not a timed mode, and the switching of ``scan_en`` is not timed.
+  clocks from one source. Capture timing and the switch of ``scan_en`` are
+  measured by the project's flat timing only (Scan capture timing), not by
+  the sign-off command.
 - March C- finds no fault between bits of one word, and only the coupling
   fault of the SRAM model was planted.
