@@ -1,6 +1,6 @@
-# hand-off views of every level, dirty or not: GDS, SPEF per corner and SDC per mode, the partitions'
-# netlists, LEF and Liberty per corner, and the block's own LEF, Liberty per corner and hierarchical
-# netlist, written from the routed top
+# hand-off views of every level, dirty or not: GDS, SPEF per corner and SDC per mode (the top's scan
+# capture mode too), the partitions' netlists, LEF and Liberty per corner, and the block's own LEF,
+# Liberty per corner and hierarchical netlist, written from the routed top
 HANDOFF = build/handoff
 handoff_work = $(HANDOFF)/work
 handoff_block = $(HANDOFF)/kimberley_mic
@@ -17,7 +17,7 @@ handoff:
 $(LEVELS:%=handoff-%): handoff-%: %-gds $$(if $$(filter $$*,$(PARTITIONS)),$$*-abstract)
 	mkdir -p $(HANDOFF)/$*
 	cp $(FLOW_BUILD)/$*/place/$*.gds $(FLOW_BUILD)/$*/place/$*_*.spef $(HANDOFF)/$*/
-	cp $(MODES:%=constraints/$*/%.sdc) $(HANDOFF)/$*/
+	cp $(MODES:%=constraints/$*/%.sdc) $(wildcard constraints/$*/capture.sdc) $(HANDOFF)/$*/
 	if [ -n "$(filter $*,$(PARTITIONS))" ]; then \
 	  cp $(FLOW_BUILD)/$*/place/13_final.v $(HANDOFF)/$*/$*.v; \
 	  cp $(FLOW_BUILD)/$*/place/$*.lef $(FLOW_BUILD)/$*/place/$*_*.lib $(HANDOFF)/$*/; \
