@@ -306,10 +306,12 @@ come. The runs and the commits they were made on are listed under
      - The top's routed ECO pads every input port whose hold is under the
        margin plus the distance from the top's mean to the block's
        (``flow/eco.tcl``, port hold floors).
-     - ``make measure`` on the release build (Release runs): flat hold at SS
-       -0.5 ps, at FF +3.4 ps; on a copy with the change (Flat hold at the
-       top's input ports): +15.2 ps at SS, one buffer added
-     - open
+     - ``make measure`` on the release candidate's build (Release runs):
+       flat hold at SS -0.5 ps, at FF +3.4 ps; with the change, on the build
+       of ``d8304de`` made by ``make release`` (Release runs, Release 1.0):
+       +15.2 ps at SS and +3.4 ps at FF in every mode, one buffer added, and
+       the top's whole sign-off run under the release bars
+     - closed
 
 Runs behind the status
 ----------------------

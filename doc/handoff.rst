@@ -10,10 +10,11 @@ metal layer.
 
 The views below are written by ``make handoff`` from the routed layouts and
 compared with them by ``make handoff-check``. Every figure in this note comes
-from the release build (Release runs), which ``make release`` made from an
-empty folder in a clean checkout of ``b93cc2e`` and judged from
-``2f8a906``. ``make handoff handoff-check`` ran on that build from the same
-checkout. What stays open is listed at the end.
+from the release 1.0 build (Release runs, Release 1.0), which ``make
+release`` made from an empty folder in a clean checkout of ``d8304de``.
+``make handoff handoff-check`` ran on that build from the release commit,
+whose layout scripts are those of ``d8304de``. What stays open is listed at
+the end.
 
 Views
 -----
@@ -55,9 +56,10 @@ check, most of it in the sessions that write and time the block's views
      - each level's extraction. ASAP7 has one set of extraction rules, so
        the three files of a level are the same extraction.
    * - SDC
-     - ``LEVEL/{func,bist,shift}.sdc``
+     - ``LEVEL/{func,bist,shift}.sdc``, ``kimberley_mic/capture.sdc``
      -
-     - the constraints of each level and mode
+     - the constraints of each level and mode, and the block's scan capture
+       mode, which the project's flat timing reads
    * - partition views
      - ``mic_sector/``, ``mic_extrap/``
      - 2.6 MB of Liberty a corner (sector)
@@ -214,7 +216,11 @@ are asserted asynchronously and synchronized inside. A Liberty arc cannot
 hold that bound, so the views give each reset a plain setup arc against its
 clock (-274.6 ps for a rising ``core_rst_n`` at SS). The chip should time
 the reset pins as the block's constraints do. Shift timing is not in the
-views, and the scan ports are timed in shift with ``shift.sdc``.
+views, and the scan ports are timed in shift with ``shift.sdc``. Capture is
+timed flat with ``capture.sdc``, and a change of ``scan_en`` needs up to
+2.83 ns at SS to reach every SE pin and scan output, so the test protocol in
+the chain descriptions gives it a tester cycle without a clock pulse (Scan
+capture timing).
 
 Check of the views
 ------------------
@@ -279,7 +285,7 @@ Clock
 The chip's clock at the block pin reaches the registers and macros of every
 level through the top's trunk and the partitions' trees. The figures are
 from the flat measurements of the assembled block (Flat measurements, Release
-build).
+1.0 build).
 
 .. list-table:: ``core_clk`` from the block pin (ps)
    :header-rows: 1
@@ -444,14 +450,12 @@ Open
 ----
 
 Every level passed its whole sign-off run under the release bars on the
-build of this note. These stay open (the README's Status):
+build of this note, and the project's flat measurements of it met every
+check. These stay open (the README's Status):
 
-- The flat timing of the block misses hold at SS by 0.5 ps from
-  ``scan_in[12]``, where it refers the port budget to a register near the
-  mean of every level's registers. Under `Port budgets`_, which count from
-  the top's mean, the same path has 19.0 ps. The views carry the arc as the
-  layout has it, so a chip timing them sees the path's true hold.
-- Scan capture is not a timed mode.
+- What is listed under `Not analysed`_.
+- No capture pattern was simulated, and capture is timed by the project's
+  flat timing only.
 
 Sources
 -------
@@ -462,12 +466,12 @@ Sources
    * - figures
      - run
    * - views, check, sizes and times
-     - ``make handoff handoff-check`` on the release build
+     - ``make handoff handoff-check`` on the release 1.0 build
    * - pin map
-     - ``make handoff-pins`` on the release build, which wrote the committed
-       table again unchanged
+     - ``make handoff-pins`` on the release 1.0 build, which wrote the
+       committed table again unchanged
    * - clock insertion, skew and mean arrivals
-     - ``make measure`` on the release build (Flat measurements, Release
-       build)
+     - ``make measure`` on the release 1.0 build (Flat measurements, Release
+       1.0 build)
    * - power and IR drop of every level
-     - the release runs of every level (Release runs)
+     - the release 1.0 runs of every level (Release runs, Release 1.0)

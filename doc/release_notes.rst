@@ -1,8 +1,104 @@
 Kimberley-MIC release notes
 ===========================
 
-Release 1.0 candidate
----------------------
+Release 1.0
+-----------
+
+Release 1.0 is the build that ``make release`` made from an empty folder in
+a clean checkout of ``d8304de``, with the repository of the commit that
+records this note, which changes no RTL, layout script, flow constraint or
+sign-off configuration after ``d8304de`` and empties the pending list
+(Release runs, Release 1.0). Every level ended SIGNOFF PASS in its whole
+sign-off run under the release bars (``signoff run signoff/NAME.toml
+--release``), the project's own measurements of that build met every
+check, and ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold
+     - static IR drop
+     - power
+   * - ``mic_sector``
+     - +12.9 ps
+     - +1.3 ps
+     - 0.85%
+     - 115.2 mW
+   * - ``mic_extrap``
+     - +37.1 ps
+     - +4.1 ps
+     - 0.51%
+     - 17.9 mW
+   * - ``kimberley_mic``
+     - +4.0 ps
+     - +6.0 ps
+     - 1.45%
+     - 507.2 mW (block)
+
+Flat across the levels: setup +1.5 ps at SS, hold +15.2 ps at SS and
++3.4 ps at FF in every mode, ``core_clk`` insertion 479.5 ps and skew
+83.7 ps at SS, every SRAM 33.3 to 37.8 ps ahead of its input flops, SLVT
+10.1% of the block's cells, and a summed static IR drop of at most
+2.31% (``u_sector2``, ``VSS``) for any partition copy.
+
+Changes since the candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's routed ECO pads each input port whose hold lies under the
+  margin plus the distance from the top's mean clock arrival to the
+  block's, so that the ports keep their hold margin when the block is timed
+  flat. One buffer went on ``scan_in[12]``, and flat hold at SS went from
+  -0.5 to +15.2 ps (review R25, Flat hold at the top's input ports). The
+  partitions' layouts are byte-identical to the candidate's.
+- The project's flat timing reads a scan capture mode (``test_mode`` 1,
+  ``scan_en`` 0, 250 MHz) and measures the lead that a change of
+  ``scan_en`` needs: 2.83 ns at SS, so the test protocol gives ``scan_en`` a
+  tester cycle without a clock pulse. The chain descriptions state it, and
+  the block's hand-off carries ``capture.sdc`` (review R24, Scan capture
+  timing).
+- ``make ci`` judges the routed timing of the sector and the top by the
+  flow's final report and leaves their routed sign-off checks to the whole
+  runs; a clean CI run took 31 minutes.
+
+What release 1.0 contains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL of every level, frozen at ``5f7923f``, with its reference model and
+  a testbench of eleven runs.
+- Constraints for the function, BIST and shift modes of every level, and
+  the block's scan capture mode.
+- The layout flow of every level from synthesis to the merged GDS, with the
+  routed ECO, and the sign-off configurations.
+- The hand-off views that ``make handoff`` gathers: GDS, SPEF of every corner
+  and SDC of every mode for every level, the partitions' LEF, Liberty and
+  final netlists, and the block's own LEF, Liberty at SS, TT and FF and
+  hierarchical netlist.
+- The integration note (Kimberley-MIC integration), the scan chain
+  descriptions in ``doc/scan`` and the memory BIST procedure in the interface
+  specification (Memory BIST).
+
+Open in release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+- Not analysed: crosstalk, electromigration, dynamic IR drop, and the SRAM
+  macros beyond their one typical view, so figures that rest on them are
+  estimates (Kimberley-MIC integration, Not analysed).
+- No capture pattern was simulated; capture is timed by the project's flat
+  timing only, not by the sign-off command, whose modes are the three that
+  the requirements name.
+- ``make release`` in the checkout of ``d8304de`` ended with exit status
+  2, on one check: the top's committed chain description named the
+  checksum of the candidate's top DEF, which the one hold buffer changed.
+  The descriptions were written again from this build, and the check, the
+  measurements, the netlist simulations and the hand-off views then passed
+  from the release commit's scripts on the same build. The three whole
+  sign-off runs were not made again from the release commit (Release
+  runs).
+
+Release 1.0 candidate (earlier)
+-------------------------------
 
 The candidate for release 1.0 is the build that ``make release`` made from
 an empty folder in a clean checkout of ``b93cc2e`` and judged from
@@ -41,8 +137,8 @@ candidate's layouts, since the top's chains follow its new placement.
      - 1.45%
      - 507.2 mW (block)
 
-What the candidate contains
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What the candidate contained
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The RTL of every level, frozen at ``5f7923f``, with its reference model and
   a testbench of eleven runs.
@@ -72,8 +168,8 @@ sector, whose logic check holds over 31 GB. ``make release`` runs it with
 the release bars, under which every level's main figures must also lie
 within 2% of ``runs/signoff.csv``.
 
-Open
-~~~~
+Open in the candidate
+~~~~~~~~~~~~~~~~~~~~~
 
 - Flat hold at SS is -0.5 ps from ``scan_in[12]`` into a stream register
   (review R25). The top's sign-off reads +19.0 ps on the same path, against

@@ -161,3 +161,28 @@ change. The ECO's own timing gives it 6.2 ps, and the final extraction takes
 about 3 ps off. Sign-off reads +6.0 ps as the worst hold of the top. The static IR item of the flat measurements was not run, for
 want of a sign-off IR run of this top. The whole sign-off run of the new top
 was not made.
+
+Applied
+-------
+
+The change stands in ``flow/eco.tcl`` from ``d8304de``, which also takes a
+hold buffer out only by its name, so that an empty match can never strip
+every buffer. ``make release`` built every level from an empty folder in a
+clean checkout of that commit (Release runs, Release 1.0). The partitions'
+final DEFs are byte-identical to the release candidate's, and so is the
+top's routed database before the ECO. The top's ECO printed the same
+offsets and the same one buffer as on the copy:
+
+.. code-block:: text
+
+   eco: routed worst setup -8.912 ps, hold 6.184 ps, 0 macro taps sized anew, 0 scan buffers to move
+   eco: worst setup 4.486 ps, hold 6.184 ps without 696 hold buffers on input ports
+   port hold: scan_in[12] to g_quadrant[0].u_stream.str_data[412]$_DFF_P_/SI, 1 buffers, hold 48.2 ps at SS, 28.3 ps at FF, setup 132.1 ps at SS
+   eco: 1 hold buffers on input ports under their floor
+
+``make measure`` on that build passed every item, with flat hold +15.2 ps at
+SS and +3.4 ps at FF in every mode (Flat measurements, Release 1.0 build).
+The top's whole sign-off run under the release bars passed on that build,
+with the candidate's worst setup (+4.0 ps) and hold (+6.0 ps), and its
+clocks check passed 24 of 24 items. The row ``measure/flat_hold/ss`` left
+``signoff/pending``.

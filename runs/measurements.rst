@@ -48,8 +48,76 @@ are written from its database with wires estimated from placement. Clocks
 stay ideal until every level has its tree, and the clock report then fails,
 since no arrival can be measured.
 
-Release build
--------------
+Release 1.0 build
+-----------------
+
+``make measure`` ran with the scripts of ``d16b5d2`` on the build that
+``make release`` made from an empty folder in a clean checkout of
+``d8304de`` (Release runs, Release 1.0), into a folder of its own, while
+the top's whole sign-off run went on. The flat timing, clock and cell
+reports took 7.5 minutes on four threads and passed every item; the summed
+IR drop ran after the top's run (below). The layouts are those of the
+release candidate's build below but for the top's ECO, which adds one hold
+buffer on ``scan_in[12]`` (Flat hold at the top's input ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - TT
+     - FF
+     - limit
+   * - insertion, block pin to the latest flop or SRAM
+     - 479.5 ps
+     - 355.1 ps
+     - 295.4 ps
+     - 640 ps
+   * - skew, every flop and SRAM
+     - 83.7 ps
+     - 53.1 ps
+     - 50.7 ps
+     - 120 ps
+   * - port registers from their level's mean, worst
+     - 13.4 ps
+     - 
+     - 
+     - 30 ps
+   * - flat setup, function and BIST (shift, capture)
+     - +1.5 ps (+209.8 ps, +209.8 ps)
+     - 
+     - 
+     - 0
+   * - flat hold, every mode
+     - +15.2 ps
+     - 
+     - +3.4 ps
+     - 0
+   * - across a partition boundary, setup and hold
+     - +4.6 ps, +64.2 ps (shift) to +68.6 ps
+     - 
+     - hold +15.0 ps
+     - 0
+   * - ``scan_en`` lead in capture, ``core_clk`` and ``ring_clk``
+     - 2,828.0 ps, 2,684.8 ps
+     - 
+     - 2,282.0 ps, 2,223.2 ps
+     - 6,200 ps
+   * - SRAM leads over their input flops
+     - 33.3 to 37.8 ps, none outside
+     - 
+     - 
+     - 30 to 40 ps
+
+Flat hold at SS went from -0.5 to +15.2 ps with the one buffer, and every
+other timing and clock figure is the candidate's. The cell report gives
+SLVT at 11.0% of the sector's cells, 0.8% of the extrapolation partition's,
+6.5% of the top's 41,653 and 10.1% of the block's 324,898 cells, and the
+rows and channels of the candidate. The capture mode is new in this build
+(Scan capture timing).
+
+Release candidate's build (earlier)
+-----------------------------------
 
 ``make measure`` ran on the release build (Release runs), made from an empty
 folder by ``make release`` in a clean checkout of ``b93cc2e``, whose layout

@@ -1,6 +1,157 @@
 Release runs
 ============
 
+Release 1.0
+-----------
+
+Release 1.0 differs from the candidate below in one change to the top's
+routed ECO, which pads input ports against the block's mean clock arrival
+as well (Flat hold at the top's input ports, review R25). ``make release``
+ran in a clean checkout of ``d8304de``, the commit that applies it, with an
+empty build folder and four threads for every layout stage. From the empty
+folder to the merged GDS of every level took 17.5 minutes, and every
+partition database and DEF is byte-identical to the candidate's. The top's database
+is identical up to detailed routing; its ECO added the one hold buffer on
+``scan_in[12]`` (41,640 cells against 41,639).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - jobs
+     - time
+     - setup at SS
+     - hold
+     - IR drop
+     - power
+     - verdict
+   * - ``mic_sector``
+     - 4
+     - 83 min
+     - +12.9 ps
+     - +1.3 ps
+     - 0.85%
+     - 115.2 mW
+     - SIGNOFF PASS
+   * - ``mic_extrap``
+     - 6
+     - 16 min
+     - +37.1 ps
+     - +4.1 ps
+     - 0.51%
+     - 17.9 mW
+     - SIGNOFF PASS
+   * - ``kimberley_mic``
+     - 10
+     - 156 min
+     - +4.0 ps
+     - +6.0 ps
+     - 1.45%
+     - 507.2 mW
+     - SIGNOFF PASS
+
+.. code-block:: text
+
+   signoff 1.6d: mic_sector (block, asap7); logs in .../signoff/mic_sector
+   PASS  slack        54 of 54 items passed, 1780 s
+   PASS  ir           2 of 2 items passed, 3391 s
+   PASS  mutants      2 of 2 items passed, 4636 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=115.23 ... setup_slack_ns=0.012853 hold_slack_ns=0.001252 ...
+   SIGNOFF PASS mic_sector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff 1.6d: mic_extrap (block, asap7); logs in .../signoff/mic_extrap
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=17.904 ... setup_slack_ns=0.037058 hold_slack_ns=0.00412 ...
+   SIGNOFF PASS mic_extrap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff 1.6d: kimberley_mic (block, asap7); logs in .../signoff/kimberley_mic
+   PASS  slack        63 of 63 items passed, 4281 s
+   PASS  ir           2 of 2 items passed, 8873 s
+   PASS  routing      6 of 6 items passed, 9372 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=507.21 ... setup_slack_ns=0.003992 hold_slack_ns=0.006003 ...
+   SIGNOFF PASS kimberley_mic: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The three runs took 255 minutes, against 300 for the candidate's, with one
+clean CI run beside the sector's run for over an hour, and a second beside
+the extrapolation partition's run and the first quarter hour of the top's. Every level passed under the release bars, the record
+check within 2% of the committed figures at every level, and the top's
+levels check on the partitions' runs of the same build. The sector's,
+the extrapolation partition's and the top's figures equal the candidate's
+to the printed digit: the one buffer moves no worst path of the top.
+
+``make release`` then ran the project's scripts on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``equiv``
+     - every level's final netlist equivalent to the RTL
+   * - ``measure``
+     - every item passed: flat hold +15.2 ps at SS and +3.4 ps at FF in
+       every mode, flat setup +1.5 ps at SS, summed IR drop at most 2.306%
+       (``u_sector2``, ``VSS``)
+   * - ``scan-sim``, ``xprop-sim``
+     - scan shift through every chain and the four-state reset runs passed
+       at every level
+   * - ``scan-description-check``
+     - the shift agreed with the description at every level; the top's
+       committed description failed the comparison, since it names the
+       checksum of the candidate's top DEF, and the one buffer changed the
+       DEF (the chains' order is unchanged)
+   * - ``mbist-fault``
+     - a planted fault set its own macro's bit and no other at every level,
+       3,361 cycles to the done status
+   * - ``handoff-check``
+     - 7,344 arcs at each corner and 2,076 pins compared, 0 failed
+
+``make release`` took 4 hours 41 minutes from the empty folder and ended
+with exit status 2, on the top's chain description alone.
+
+What ran again from the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release commit is the one that records this section. After
+``d8304de`` it changes no RTL, layout script, flow constraint or sign-off
+configuration (``signoff/*.toml``), so its ``make`` rebuilds the same
+layouts. It writes the chain descriptions again from this build,
+adds the project's scan capture mode (Scan capture timing), CI's
+composition and the records, and empties ``signoff/pending``. From its
+scripts, on the same build, these ran and passed:
+
+- ``make -k equiv scan-sim xprop-sim scan-description-check mbist-fault``
+  (20 minutes, beside the top's run): every level equivalent, every shift
+  and reset run passed, the descriptions equal to those written from the
+  final netlists and the shift agreeing with them, 3,361 BIST cycles with
+  each planted fault on its own bit.
+- ``make measure`` into a folder of its own (7.5 minutes, and the summed IR
+  drop after the top's run): every item passed, with the capture mode
+  (Flat measurements, Release 1.0 build).
+- ``make handoff handoff-check`` (2.8 minutes): every view gathered from
+  this build, the block's with ``capture.sdc``; the check compared 7,344
+  arcs at each corner and 2,076 pins, 0 failed, with the same largest
+  differences as on the candidate.
+
+The three whole sign-off runs were not run again from the release commit;
+their inputs are those of ``d8304de``.
+
+CI of the release
+~~~~~~~~~~~~~~~~~
+
+A clean checkout of ``c87da88`` (empty build and home folders, ``.ci/run``)
+passed in 69 minutes beside the sector's run; the routed sign-off checks of
+the sector and the top took 19 and 44 minutes of it. With those left to the
+whole runs (``d92068a``), a clean CI run passed in 31 minutes beside the
+extrapolation partition's and the top's runs: 23 minutes for synthesis, the function checks and the layouts to
+GDS, 3 for the routed checks of the extrapolation partition, 5 for
+equivalence, the netlist simulations and the bad cases.
+
+
+Release candidate (earlier)
+---------------------------
+
 The release candidate is the first build with the routed ECO that sizes
 every SRAM clock tap from the full set of LVT tap buffers (SRAM clock
 leads). ``make release`` builds every level from a clean checkout and runs
@@ -9,7 +160,7 @@ signoff/NAME.toml --release``), partitions first, then the project's own
 measurements, the netlist simulations and the hand-off views' check.
 
 Build from an empty folder
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first ``make release`` ran in a clean checkout of ``b93cc2e`` with an
 empty build folder, four threads for every layout stage. Synthesis of the
@@ -35,7 +186,7 @@ the same build folder. It rebuilt nothing, since no stage's inputs had
 changed, and went straight to the sign-off runs.
 
 Sign-off runs
--------------
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +259,7 @@ from +6.7 to +4.1 ps, both with the new tap sizes, and every main figure
 stayed within the record.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 ``make measure`` ran on the same build while the top's sign-off run went on
 (6 minutes, four threads). Every SRAM now leads the flops that drive its
@@ -181,7 +332,7 @@ on (2.8 minutes) and gathered every hand-off view.
 
 
 CI
---
+~~
 
 A clean checkout of ``2f8a906`` with an empty build folder and an empty home
 folder ran ``.ci/run`` (which installs its packages and calls ``make ci``).

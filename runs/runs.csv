@@ -72,3 +72,5 @@ mic_extrap,eco,32.4,0.0,6.1,,0,1848.9,10725,b93cc2e
 mic_extrap,final,32.4,0.0,6.1,,0,1848.9,10725,b93cc2e
 kimberley_mic,eco,4.5,0.0,6.2,,0,5934.6,41639,b93cc2e
 kimberley_mic,final,4.5,0.0,3.0,,0,5934.6,41639,b93cc2e
+kimberley_mic,eco,4.5,0.0,6.2,,0,5934.7,41640,d8304de
+kimberley_mic,final,4.5,0.0,3.0,,0,5934.7,41640,d8304de
