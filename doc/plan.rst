@@ -38,7 +38,11 @@ Clocks, modes and resets
 Three modes are timed: ``func``; ``bist``, with both clocks at their
 functional periods; and ``shift``, scan shift with both clocks at 4.0 ns
 (250 MHz). Setup uncertainty is 20 ps and hold uncertainty 10 ps in every
-mode.
+mode. The project's flat timing of the block also reads ``capture``, the
+shift constraints with ``scan_en`` at 0, and the lead that a change of
+``scan_en`` needs before the next clock edge; the test protocol gives
+``scan_en`` a tester cycle without a clock pulse for each change (design
+review R24).
 
 The resets ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously at
 the block pins. Each is synchronized in the top by three flops on its own
@@ -1146,7 +1150,8 @@ the sector checks. It has no clock and no budget. Its paths are bounded to
 400 ps from the pin, as an asynchronous input is, with no hold check, so that
 hold padding for its ``core_clk`` register cannot delay its ``ring_clk``
 register. ``test_mode`` and ``scan_en`` are held by case analysis in every
-mode and have no budget.
+signed-off mode and have no budget; ``scan_en`` is free only in the flat
+timing's capture lead.
 
 .. list-table:: Partition port budgets (ps; shift in parentheses where it differs)
    :header-rows: 1
