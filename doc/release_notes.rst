@@ -60,7 +60,7 @@ Changes since the candidate
   timing).
 - ``make ci`` judges the routed timing of the sector and the top by the
   flow's final report and leaves their routed sign-off checks to the whole
-  runs; a clean CI run took 31 minutes.
+  runs; a clean CI run of the release commit took 29 minutes.
 
 What release 1.0 contains
 ~~~~~~~~~~~~~~~~~~~~~~~~~

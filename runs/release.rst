@@ -146,7 +146,10 @@ the sector and the top took 19 and 44 minutes of it. With those left to the
 whole runs (``d92068a``), a clean CI run passed in 31 minutes beside the
 extrapolation partition's and the top's runs: 23 minutes for synthesis, the function checks and the layouts to
 GDS, 3 for the routed checks of the extrapolation partition, 5 for
-equivalence, the netlist simulations and the bad cases.
+equivalence, the netlist simulations and the bad cases. A clean checkout of
+the release commit ``264ad13`` then passed ``.ci/run`` in 29 minutes with
+the machine to itself, with the same final slacks (sector +1.5 and +3.4 ps,
+extrapolation +32.4 and +6.1 ps, top +4.5 and +3.0 ps, setup and hold).
 
 
 Release candidate (earlier)

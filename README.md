@@ -69,7 +69,8 @@ hierarchical netlist with their check (`doc/handoff.rst`); the scan chain
 description and the memory BIST procedure with its fault runs; equivalence
 of the final netlist of every level with the RTL; scan shift and
 four-state reset simulation of the final netlists; clock and cell
-measurements across the levels; a clean `make ci` in 31 minutes.
+measurements across the levels; a clean `make ci` of the release commit
+`264ad13` in 29 minutes.
 
 Open:
 
@@ -103,7 +104,8 @@ sector and the top (19 and 44 minutes in the CI run of `c87da88`), the
 routed constraint checks and the top's GDS trace are left to the whole runs
 of `make signoff`. A clean checkout of `d92068a`, with an empty build folder
 and an empty home folder, passed `.ci/run` in 31 minutes while whole
-sign-off runs shared the machine.
+sign-off runs shared the machine, and one of the release commit `264ad13`
+in 29 minutes alone on it.
 
 `make signoff` rebuilds every level to GDS and runs the whole sign-off of
 each, partitions first, then the project's measurements, the netlist
