@@ -20,9 +20,8 @@ The specification is `doc/plan.rst`, the ports and ring registers are in
 Release 1.0 is the build that `make release` made from an empty folder in a
 clean checkout of `d8304de` (`runs/release.rst`, Release 1.0), with the
 repository of the commit that records it (`264ad13`, tagged `v1.0`), which
-changes no RTL, layout
-script, flow constraint or sign-off configuration after `d8304de`. All
-three levels ended SIGNOFF PASS in their whole sign-off runs under the
+changes no RTL, layout script, flow constraint or sign-off configuration
+after `d8304de`. All three levels ended SIGNOFF PASS in their whole sign-off runs under the
 release bars (`signoff run --release`), the project's measurements of that
 build met every check, and `signoff/pending` is empty. `make release` itself
 ended with one failure: the top's committed chain description named the
