@@ -79,6 +79,17 @@ What release 1.0 contains
   descriptions in ``doc/scan`` and the memory BIST procedure in the interface
   specification (Memory BIST).
 
+Reproduction
+~~~~~~~~~~~~
+
+``make release`` from an empty folder in a clean checkout of ``11f0b89``,
+whose inputs are those of the release commit ``264ad13``, ended with exit
+status 0 after 5 hours 15 minutes on 2026-12-26. Every level's final DEF
+was byte-identical to the release build's, every level passed under the
+release bars with the same figures, the project's scripts passed, and
+``make handoff`` gathered the same views (Release runs, Reproduced from a
+clean checkout).
+
 Open in release 1.0
 ~~~~~~~~~~~~~~~~~~~
 
@@ -93,9 +104,7 @@ Open in release 1.0
   checksum of the candidate's top DEF, which the one hold buffer changed.
   The descriptions were written again from this build, and the check, the
   measurements, the netlist simulations and the hand-off views then passed
-  from the release commit's scripts on the same build. The three whole
-  sign-off runs were not made again from the release commit (Release
-  runs).
+  from the release commit's scripts on the same build (Release runs).
 
 Release 1.0 candidate (earlier)
 -------------------------------

@@ -134,8 +134,106 @@ scripts, on the same build, these ran and passed:
   arcs at each corner and 2,076 pins, 0 failed, with the same largest
   differences as on the candidate.
 
-The three whole sign-off runs were not run again from the release commit;
-their inputs are those of ``d8304de``.
+The three whole sign-off runs were run again later from a clean checkout
+(Reproduced from a clean checkout).
+
+Reproduced from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release`` ran again in a clean checkout of ``11f0b89`` with an empty
+build folder and a 16 GB swap file beside the sector's run. That commit
+follows the release commit ``264ad13`` with changes to four documents only,
+so its inputs are those of the release. It started at 07:13 UTC on
+2026-12-26 and ended with exit status 0 after 5 hours 15 minutes.
+
+Every level's final DEF is byte-identical to the Release 1.0 build's (sha1
+``5d522a70`` sector, ``a43b684e`` extrapolation, ``c285c56b`` top), and the
+chain descriptions committed at the release name these checksums. From the
+empty folder to the merged GDS of every level took 18.3 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - jobs
+     - time
+     - setup at SS
+     - hold
+     - IR drop
+     - power
+     - verdict
+   * - ``mic_sector``
+     - 4
+     - 102 min
+     - +12.9 ps
+     - +1.3 ps
+     - 0.85%
+     - 115.2 mW
+     - SIGNOFF PASS
+   * - ``mic_extrap``
+     - 6
+     - 17 min
+     - +37.1 ps
+     - +4.1 ps
+     - 0.51%
+     - 17.9 mW
+     - SIGNOFF PASS
+   * - ``kimberley_mic``
+     - 10
+     - 163 min
+     - +4.0 ps
+     - +6.0 ps
+     - 1.45%
+     - 507.2 mW
+     - SIGNOFF PASS
+
+.. code-block:: text
+
+   signoff 1.6d: mic_sector (block, asap7); logs in .../signoff/mic_sector
+   PASS  slack        54 of 54 items passed, 2278 s
+   PASS  ir           2 of 2 items passed, 3614 s
+   PASS  mutants      2 of 2 items passed, 5050 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=115.23 ... setup_slack_ns=0.012853 hold_slack_ns=0.001252 ...
+   SIGNOFF PASS mic_sector: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff 1.6d: mic_extrap (block, asap7); logs in .../signoff/mic_extrap
+   figures: ... power_mw=17.904 ... setup_slack_ns=0.037058 hold_slack_ns=0.00412 ...
+   SIGNOFF PASS mic_extrap: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff 1.6d: kimberley_mic (block, asap7); logs in .../signoff/kimberley_mic
+   PASS  slack        63 of 63 items passed, 4024 s
+   PASS  ir           2 of 2 items passed, 8814 s
+   PASS  routing      6 of 6 items passed, 9742 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=507.21 ... setup_slack_ns=0.003992 hold_slack_ns=0.006003 ...
+   SIGNOFF PASS kimberley_mic: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Each run's report gives 115 figures, and every one equals the Release 1.0
+build's except the RTL simulation's run time: setup and hold slack, static
+IR drop (0.854%, 0.506% and 1.452%), power, cells, areas and wire length
+among them. The sector's run took 102 minutes
+against 83, with the machine to itself, and the top's 163 against 156.
+
+The lock item was not applicable in these runs, because the command looks
+for the locked limits beside the checkout, and none lie beside one in the
+cache folder. ``signoff run signoff/NAME.toml --only lock`` on the same
+limits files, from the project's working checkout, passed at every level
+(2 of 2 items).
+
+The project's scripts in the same ``make release`` passed: every level's
+final netlist equivalent to the RTL, scan shift and the four-state reset
+runs, the shift against the committed chain descriptions at every level,
+3,361 BIST cycles with each planted fault on its own macro's bit and no
+other, and ``handoff-check`` (7,344 arcs at each corner, 2,076 pins, 0
+failed). The measurements' reports (flat timing in four modes at SS and
+FF, clock reports, cell report, summed IR drop) equal the Release 1.0
+build's line for line apart from the tools' run times, so every figure of
+Flat measurements, Release 1.0 build, stands for this build as well.
+
+``make handoff`` then gathered every view from this build in 8 seconds.
+All 37 files equal the Release 1.0 build's byte for byte, apart from the
+three GDS files, whose records differ only in the library and structure
+dates.
 
 CI of the release
 ~~~~~~~~~~~~~~~~~

@@ -74,3 +74,6 @@ kimberley_mic,eco,4.5,0.0,6.2,,0,5934.6,41639,b93cc2e
 kimberley_mic,final,4.5,0.0,3.0,,0,5934.6,41639,b93cc2e
 kimberley_mic,eco,4.5,0.0,6.2,,0,5934.7,41640,d8304de
 kimberley_mic,final,4.5,0.0,3.0,,0,5934.7,41640,d8304de
+mic_sector,final,1.5,0.0,3.4,,0,11349.2,68128,11f0b89
+mic_extrap,final,32.4,0.0,6.1,,0,1848.9,10725,11f0b89
+kimberley_mic,final,4.5,0.0,3.0,,0,5934.7,41640,11f0b89

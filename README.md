@@ -28,8 +28,14 @@ ended with one failure: the top's committed chain description named the
 previous top DEF's checksum. The descriptions were written again from this
 build and the check then passed, with the measurements, simulations and
 hand-off views run again from the release commit's scripts on the same
-build. Figures come from that build unless a row names another run. The
-release notes are `doc/release_notes.rst`.
+build. Figures come from that build unless a row names another run. A
+second `make release`, from an empty folder in a clean checkout of
+`11f0b89` (the release's inputs, with four documents changed), ended with
+exit status 0 after 5 hours 15 minutes on 2026-12-26. It rebuilt the same
+layouts byte for byte, every level passed again with the same figures, and
+`make handoff` gathered the same views from that build (`runs/release.rst`,
+Reproduced from a clean checkout). The release notes are
+`doc/release_notes.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -70,7 +76,8 @@ description and the memory BIST procedure with its fault runs; equivalence
 of the final netlist of every level with the RTL; scan shift and
 four-state reset simulation of the final netlists; clock and cell
 measurements across the levels; a clean `make ci` of the release commit
-`264ad13` in 29 minutes.
+`264ad13` in 29 minutes; the whole release run reproduced from a clean
+checkout of `11f0b89`.
 
 Open:
 
