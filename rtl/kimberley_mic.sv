@@ -117,6 +117,7 @@ module kimberley_mic
     .clk            (core_clk),
     .rst            (core_rst),
     .start          (bist_start),
+    .cfg_ready      (cfg_ready),
     .partition_busy ({sector_bist_busy, extrap_bist_busy}),
     .block          (bist_block),
     .busy           (bist_busy),

@@ -1,6 +1,9 @@
 module mic_cfg_link #(
   parameter int CFG_W = 16,
-  parameter int STAT_W = 16
+  parameter int STAT_W = 16,
+  // a command bit of the transfer that renews status bits, and those bits
+  parameter int CFG_RENEW = 0,
+  parameter logic [STAT_W-1:0] STAT_RENEW = '0
 ) (
   // ring side
   input  logic              ring_clk,
@@ -66,13 +69,41 @@ module mic_cfg_link #(
 
   assign ring_sent = snapshot;
 
+  logic [STAT_W-1:0] status_copy;
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      ring_stat <= '0;
+      status_copy <= '0;
     end else if (request && acknowledge_ring) begin
-      ring_stat <= status_hold;
+      status_copy <= status_hold;
     end
   end
+
+  // renewed status bits
+  // A transfer samples the core side's status in the cycle before the core side acts on the
+  // command that it carries. From the command's write until the transfer after the one that
+  // carried it has returned, the renewed bits therefore read 0 instead of the previous values.
+  logic renew_pending;
+  logic renew_carried;
+  logic renew_awaited;
+  logic renew_fresh;
+
+  assign renew_pending = ring_cfg[CFG_RENEW];
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      renew_carried <= 1'b0;
+      renew_awaited <= 1'b0;
+      renew_fresh <= 1'b0;
+    end else if (start) begin
+      renew_carried <= renew_pending;
+      renew_fresh <= renew_awaited;
+    end else if (request && acknowledge_ring) begin
+      renew_awaited <= renew_carried || (renew_awaited && !renew_fresh);
+    end
+  end
+
+  assign ring_stat = status_copy & ~((renew_pending || renew_carried || renew_awaited) ? STAT_RENEW : '0);
 
   // core side
   mic_sync u_sync_request (

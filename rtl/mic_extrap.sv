@@ -113,8 +113,10 @@ module mic_extrap
   assign core_stat = {bist_fail, cfg_ready, bist_busy, bist_done};
 
   mic_cfg_link #(
-    .CFG_W  (EXTRAP_CFG_W),
-    .STAT_W (EXTRAP_STAT_W)
+    .CFG_W      (EXTRAP_CFG_W),
+    .STAT_W     (EXTRAP_STAT_W),
+    .CFG_RENEW  (EXTRAP_CFG_BIST),
+    .STAT_RENEW (5'b11001)
   ) u_link (
     .ring_clk    (ring_clk),
     .ring_rst    (ring_rst_q),

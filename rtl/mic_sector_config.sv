@@ -122,8 +122,10 @@ module mic_sector_config
   logic [STAT_W-1:0] core_stat;
 
   mic_cfg_link #(
-    .CFG_W  (CFG_W),
-    .STAT_W (STAT_W)
+    .CFG_W      (CFG_W),
+    .STAT_W     (STAT_W),
+    .CFG_RENEW  (CFG_BIST),
+    .STAT_RENEW (STAT_W'((1 << (STAT_DONE + 1)) - 1))
   ) u_link (
     .ring_clk    (ring_clk),
     .ring_rst    (ring_rst),

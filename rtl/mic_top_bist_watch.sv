@@ -4,6 +4,7 @@ module mic_top_bist_watch
   input  logic           clk,
   input  logic           rst,
   input  logic           start,
+  input  logic           cfg_ready,
 
   // u_extrap, then the sectors
   input  logic [SECTORS:0] partition_busy,
@@ -16,6 +17,8 @@ module mic_top_bist_watch
   // the window stays open for at least this many cycles and until every
   // partition has raised and dropped busy, because the start command reaches
   // each partition through its own transfer and some start after the top
+  // A ring reset drops the starts that the nodes still hold, so the window closes when the
+  // configuration is lost, and done stays clear. Runs already started still hold muons off by busy.
   localparam int MIN_CYCLES = 200;
 
   logic [SECTORS:0] busy_pin;
@@ -46,6 +49,8 @@ module mic_top_bist_watch
       done <= 1'b0;
       seen <= '0;
       count <= 8'd0;
+    end else if (!cfg_ready) begin
+      active <= 1'b0;
     end else if (active) begin
       seen <= seen | busy_pin;
       if (count != 8'(MIN_CYCLES)) begin

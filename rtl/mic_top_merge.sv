@@ -164,7 +164,17 @@ module mic_top_merge
 
   assign res_data[63] = 1'b0;
 
-  sector_result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0 || check_enable !== 1'b1)
-    (last_valid && last_expect) == bus_valid);
+  // A sector flushes its results in the cycle of its own BIST start, and its busy reaches
+  // check_enable three cycles later. A result that went missing is therefore judged six cycles
+  // late, and only if check_enable was high throughout.
+  sector_result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !($past((last_valid && last_expect) != bus_valid, 6) === 1'b1
+      && check_enable === 1'b1
+      && $past(check_enable, 1) === 1'b1
+      && $past(check_enable, 2) === 1'b1
+      && $past(check_enable, 3) === 1'b1
+      && $past(check_enable, 4) === 1'b1
+      && $past(check_enable, 5) === 1'b1
+      && $past(check_enable, 6) === 1'b1));
 
 endmodule

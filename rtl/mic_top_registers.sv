@@ -90,8 +90,10 @@ module mic_top_registers
   logic [STAT_W-1:0] core_stat;
 
   mic_cfg_link #(
-    .CFG_W  (CFG_W),
-    .STAT_W (STAT_W)
+    .CFG_W      (CFG_W),
+    .STAT_W     (STAT_W),
+    .CFG_RENEW  (5),
+    .STAT_RENEW (7'b0000100)
   ) u_link (
     .ring_clk    (ring_clk),
     .ring_rst    (ring_rst),
