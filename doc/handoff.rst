@@ -358,6 +358,17 @@ port, every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives
      - 9000 (1800 in shift)
      - 9000 (1800 in shift)
 
+Resets
+------
+
+The shortest low pulse of each reset pin is given in the interface
+specification (Kimberley-MIC interface, Ports). When both resets are applied
+together, as at power-up, ``core_rst_n`` must stay low until at least 6
+``ring_clk`` cycles (120 ns, 174 ``core_clk`` cycles) after ``ring_rst_n``
+falls. Otherwise the core side can capture a configuration transfer that the
+ring reset has not yet cleared, possibly a BIST start or a table write
+(Kimberley-MIC specification, Clocks, modes and resets).
+
 Power
 -----
 

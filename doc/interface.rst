@@ -22,7 +22,9 @@ Ports
    * - ``core_rst_n``
      - in
      - asynchronous
-     - core reset, low active, at least 16 ``core_clk`` cycles
+     - core reset, low active, at least 16 ``core_clk`` cycles; when
+       applied with ``ring_rst_n``, low until at least 6 ``ring_clk`` cycles
+       (120 ns) after ``ring_rst_n`` falls
    * - ``cal_data[1535:0]``
      - in
      - ``core_clk``
@@ -144,6 +146,7 @@ A write sets the addressed register of the node, or of every node for node
 7. A read makes the addressed node replace the data word with the register's
 value; a read of node 7 returns the data word unchanged. Unmapped addresses
 read as 0 and ignore writes, and writes to read-only registers are ignored.
+Bits outside a register's fields are ignored on write and read as 0.
 
 .. list-table:: Registers of every node
    :header-rows: 1
@@ -167,19 +170,23 @@ read as 0 and ignore writes, and writes to read-only registers are ignored.
      - ``STATUS``
      - ro
      - 0
-     - bit 0 ``bist_done`` (set when the last run ended, cleared by the next
-       start), bit 1 ``bist_busy``, bit 2 ``cfg_ready``, bits 15:4 as below
+     - bit 0 ``bist_done`` (set when the last run ended, reads 0 from the
+       write of the next start to the node), bit 1 ``bist_busy``, bit 2
+       ``cfg_ready``, bits 15:4 as below
    * - 0x003
      - ``BIST_FAIL``
      - ro
      - 0
-     - one sticky fail bit a macro, cleared by the next start: bank k in a
+     - one sticky fail bit a macro, reads 0 from the write of the next
+       start to the node: bank k in a
        sector (11:0), charge c in the extrapolation node (1:0), 0 in the top
    * - 0x004
      - ``ERROR``
      - ro, write 1 to clear
      - 0
-     - sticky error bits, as below
+     - sticky error bits, as below; a write of 1 clears the events that
+       have reached the ring side, and an event up to three transfers older
+       than the clear can still set the bit after it
 
 .. list-table:: Top node (0)
    :header-rows: 1
@@ -194,7 +201,8 @@ read as 0 and ignore writes, and writes to read-only registers are ignored.
      - rw
      - 1
      - bits 4:0, frames between a crossing's calorimeter data and its muons,
-       1 to 18; other values are ignored and the register keeps its value
+       1 to 18; other values of bits 4:0 are ignored and the register keeps
+       its value
    * - 0x002
      - ``STATUS``
      - ro
@@ -240,7 +248,9 @@ read as 0 and ignore writes, and writes to read-only registers are ignored.
      - ro
      -
      - bit 4 table write pending, from ``TABLE_WRITE`` until a transfer has
-       carried the entry to the core side, which has then written it
+       carried the entry to the core side, which has then written it, or
+       discarded it without an error if it met a BIST run (tables are
+       written after the run)
    * - 0x004
      - ``ERROR``
      -
@@ -318,6 +328,16 @@ Where requests meet
    * - ring reset during traffic
      - results carry not-processed until the default configuration has been
        replayed
+   * - ring reset while a table write is pending (``STATUS`` bit 4 of node 1)
+     - the entry may or may not be written, and bit 4 is cleared, so the
+       entry must be written again
+   * - ring reset between a ``realign`` write and the acknowledge of the
+       transfer that carries it
+     - the realignment may happen or be lost
+   * - ring reset after a ``bist_start``
+     - a partition whose run has begun finishes it, and a start that a node
+       still holds is dropped; the top ignores muons while any partition is
+       busy, and node 0 reads done 0 until a later start's run has ended
 
 Memory BIST
 -----------
@@ -353,15 +373,18 @@ of one word are not found.
 The partitions start as the command passes their nodes, the last about 115
 core cycles after the first, and each run takes 2,571 core cycles from its
 start to done.
-The specification bounds the whole run to 3,000 core cycles from the command
-and its limit is 6,000, so a run that has not reported done 6,000 core
-cycles (4.2 us, 208 ring cycles) after the start header has failed. With
-``STATUS`` of node 0 read in every other transaction, the bench first saw
-done 3,361 core cycles after the start header entered ``ring_in``, on the RTL
-and on the final netlists of every level of commit ``26863ef``.
+The specification bounds the whole run to 3,000 core cycles, from the top
+node sampling the command's data word to the top's done on the core side,
+which the ring shows within the ``STATUS`` lag. Its limit is 6,000, so a run
+that has not reported done 6,000 core cycles (4.2 us, 208 ring cycles) after
+the start header has failed. With ``STATUS`` of node 0 read in every other
+transaction, the bench first saw done 3,361 core cycles after the start
+header entered ``ring_in``, on the RTL and on the final netlists of every
+level of commit ``26863ef``.
 
-``bist_done`` and the fail bits are cleared by the next start, and the fail
-bits are set during the run, so they are read only once done is seen. Every
+``bist_done`` and the fail bits read 0 from the write of the next start until
+that run sets them, and the fail bits are set during the run, so they are
+read only once done is seen. Every
 node's own ``STATUS`` also shows ``bist_done`` (bit 0) and ``bist_busy``
 (bit 1) for its partition. Node 0 reads 0 in ``BIST_FAIL``.
 

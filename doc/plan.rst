@@ -452,7 +452,8 @@ transaction is two consecutive valid words, a header and a data word. The
 header holds read (bit 15), node (14:12; 0 top, 1 extrapolation, 2 to 5
 sectors 0 to 3, 7 every node for writes) and register address (11:0). A
 write sets the register; a read makes the addressed node replace the data
-word with the register value. The register map is in the interface
+word with the register value. The top node answers a read on its input side,
+as the data word enters the ring. The register map is in the interface
 specification.
 
 The ring registers are the only master copy of the configuration. Each node
@@ -478,34 +479,46 @@ transfer, three core cycles to capture it and up to 36 to the frame
 boundary, about 267 ns in all. A value is therefore in use in every partition at
 most 14 ring cycles (280 ns) after the top node has sampled its data word.
 ``STATUS`` and ``ERROR`` come back with the acknowledge, so when read through
-the ring they can lag the core side by up to two transfers.
+the ring ``STATUS`` can lag the core side by up to two transfers (240 ns).
+``ERROR`` can lag by up to three (360 ns), because an error event is gathered
+until the next capture and sent with the capture after it. A transfer samples
+the status one cycle before the core side acts on the command it carries, so
+a node reads its ``bist_done`` bit and ``BIST_FAIL`` as 0 from the write of
+``bist_start`` until the transfer after the one that carried it has
+returned.
 
 The core side holds ``cfg_ready`` low after core reset, and while the
 synchronized ring reset is high, until the first complete transfer after
 both have ended. Results carry the not-processed flag while ``cfg_ready`` is
 low in any partition. This is the replay of the configuration after either
-reset. The transfer that ends it is captured at most 6 ring cycles and 3
-core cycles after the later of the two resets has left the flops, and
-``cfg_ready`` rises at the partition's next frame boundary. With markers on
-time, every partition has therefore set ``cfg_ready`` again at most 8 ring
-cycles (160 ns) after the later reset pin rises. After a core reset the
-boundary also needs the first marker, which aligns the counter.
+reset. ``u_extrap`` sets ``cfg_ready`` with the capture of that transfer, and
+the top and the sectors set it at their next frame boundary. After a ring
+reset the first transfer starts at the first ring edge out of reset, and
+after a core reset alone it is captured at most 6 ring cycles and 3 core
+cycles after the reset has left the flops. With markers on time the boundary
+follows within 36 core cycles, so every partition has set ``cfg_ready`` again
+at most 8 ring cycles (160 ns) after the later reset pin rises. After a core
+reset the boundary of the top and the sectors also needs the first marker,
+which aligns the counter.
 
 One-shot commands (BIST start, realign, a table write) ride on the same
 transfer. Each is held in the transfer until its acknowledge, so it acts
 exactly once, or twice if core reset falls between its action and its
-acknowledge, which repeats an identical action.
+acknowledge, which repeats an identical action. A second write of the same
+``COMMAND`` bit before the acknowledge of the transfer that carries the first
+merges with it, so two realigns written back to back act once.
 
 Table writes: the host writes the eight data registers, then
 ``table_write`` with the entry index. The node copies the data and index
 into the transfer and keeps ``STATUS`` bit 4 set until a transfer has
 carried them. The core side writes the entry into its SRAM in the first
 cycle without a lookup, before the acknowledge returns, so the entry is in
-the table once bit 4 reads 0. Lookups occupy at most the 16 phases 0 to 15
-of a frame, so the write follows the capture of the transfer by at most 19
-core cycles, while the ring side, whose two synchronizer flops take the
-acknowledge on ``ring_clk``, sees it no earlier than about 26 core cycles
-after that capture. A core reset that falls between capture
+the table once bit 4 reads 0. A write that meets a BIST run is discarded
+instead, without an error, and tables are written after the run. Lookups
+occupy at most the 16 phases 0 to 15 of a frame, so the write follows the
+capture of the transfer by at most 19 core cycles, while the ring side,
+whose two synchronizer flops take the acknowledge on ``ring_clk``, sees it no
+earlier than about 26 core cycles after that capture. A core reset that falls between capture
 and write also clears the acknowledge before the ring side has seen it, so
 the ring side goes on requesting and the core side takes the same transfer
 again after the reset. This margin rests on the ratio of the two clocks, and
@@ -526,8 +539,10 @@ muons of the frame that this marker begins. That frame's crossing is stored
 and can be valid, while the other 19 slots stay invalid until they are
 written again.
 
-A muon is in flight for the 48 cycles after its lookup when it was sent to
-a sector with neither flag set; flagged muons do not hold realignment off.
+A muon holds realignment off for the 48 cycles after its lookup unless the
+top has flagged it (not-processed, or no-data for an invalid crossing). Flags
+added after the top's lookup, such as those of ``u_extrap`` for a rank of
+``LANES`` or more or ``tables_loaded`` at 0, do not release it.
 The first marker after the lanes drain realigns the counter even when it is
 on time. A muon sampled with that marker belongs to the new frame: it is not
 flagged not-processed, and it gets no-data because the valid bits were just
@@ -547,9 +562,12 @@ the SRAM wrapper; macro outputs are not gated.
 starts. Each partition starts when its own transfer brings the command. The
 top opens its BIST window when the command reaches the top's core side, and
 closes it once at least 200 cycles have passed and every partition's busy
-signal has risen and fallen. A start written to node 0 alone therefore keeps
-the window open until core reset or a completed broadcast start. While the
-window is open:
+signal has risen and fallen, or when the synchronized ring reset arrives. A start written to node 0 alone therefore keeps
+the window open until core reset, ring reset or a completed broadcast start. A start
+written to one partition's node (1 to 5) runs that partition alone, and while
+it runs the top ignores muons and holds the valid bits clear for every
+quadrant, as in its window. A start at node 1 also clears ``tables_loaded``.
+While the window is open:
 
 - muons are ignored, so they give no result and no flag, although a muon at
   phases 16 to 35 still sets ``muon_error``;
@@ -567,11 +585,13 @@ still waiting. The test data are all-zero and all-one words, so faults
 between bits of one word are not covered. March C- takes 2,560 operations
 and a partition's run 2,571 cycles from its start to done.
 
-Budget: the command reaches ``u_sector3`` about 4 ring cycles (115 core
-cycles) after ``u_extrap``; start synchronization about 10 core cycles;
-March C- 2,560 plus 10 cycles of pipeline; done synchronization and
-reporting. The whole run ends within 3,000 core cycles of the command,
-against the limit of 6,000.
+The budget is counted from the top node sampling the command's data word.
+The command reaches the core side of ``u_sector3``, the last partition, at
+most 12 ring cycles and 3 core cycles (350 core cycles) later. That
+partition's run then takes 2,571 cycles to done, and its busy signal reaches
+the top's core side a few cycles after. The whole run therefore ends, with
+the top's done on the core side, within 3,000 core cycles, against the limit
+of 6,000. The ring shows that done within the ``STATUS`` lag.
 
 Scan
 ----
@@ -603,9 +623,14 @@ Resets alone
        contents survive.
    * - ring reset alone
      - Ring registers return to their defaults and ``tables_loaded`` is
-       cleared. The core keeps running; results carry not-processed from
-       the cycle the synchronized ring reset arrives until the replay of the
-       default configuration.
+       cleared. The core keeps running. Muons in flight when ``ring_rst_n``
+       falls, or sampled up to 4 ring cycles after the fall, may or may not
+       carry not-processed. Every later muon carries it until the replay of
+       the default configuration. A BIST start that a node still holds is
+       dropped, while a partition whose run has begun finishes it. The top's
+       BIST window closes when the synchronized ring reset arrives, the top
+       ignores muons while any partition is still busy, and the top's done
+       bit reads 0 until a later start's run has ended.
    * - both
      - both of the above.
 
