@@ -81,7 +81,10 @@
       "+test=both_resets",
       "+test=traffic_writes",
       "+test=no_data",
-      "+test=table_reset"
+      "+test=table_reset",
+      "+test=bist_restart",
+      "+test=bist_ring_reset",
+      "+test=bist_node_start"
     ],
     "instance": "dut.u_sector0"
   },

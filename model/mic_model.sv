@@ -44,6 +44,8 @@ module mic_model
   localparam int RELEASE_EARLY = 4;
   localparam int RELEASE_LATE = 6;
   localparam int BIST_MIN_CYCLES = 2560;
+  localparam int BIST_RUN_CYCLES = 2571;
+  localparam int BIST_SLACK_CYCLES = 60;
   localparam longint BIST_END_CYCLES = 3000;
   localparam int SETTLE_CYCLES = 100;
   localparam int FRAMES = 64;
@@ -88,10 +90,16 @@ module mic_model
     longint release_t;
   } reset_t;
 
+  // a broadcast or top start opens the top's window at the command; a start
+  // at one partition's node alone blocks the top only while that partition
+  // runs, from the capture of its transfer
   typedef struct {
     longint command;
     longint done_seen;
     bit     faulty;
+    int     node;
+    longint sure_from;
+    longint sure_to;
   } bist_t;
 
   typedef struct {
@@ -250,6 +258,14 @@ module mic_model
   longint       link_start_edge = -1;
   capture_t     captures[$];
 
+  // BIST starts of partitions 1 to 5: the ring edge from which a node holds
+  // one, its kind (1 broadcast, 2 the node alone), the kind that a transfer
+  // carries, and the end of each partition's run
+  longint       part_pending [6];
+  int           part_kind [6];
+  int           link_part [6];
+  longint       part_busy_until [6];
+
   function automatic void note(input string text);
     messages++;
     if (messages <= 40) begin
@@ -332,6 +348,12 @@ module mic_model
     for (int q = 0; q < 4; q++) begin
       link_sent[q] = 0;
       push_version(SECTOR, q, sector_word(q), 1);
+    end
+    for (int p = 0; p < 6; p++) begin
+      part_pending[p] = 0;
+      part_kind[p] = 0;
+      link_part[p] = 0;
+      part_busy_until[p] = 0;
     end
     for (int e = 0; e < 512; e++) begin
       table_floor[e] = 0;
@@ -623,7 +645,7 @@ module mic_model
     foreach (bists[i]) begin
       longint command = bists[i].command;
       longint done_t = bists[i].done_seen;
-      if (m.n >= command + bound_cycles() && m.n <= command + BIST_MIN_CYCLES) begin
+      if (m.n >= bists[i].sure_from && m.n <= bists[i].sure_to) begin
         state = YES;
       end else if (m.n + LATENCY >= command && (done_t == NEVER || m.n <= done_t + SETTLE_CYCLES)) begin
         state = or3(state, FREE);
@@ -645,7 +667,7 @@ module mic_model
     foreach (bists[i]) begin
       longint command = bists[i].command;
       longint done_t = bists[i].done_seen;
-      if (m.n >= command + bound_cycles() && m.n <= command + BIST_MIN_CYCLES) begin
+      if (m.n >= bists[i].sure_from && m.n <= bists[i].sure_to) begin
         return NO;
       end
       if (m.n >= command && (done_t == NEVER || m.n <= done_t + SETTLE_CYCLES)) begin
@@ -1105,6 +1127,10 @@ module mic_model
       link_done = 0;
       link_ack_meta = 0;
       link_ack_ring = 0;
+      for (int p = 0; p < 6; p++) begin
+        part_kind[p] = 0;
+        link_part[p] = 0;
+      end
       return;
     end
     start = !link_request && !link_ack_ring && !link_done;
@@ -1115,12 +1141,68 @@ module mic_model
       for (int q = 0; q < 4; q++) begin
         link_sent[q] = register_version(q, ring_cycle);
       end
+      for (int p = 1; p < 6; p++) begin
+        link_part[p] = 0;
+        if (part_kind[p] != 0 && part_pending[p] < ring_cycle) begin
+          link_part[p] = part_kind[p];
+          part_kind[p] = 0;
+        end
+      end
     end else if (link_request && link_ack_ring) begin
       link_request = 0;
       link_done = 1;
     end
     link_ack_ring = link_ack_meta;
     link_ack_meta = link_ack;
+  endfunction
+
+  // a start captured while the partition runs is ignored
+  function automatic void partition_start(input int p, input int kind);
+    bist_t b;
+    clear_t c;
+    if (cycle < part_busy_until[p]) begin
+      return;
+    end
+    part_busy_until[p] = cycle + BIST_RUN_CYCLES + BIST_SLACK_CYCLES;
+    if (kind != 2) begin
+      return;
+    end
+    b.command = cycle;
+    b.done_seen = part_busy_until[p];
+    b.faulty = macro_fault;
+    b.node = p;
+    b.sure_from = cycle + BIST_SLACK_CYCLES;
+    b.sure_to = cycle + BIST_MIN_CYCLES;
+    bists.push_back(b);
+    c.lo = cycle;
+    c.hi = b.done_seen + SETTLE_CYCLES;
+    c.inside_lo = b.sure_from;
+    c.inside_hi = b.sure_to;
+    clears.push_back(c);
+  endfunction
+
+  // A ring reset closes the top's window. Partitions that have started still
+  // run to their end, and the top blocks until then, but those whose start
+  // was still on the ring never run, so the window may close at once.
+  function automatic void ring_reset_bists();
+    foreach (bists[i]) begin
+      if (bists[i].done_seen == NEVER && cycle >= bists[i].command - ring_cycles(6)) begin
+        longint ends = bists[i].command + BIST_END_CYCLES;
+        if (cycle + ring_cycles(ASSERT_LATE) > ends) begin
+          ends = cycle + ring_cycles(ASSERT_LATE);
+        end
+        if (cycle < bists[i].command + ring_cycles(20)) begin
+          bists[i].sure_from = NEVER;
+        end
+        bists[i].done_seen = ends;
+        foreach (clears[j]) begin
+          if (clears[j].lo == bists[i].command) begin
+            clears[j].hi = ends + SETTLE_CYCLES;
+            clears[j].inside_lo = NEVER;
+          end
+        end
+      end
+    end
   endfunction
 
   // transfer, core side: the request passes two flops, so it is captured at
@@ -1130,6 +1212,9 @@ module mic_model
       link_request_meta = 0;
       link_request_core = 0;
       link_ack = 0;
+      for (int p = 0; p < 6; p++) begin
+        part_busy_until[p] = 0;
+      end
       return;
     end
     if (link_request_core && !link_ack) begin
@@ -1138,6 +1223,11 @@ module mic_model
       c.sector = link_sent;
       captures.push_back(c);
       link_ack = 1;
+      for (int p = 1; p < 6; p++) begin
+        if (link_part[p] != 0) begin
+          partition_start(p, link_part[p]);
+        end
+      end
     end else if (!link_request_core) begin
       link_ack = 0;
     end
@@ -1435,16 +1525,23 @@ module mic_model
     end
   endfunction
 
-  // the top opens its BIST window only for a start that reaches its own node;
-  // a start sent to a sector alone is modelled only as ignored, since the
-  // bench sends one only while that sector runs BIST
+  // the top opens its BIST window only for a start that reaches its own node
   function automatic void command(input int node, input logic [15:0] data);
+    for (int p = 1; p < 6; p++) begin
+      if (data[0] && (node == p || node == 7)) begin
+        part_pending[p] = ring_cycle + p + 1;
+        part_kind[p] = (node == 7) ? 1 : 2;
+      end
+    end
     if (data[0] && (node == 0 || node == 7)) begin
       bist_t b;
       clear_t c;
       b.command = cycle;
       b.done_seen = NEVER;
       b.faulty = macro_fault;
+      b.node = node;
+      b.sure_from = cycle + bound_cycles();
+      b.sure_to = cycle + BIST_MIN_CYCLES;
       bists.push_back(b);
       c.lo = cycle;
       c.hi = NEVER;
@@ -1511,12 +1608,17 @@ module mic_model
     // a run on faulty macros sets their fail bits by the time it has ended
     // and its status has come back over the ring
     if (addr == 'h003) begin
-      if (bists.size() > 0 && bists[$].faulty) begin
-        if (cycle < bists[$].command + BIST_END_CYCLES + ring_cycles(12)) begin
-          known = 0;
-          return '0;
+      for (int i = bists.size() - 1; i >= 0; i--) begin
+        if (bists[i].node == 7 || bists[i].node == node) begin
+          if (!bists[i].faulty) begin
+            return '0;
+          end
+          if (cycle < bists[i].command + BIST_END_CYCLES + ring_cycles(12)) begin
+            known = 0;
+            return '0;
+          end
+          return fault_bits[node];
         end
-        return fault_bits[node];
       end
       return '0;
     end
@@ -1656,6 +1758,7 @@ module mic_model
       r.release_t = NEVER;
       ring_resets.push_back(r);
       ring_fall_cycle = ring_cycle;
+      ring_reset_bists();
     end
     if (ring_rst_n && ring_pin_low[0] && ring_resets.size() > 0) begin
       ring_resets[ring_resets.size() - 1].rise = cycle;

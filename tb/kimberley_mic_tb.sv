@@ -1639,6 +1639,324 @@ module kimberley_mic_tb;
     expect_count("no-data after core reset", model.res_no_data - no_data_before, 4);
   endtask
 
+  // muons and results at the pins, by core edge
+  localparam int PIN_HISTORY = 4096;
+
+  bit muon_at [PIN_HISTORY];
+  bit result_at [PIN_HISTORY];
+
+  always @(posedge core_clk) begin
+    muon_at[(cycle + 1) % PIN_HISTORY] <= (mu_valid === 1'b1);
+    result_at[(cycle + 1) % PIN_HISTORY] <= (res_valid === 1'b1);
+  end
+
+  // every muon sampled in the next frames gets a result LATENCY edges later
+  task automatic expect_every_result(input int frames, input string what);
+    longint first = cycle + 1;
+    int muons = 0;
+    int missing = 0;
+    int extra = 0;
+    repeat (frames * FRAME_CYCLES + LATENCY + 1) @(negedge core_clk);
+    for (longint n = first; n < first + frames * FRAME_CYCLES; n++) begin
+      bit muon = muon_at[n % PIN_HISTORY];
+      bit result = result_at[(n + LATENCY) % PIN_HISTORY];
+      muons += int'(muon);
+      missing += int'(muon && !result);
+      extra += int'(result && !muon);
+    end
+    if (missing > 0 || extra > 0) begin
+      fail($sformatf("%s: %0d of %0d muons without a result, %0d results without a muon", what, missing, muons, extra));
+    end
+  endtask
+
+  // BIST status and fail bits after a second start
+  task automatic bist_status_reads(input longint start_cycle, input int tag, input int node, input int addr, input logic [15:0] data);
+    localparam int RUN_CYCLES = 2571;
+    longint sent = ring_sent_cycle[tag] - start_cycle;
+    if (addr == 'h002 && data[0] && sent < RUN_CYCLES) begin
+      fail($sformatf("node %0d STATUS 0x%04h read %0d cycles after bist_start, before its run can have ended", node, data, sent));
+    end
+    if (addr == 'h003 && data !== 16'h0000) begin
+      fail($sformatf("node %0d BIST_FAIL 0x%04h read %0d cycles after bist_start, before the run has set a bit", node, data, sent));
+    end
+  endtask
+
+  task automatic test_bist_restart();
+    localparam int RUN_CYCLES = 2571;
+    longint start_cycle;
+    longint done_cycle = -1;
+    longint late_bound;
+    int tags[$];
+    int tag_nodes[$];
+    int tag_addrs[$];
+    int next_node = 1;
+    int processed_before;
+    logic [15:0] data;
+
+    mu_delay_value = 1 + $urandom_range(5);
+    bring_up(1, 1);
+    wait_config_ready("before traffic");
+    run_traffic(mu_delay_value + 4);
+    late_bound = 3000 + longint'(16.0 * RING_PERIOD_NS / period_ns);
+
+    // first run with a coupling fault in every macro, so that every fail bit is set
+    fakeram_256x128_pkg::coupling_fault = 1;
+    model.macro_fault = 1;
+    ring_write(7, 'h001, 16'h0001);
+    ring_flush();
+    start_cycle = last_header_cycle;
+    data = 16'h0000;
+    while (!(data[0] && !data[1])) begin
+      ring_read(0, 'h002, data);
+      if (cycle - start_cycle > 20000) begin
+        fail("first BIST run did not report done within 20,000 cycles");
+        return;
+      end
+    end
+    fakeram_256x128_pkg::coupling_fault = 0;
+    model.macro_fault = 0;
+    for (int node = 1; node < NODES; node++) begin
+      ring_read(node, 'h003, data);
+      if (data == 16'h0000) begin
+        fail($sformatf("node %0d BIST_FAIL 0 after the faulty run", node));
+      end
+    end
+
+    // second start, then status and fail bits in the ring cycles right after it
+    ring_write(7, 'h001, 16'h0001);
+    tags.push_back(ring_read_start(0, 'h002));
+    tag_nodes.push_back(0);
+    tag_addrs.push_back('h002);
+    for (int node = 1; node < NODES; node++) begin
+      tags.push_back(ring_read_start(node, 'h003));
+      tag_nodes.push_back(node);
+      tag_addrs.push_back('h003);
+    end
+    for (int node = 1; node < NODES; node++) begin
+      tags.push_back(ring_read_start(node, 'h002));
+      tag_nodes.push_back(node);
+      tag_addrs.push_back('h002);
+    end
+    while (!ring_sent_cycle.exists(tags[0])) begin
+      @(negedge ring_clk);
+    end
+    start_cycle = last_header_cycle;
+    $display("bist_start at core edge %0d, STATUS of node 0 read from core edge %0d", start_cycle, ring_sent_cycle[tags[0]]);
+
+    // node 0 STATUS every second read, the other nodes in turn between, until done and idle
+    while (done_cycle < 0) begin
+      while (tags.size() > 0 && ring_result.exists(tags[0])) begin
+        data = ring_result[tags[0]][15:0];
+        if (!ring_result[tags[0]][16]) begin
+          fail($sformatf("read of node %0d register 0x%03h got no answer", tag_nodes[0], tag_addrs[0]));
+        end
+        bist_status_reads(start_cycle, tags[0], tag_nodes[0], tag_addrs[0], data);
+        if (tag_nodes[0] == 0 && data[0] && !data[1]) begin
+          done_cycle = ring_sent_cycle[tags[0]];
+        end
+        void'(tags.pop_front());
+        void'(tag_nodes.pop_front());
+        void'(tag_addrs.pop_front());
+      end
+      if (cycle - start_cycle > late_bound + 1000) begin
+        fail($sformatf("BIST done not read %0d cycles after the second start", cycle - start_cycle));
+        done_cycle = cycle;
+      end
+      if (ring_tx.size() == 0 && done_cycle < 0) begin
+        tags.push_back(ring_read_start(0, 'h002));
+        tag_nodes.push_back(0);
+        tag_addrs.push_back('h002);
+        tags.push_back(ring_read_start(next_node, (cycle % 2 == 0) ? 'h002 : 'h003));
+        tag_nodes.push_back(next_node);
+        tag_addrs.push_back((cycle % 2 == 0) ? 'h002 : 'h003);
+        next_node = (next_node == NODES - 1) ? 1 : next_node + 1;
+      end
+      @(negedge ring_clk);
+    end
+    while (tags.size() > 0) begin
+      ring_read_wait(tags[0], data);
+      bist_status_reads(start_cycle, tags[0], tag_nodes[0], tag_addrs[0], data);
+      void'(tags.pop_front());
+      void'(tag_nodes.pop_front());
+      void'(tag_addrs.pop_front());
+    end
+    $display("bist_restart: done and idle read %0d cycles after the second start", done_cycle - start_cycle);
+    if (done_cycle - start_cycle > late_bound) begin
+      fail($sformatf("BIST done read %0d cycles after the second start, later than %0d", done_cycle - start_cycle, late_bound));
+    end
+    for (int node = 0; node < NODES; node++) begin
+      expect_register(node, 'h002, 16'h0003, 16'h0001, "done and idle after the second run");
+      expect_register(node, 'h003, 16'hffff, 16'h0000, "no fail bit after the second run");
+    end
+    ring_sync();
+
+    reload_table();
+    set_loaded(1);
+    processed_before = model.res_processed;
+    run_traffic(mu_delay_value + 12);
+    expect_count("results after the reload", model.res_processed - processed_before, 16 * 4);
+  endtask
+
+  // A ring reset a few ring cycles after a broadcast start can clear the
+  // start in the nodes whose transfer has not yet carried it. The offset of
+  // the start from the transfer and of the reset from the start are both set.
+  task automatic bist_ring_reset_trial(input int lead, input int offset);
+    localparam int RUN_CYCLES = 2571;
+    longint header_edge;
+    longint start_cycle;
+    longint transfer;
+    int processed_before;
+
+    // the header enters lead ring edges before a transfer starts
+    ring_flush();
+    transfer = model.link_start_edge;
+    while (transfer - lead <= ring_edge + 2) begin
+      transfer += 6;
+    end
+    header_edge = transfer - lead;
+    while (ring_edge < header_edge - 1) begin
+      @(negedge ring_clk);
+    end
+    ring_write(7, 'h001, 16'h0001);
+    @(posedge ring_clk);
+    #2;
+    if (last_header_edge != header_edge) begin
+      fail($sformatf("bist_start header at ring edge %0d, not %0d", last_header_edge, header_edge));
+    end
+    start_cycle = last_header_cycle;
+    while (ring_edge < header_edge + offset) begin
+      @(negedge ring_clk);
+    end
+    @(negedge ring_clk);
+    $display("bist_start at core edge %0d, %0d ring edges before a transfer; ring reset %0d ring cycles after it",
+             start_cycle, lead, offset);
+    ring_rst_n = 0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_rise_edge = ring_edge;
+    table_high = '0;
+
+    // every run can have ended; then the replay, the tables and tables_loaded
+    while (cycle < start_cycle + RUN_CYCLES + 600) begin
+      @(negedge core_clk);
+    end
+    wait_config_ready("after a ring reset in a BIST start");
+    expect_register(0, 'h002, 16'h0002, 16'h0000, "no partition busy after a ring reset in a BIST start");
+    configure();
+    reload_table();
+    set_loaded(1);
+    expect_register(1, 'h029, 16'h0001, 16'd1, "tables_loaded after a ring reset in a BIST start");
+    ring_sync();
+    processed_before = model.res_processed;
+    expect_every_result(30, $sformatf("results in 30 crossings after a ring reset %0d ring cycles after bist_start", offset));
+    expect_count($sformatf("processed results in 30 crossings after a ring reset %0d ring cycles after bist_start", offset),
+                 model.res_processed - processed_before, 16 * 8);
+  endtask
+
+  // Offsets in ring cycles, of the start header before a transfer and of the
+  // reset after the header. All but the last clear a start still held in some
+  // node while the top has taken it; in the last every partition has started.
+  task automatic test_bist_ring_reset();
+    int leads[5] = '{4, 5, 6, 8, 9};
+    int offsets[5] = '{3, 5, 7, 10, 12};
+    mu_delay_value = 1 + $urandom_range(3);
+    bring_up(1, 1);
+    wait_config_ready("before traffic");
+    run_traffic(mu_delay_value + 4);
+    foreach (leads[i]) begin
+      bist_ring_reset_trial(leads[i], offsets[i]);
+    end
+  endtask
+
+  // the frame and slot of the source that a core edge samples, read between a
+  // rising edge and the next falling one
+  function automatic longint source_frame_at(input longint edge_number, output int slot);
+    longint total = longint'(src_phase) + edge_number - (cycle + 1);
+    slot = int'(total % FRAME_CYCLES);
+    return src_frame + total / FRAME_CYCLES;
+  endfunction
+
+  // BIST started at each sector node in turn, in full traffic. The start of
+  // sector 0 is placed so that four of its results leave the sector around
+  // the edge of its start strobe, a cycle later in each round. Rounds 2 and 3
+  // lose a result in the cycle that the strobe's busy reaches the top.
+  task automatic test_bist_node_start();
+    localparam int RUN_CYCLES = 2571;
+    longint start_cycle;
+    longint transfer;
+    longint capture;
+    longint first_muon;
+    longint frame;
+    int slot;
+    int tries;
+    int processed_before;
+    mu_delay_value = 1 + $urandom_range(3);
+    bring_up(1, 1);
+    wait_config_ready("before traffic");
+    run_traffic(mu_delay_value + 4);
+    for (int round = 0; round < 4; round++) begin
+      ring_flush();
+      @(posedge core_clk);
+      #0.1;
+      transfer = model.link_start_edge;
+      tries = 0;
+      do begin
+        transfer += 6;
+        capture = capture_edge(transfer);
+        first_muon = capture - 48 + round;
+        frame = source_frame_at(first_muon, slot);
+        tries++;
+      end while (tries < 40 && (transfer - 9 <= ring_edge || slot > 12 || frame < src_frame + 2));
+      if (tries >= 40) begin
+        fail("no transfer found for a sector 0 start");
+        return;
+      end
+      if (phase_at(first_muon) != slot) begin
+        fail($sformatf("source slot %0d and frame phase %0d differ at edge %0d", slot, phase_at(first_muon), first_muon));
+      end
+
+      // four muons of sector 0 at consecutive slots, the other twelve in sectors 1 to 3
+      begin
+        int other = 0;
+        for (int p = 0; p < 16; p++) begin
+          if (p >= slot && p < slot + 4) begin
+            plan_muon(frame, p, $urandom_range(15), any_entry());
+          end else begin
+            plan_muon(frame, p, 16 * (1 + other % 3) + $urandom_range(15), any_entry());
+            other++;
+          end
+        end
+      end
+
+      // the data word reaches node 2 two ring edges before the transfer starts
+      while (ring_edge < transfer - 8) begin
+        @(negedge ring_clk);
+      end
+      for (int node = 2; node < NODES; node++) begin
+        ring_write(node, 'h001, 16'h0001);
+        ring_flush();
+        if (node == 2) begin
+          start_cycle = last_header_cycle;
+          if (last_header_edge != transfer - 7) begin
+            fail($sformatf("sector 0 start header at ring edge %0d, not %0d", last_header_edge, transfer - 7));
+          end
+        end
+        repeat (1 + $urandom_range(4)) @(posedge ring_clk);
+      end
+      $display("round %0d: sector 0 start captured at core edge %0d, sector 0 muons from edge %0d", round, capture, first_muon);
+
+      while (cycle < start_cycle + RUN_CYCLES + 300) begin
+        @(negedge core_clk);
+      end
+      wait_status(0, 1, 2, NODES - 1, 40, "sector runs done");
+      wait_status(1, 0, 2, NODES - 1, 40, "sector runs idle");
+      expect_register(1, 'h029, 16'h0001, 16'd1, "tables_loaded kept over a sector BIST");
+      processed_before = model.res_processed;
+      run_traffic(mu_delay_value + 6);
+      expect_count($sformatf("results after sector BIST round %0d", round), model.res_processed - processed_before, 16);
+    end
+  endtask
+
   // design assertions wait for the first reset, because flops start random in netlist runs
   initial begin
     $assertoff(0, dut);
@@ -1677,6 +1995,9 @@ module kimberley_mic_tb;
       "traffic_writes": test_traffic_writes();
       "table_reset": test_table_reset();
       "no_data": test_no_data();
+      "bist_restart": test_bist_restart();
+      "bist_ring_reset": test_bist_ring_reset();
+      "bist_node_start": test_bist_node_start();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     auto_muons = 0;

@@ -2,6 +2,7 @@ SIM_BUILD ?= build/sim
 SIM_THREADS ?= 2
 SIM_SEED ?= 1
 SIM_RUN ?= sh tools/sim.sh
+SIM_COMPILED_RUN ?= sh tools/sim_compiled.sh
 SIM_LEVELS := mic_sector mic_extrap kimberley_mic
 SIM_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
@@ -81,7 +82,8 @@ xprop-sim-minimum xprop-sim-held: xprop-sim-%: $(sim_xprop_sources)
 	exit $$status
 
 # bad inputs, each of which a check must fail as its expected.txt says
-SIM_CASES := scan_broken_chain scan_open_chain scan_joined_chains xprop_no_reset r17_running_lanes r18_table_reset
+SIM_CASES := scan_broken_chain scan_open_chain scan_joined_chains xprop_no_reset r17_running_lanes r18_table_reset \
+  bist_status_stale bist_window_ring_reset bist_node_assertion
 sim_case_dir = $(SIM_BUILD)/cases/$(1)
 
 # every expected line is: check, exit code, text that its log must hold
@@ -278,7 +280,11 @@ mbist-fault-cases: $(mbist_sources_rtl) tests/cases/mbist_wrong_mask/expected.tx
 # The table case runs the RTL unchanged with core_clk at 1.45 ns. At 0.693 ns the ring side cannot see
 # the acknowledge of a table write before the SRAM write is due, so a core reset cannot lose the entry;
 # at 1.45 ns it can, and the check must see it.
-sim_bench_cases := r17_running_lanes r18_table_reset
+# The assertion case runs compiled in two states, as the sign-off bench does. The four-state run
+# evaluates the release check's disable condition in the cycle that bist_block rises, which is the
+# cycle the first missing result reaches the merge, so only the compiled run sees the failure.
+sim_bench_cases := r17_running_lanes r18_table_reset bist_status_stale bist_window_ring_reset bist_node_assertion
+sim_bench_run_bist_node_assertion = $(SIM_COMPILED_RUN)
 sim_bench_rtl = $(call rtl_files,kimberley_mic)
 sim_bench_files = tb/fakeram_256x128.sv model/mic_model.sv tb/kimberley_mic_tb.sv
 
@@ -290,7 +296,7 @@ $(sim_bench_cases:%=sim-case-%): sim-case-%: $$(sim_bench_rtl) $(sim_bench_files
 	if [ -f tests/cases/$*/change.patch ]; then patch -s -d $(call sim_case_dir,$*) -p1 < tests/cases/$*/change.patch; fi
 	printf '%s\n' $(sim_kit_cells) $(addprefix $(call sim_case_dir,$*)/,$(sim_bench_rtl)) $(sim_bench_files) \
 	  > $(call sim_case_dir,$*)/bench.f
-	status=0; $(SIM_RUN) kimberley_mic_tb $(call sim_case_dir,$*)/bench.log $(call sim_case_dir,$*)/bench.f \
+	status=0; $(or $(sim_bench_run_$*),$(SIM_RUN)) kimberley_mic_tb $(call sim_case_dir,$*)/bench.log $(call sim_case_dir,$*)/bench.f \
 	  $(SIM_THREADS) $$(cat tests/cases/$*/run.txt) || status=$$?; \
 	  echo $$status > $(call sim_case_dir,$*)/bench.exit
 	$(call sim_case_compare,$(call sim_case_dir,$*),$*)
