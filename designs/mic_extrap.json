@@ -82,9 +82,7 @@
       "+test=traffic_writes",
       "+test=no_data",
       "+test=table_reset",
-      "+test=bist_restart",
-      "+test=bist_ring_reset",
-      "+test=bist_node_start"
+      "+test=bist_starts"
     ],
     "instance": "dut.u_extrap"
   },

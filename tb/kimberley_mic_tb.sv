@@ -1681,6 +1681,15 @@ module kimberley_mic_tb;
     end
   endtask
 
+  // no muon or marker near the resets of the next run's bring-up
+  task automatic settle_traffic();
+    auto_muons = 0;
+    wait_cycles(2 * FRAME_CYCLES + 3 * LATENCY);
+    source_on = 0;
+    wait_cycles(2 * FRAME_CYCLES);
+    ring_sync();
+  endtask
+
   task automatic test_bist_restart();
     localparam int RUN_CYCLES = 2571;
     longint start_cycle;
@@ -1998,6 +2007,13 @@ module kimberley_mic_tb;
       "bist_restart": test_bist_restart();
       "bist_ring_reset": test_bist_ring_reset();
       "bist_node_start": test_bist_node_start();
+      "bist_starts": begin
+        test_bist_restart();
+        settle_traffic();
+        test_bist_ring_reset();
+        settle_traffic();
+        test_bist_node_start();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     auto_muons = 0;
