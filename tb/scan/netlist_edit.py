@@ -9,7 +9,12 @@ def reference(name):
 
 
 def instance_span(text, name):
-    match = re.search(r"\s" + re.escape(reference(name)) + r"\s*\(", text)
+    # a name that is a legal plain identifier may still be written escaped, as names with $ are
+    match = None
+    for form in dict.fromkeys([reference(name), "\\" + name + " "]):
+        match = re.search(r"\s" + re.escape(form) + r"\s*\(", text)
+        if match is not None:
+            break
     if match is None:
         sys.exit(f"edit: no instance {name}")
     end = text.index(");", match.end())
