@@ -77,3 +77,6 @@ kimberley_mic,final,4.5,0.0,3.0,,0,5934.7,41640,d8304de
 mic_sector,final,1.5,0.0,3.4,,0,11349.2,68128,11f0b89
 mic_extrap,final,32.4,0.0,6.1,,0,1848.9,10725,11f0b89
 kimberley_mic,final,4.5,0.0,3.0,,0,5934.7,41640,11f0b89
+mic_sector,final,2.2,0.0,2.0,,0,11622.6,70130,4a340fa
+mic_extrap,final,28.5,0.0,5.8,,0,1857.8,10738,4a340fa
+kimberley_mic,final,8.6,0.0,5.4,,0,6057.5,43434,4a340fa
