@@ -251,8 +251,9 @@ come. The runs and the commits they were made on are listed under
        beyond placement is judged by the router.
      - floorplan check and cell report (``make cell-report``) on the layouts
        of ``26863ef``: sector 75.5% placed, 81.5% routed, no router
-       violation
-     - closed
+       violation; on the mended build of ``4a340fa`` the sector places at
+       76.4%
+     - open
    * - R22
      - Two SRAM clock taps of the sector lie outside the 30 to 40 ps lead
        (bank 9 at 28.4 ps, bank 2 at 40.1 ps): the routed ECO chose among
@@ -264,8 +265,9 @@ come. The runs and the commits they were made on are listed under
      - ``make measure`` on the release build (Release runs): every SRAM at
        33.3 to 37.8 ps flat at SS; both partitions' whole runs under the
        release bars passed, hold +1.3 ps (sector) and +4.1 ps
-       (extrapolation)
-     - closed
+       (extrapolation); on the mended build of ``4a340fa`` bank 5 of each
+       sector leads by 25.8 ps
+     - open
    * - R23
      - The block's Liberty cannot carry the reset pins' bound, a
        ``set_max_delay`` that ignores clock latency, so the views give a

@@ -106,6 +106,26 @@ Open in release 1.0
   measurements, the netlist simulations and the hand-off views then passed
   from the release commit's scripts on the same build (Release runs).
 
+Faults found in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three faults of the release RTL were found after the release and are mended
+on main, with no new release yet (BIST status, window and assertion mends):
+
+- Right after a ``bist_start``, ``STATUS`` bit 0 and ``BIST_FAIL`` of every
+  node still show the previous run for about two transfers, so a host that
+  polls node 0 sees done at once and can write its tables while the new run
+  overwrites them.
+- A ring reset a few ring cycles after a broadcast start can leave the top's
+  BIST window open for good: no result is returned until another broadcast
+  run or a core reset.
+- A start written to one sector's node alone can fire the design assertion
+  ``sector_result_expected``; the results at the port are as specified.
+
+With release 1.0, poll no earlier than 400 ns after the start (three
+transfers), follow a ring reset that comes within 3,000 core cycles of a
+start by a core reset, and start BIST at node 7.
+
 Release 1.0 candidate (earlier)
 -------------------------------
 

@@ -17,78 +17,94 @@ The specification is `doc/plan.rst`, the ports and ring registers are in
 
 ## Status
 
-Release 1.0 is the build that `make release` made from an empty folder in a
-clean checkout of `d8304de` (`runs/release.rst`, Release 1.0), with the
-repository of the commit that records it (`264ad13`, tagged `v1.0`), which
-changes no RTL, layout script, flow constraint or sign-off configuration
-after `d8304de`. All three levels ended SIGNOFF PASS in their whole sign-off runs under the
-release bars (`signoff run --release`), the project's measurements of that
-build met every check, and `signoff/pending` is empty. `make release` itself
-ended with one failure: the top's committed chain description named the
-previous top DEF's checksum. The descriptions were written again from this
-build and the check then passed, with the measurements, simulations and
-hand-off views run again from the release commit's scripts on the same
-build. Figures come from that build unless a row names another run. A
-second `make release`, from an empty folder in a clean checkout of
-`11f0b89` (the release's inputs, with four documents changed), ended with
-exit status 0 after 5 hours 15 minutes on 2026-12-26. It rebuilt the same
-layouts byte for byte, every level passed again with the same figures, and
-`make handoff` gathered the same views from that build (`runs/release.rst`,
-Reproduced from a clean checkout). The release notes are
-`doc/release_notes.rst`.
+Main holds the Release 1.0 design (`264ad13`, tagged `v1.0`) with three
+faults of its RTL mended in one change (`4a340fa`): the STATUS done bit and
+`BIST_FAIL` now read 0 from the write of a BIST start, a ring reset closes
+the top's BIST window, and the merge's result assertion holds for a start at
+any node. The bench run `bist_starts` fails on the release RTL and passes on
+the mended one, and the specification and interface state what the design
+does (`runs/bist_mends.rst`).
+
+Every level was laid out again from an empty folder on the mended RTL (the
+mended build, `4a340fa`), and each had its whole sign-off run (`signoff run
+--record`) from `f0940ca`, whose sign-off inputs are main's but for the
+pending list, which was empty then and now holds the open items below. The
+extrapolation partition ended SIGNOFF PASS. The sector ended SIGNOFF FAIL on
+its static IR drop alone: 1.24% on VSS and 0.96% on VDD against 1.0%, at a
+cluster of clock drivers at the end of the row beside bank 5's clock pin,
+which one strap pair feeds. The top passed every check but its levels check,
+which fails because the sector's run failed. The same cluster leaves bank 5
+of each sector 25.8 ps ahead of its input flops against the planned 30 to 40
+ps, and the sector's placed rows are 76.4% full against the 76% bound. These
+items stand open in `signoff/pending`; closing them needs a new sector
+layout, then the sector's and the top's whole runs again. Figures below come
+from the mended build. Release 1.0 remains as recorded (`runs/release.rst`,
+`doc/release_notes.rst`): every level passed under the release bars, with
+the three RTL faults above.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| results per crossing (sustained) | 16 | 16.00 | bench `workload` on the frozen RTL, at every level |
+| results per crossing (sustained) | 16 | 16.00 | bench `workload`, at every level |
 | muon-to-result latency | at most 54 cycles | 48 for every muon | bench `workload` |
-| memory BIST, all 50 macros | under 6,000 cycles | 3,361 to the done status read; a planted fault in one macro of each partition sets that macro's bit and no other | bench `mbist` on the RTL and on the final netlists; `make mbist-fault` (`runs/test_handoff.rst`) |
-| setup at SS, every mode | met | sector +12.9 ps, extrapolation +37.1 ps, top +4.0 ps; flat +1.5 ps | release runs; `make measure` |
-| hold at SS and FF, every mode | met | sector +1.3 ps, extrapolation +4.1 ps, top +6.0 ps; flat +15.2 ps at SS, +3.4 ps at FF | the same |
-| scan capture at 250 MHz (the project's own mode) | met | flat setup +209.8 ps, hold +15.2 ps at SS and +3.4 ps at FF; `scan_en` settles in 2.83 ns at SS, within the 6.2 ns of a tester cycle without a clock pulse | `make measure` (`runs/scan_capture.rst`) |
-| clock insertion through both levels | at most 640 ps | 479.5 ps at SS, flat | `make measure` (`runs/measurements.rst`, Release 1.0 build) |
-| clock skew, flat | at most 120 ps | 83.7 ps at SS | the same |
-| port registers from their level's mean | at most 30 ps | 13.4 ps flat | the same, and the sign-off clocks check |
-| SRAM clock taps ahead of their input flops | 30 to 40 ps (plan) | 33.3 to 37.8 ps, all 50 inside | the same; `runs/sram_leads.rst` |
-| SLVT share | at most 25% | 11.0% sector, 0.8% extrapolation, 6.5% top, 10.1% block | the same |
-| partition utilization at freeze | 63% | outlines at 62.8% (sector) and 63.3% (extrapolation) of the rows | floorplan check |
-| placed row fill | at most 76% | 75.5% sector, 74.4% extrapolation (81.5% and 78.2% routed) | floorplan check, cell report |
+| memory BIST, all 50 macros | under 6,000 cycles | 3,361 to the done status read; a planted fault in one macro of each partition sets that macro's bit and no other | bench `mbist` on the RTL and on the final netlists; `make mbist-fault` |
+| BIST status after a start, window after a ring reset, result assertion | the interface specification | done and `BIST_FAIL` read 0 from the start; results return after a ring reset during BIST; no assertion fires for a start at one node | bench `bist_starts`, and its three bad cases |
+| setup at SS, every mode | met | sector +11.8 ps, extrapolation +31.4 ps, top +2.5 ps; flat +2.2 ps | whole runs; `make measure` |
+| hold at SS and FF, every mode | met | sector +1.3 ps, extrapolation +4.3 ps, top +3.8 ps; flat +15.8 ps at SS, +2.0 ps at FF | the same |
+| scan capture at 250 MHz (the project's own mode) | met | flat setup +324.3 ps, hold +15.8 ps at SS and +2.0 ps at FF; `scan_en` settles in 3.70 ns at SS, within the 6.2 ns of a tester cycle without a clock pulse | `make measure` |
+| clock insertion through both levels | at most 640 ps | 477.4 ps at SS, flat | `make measure` |
+| clock skew, flat | at most 120 ps | 88.8 ps at SS | the same |
+| port registers from their level's mean | at most 30 ps | 21.4 ps | the same, and the sign-off clocks check |
+| SRAM clock taps ahead of their input flops | 30 to 40 ps (plan) | means of 32.3 to 37.7 ps, but 25.8 ps at bank 5 of each sector (open) | the same |
+| SLVT share | at most 25% | 17.7% sector, 0.3% extrapolation, 6.6% top, 15.7% block | the same |
+| partition utilization at freeze | 63% | outlines at 63.1% (sector) and 63.4% (extrapolation) of the rows | floorplan check |
+| placed row fill | at most 76% | 76.4% sector (open), 74.9% extrapolation (83.4% and 78.5% routed) | floorplan check, cell report |
 | channels between partitions | at most 12 um | 11.96 to 11.98 um | cell report |
-| static IR drop, fed at the bumps | 1.0% a partition, 2.0% the top, 3% in all | sector 0.85%, extrapolation 0.51%, top 1.45% on each rail; at most 2.31% for any partition copy (`u_sector2`, `VSS`) | release runs; `make ir-sum` |
-| power at the workload | none stated | 507.2 mW for the block (sector 115.2 mW, extrapolation 17.9 mW) | release runs |
-| scan chains | at most 500 (450 by design) | at most 442 flops, one clock a chain, 183 chains at the block pins | floorplan check; `make scan-description-check` shifts the final netlists against the committed chain description (`doc/scan/`) |
+| static IR drop, fed at the bumps | 1.0% a partition, 2.0% the top, 3% in all | sector 0.96% VDD and 1.24% VSS (open), extrapolation 0.36% and 0.45%, top 1.46% and 1.47%; at most 2.70% for any partition copy (`u_sector2`, `VSS`) | whole runs; `make ir-sum` |
+| power at the workload | none stated | 512.3 mW for the block (sector 116.4 mW, extrapolation 18.0 mW) | whole runs |
+| scan chains | at most 500 (450 by design) | at most 441 flops, one clock a chain, 183 chains at the block pins | floorplan check; `make scan-description-check` shifts the final netlists against the committed chain description (`doc/scan/`) |
 | cells on an SRAM input | the BIST mux only | 1 at every input of every level | floorplan check and the flow's check at every stage |
-| mutants caught by the bench | 85% all, 70% control | sector 100% and 95%, extrapolation 96.7% and 85%; top passed | release runs |
-| line and branch coverage | 90% | sector 100% and 99.1%, extrapolation 100% and 99.5% | release runs |
+| mutants caught by the bench | 85% all, 70% control | sector 100% and 95%, extrapolation 96.7% and 85%; top 96.7% and 95% | whole runs |
+| line and branch coverage | 90% | sector 100% and 99.1%, extrapolation 100% and 99.5% | whole runs |
 | router violations | none | 0 at every level | flow reports |
 
-Closed: specification, interface and review table (every row closed);
-the RTL of every level, frozen, with the reference model and eleven bench
-runs; synthesis, placement, clock trees, routing, ECO and GDS of every
-level, rebuilt from an empty folder by `make release`; the whole sign-off
-of every level under the release bars; the flat timing of the block in
-every mode, with the top's input ports padded against the block's mean
-clock arrival (review R25); scan capture timing and the `scan_en` protocol
-(R24); the SRAM clock leads (R22); the top's power grid, fed at the bumps
-(R19), and its calorimeter inputs' setup (R20); the partitions' LEF and
-Liberty views, and the block's own LEF, Liberty at SS, TT and FF and
-hierarchical netlist with their check (`doc/handoff.rst`); the scan chain
-description and the memory BIST procedure with its fault runs; equivalence
-of the final netlist of every level with the RTL; scan shift and
-four-state reset simulation of the final netlists; clock and cell
-measurements across the levels; a clean `make ci` of the release commit
-`264ad13` in 29 minutes; the whole release run reproduced from a clean
-checkout of `11f0b89`.
+Closed: specification and interface; the review table but for R21 and R22,
+which the mended build misses again (row fill and SRAM clock leads); the
+RTL of every level with the three BIST mends, the reference model and twelve
+bench runs, each mend shown by a bad case that fails; synthesis, placement,
+clock trees, routing, ECO and GDS of every level from an empty folder; the
+whole sign-off of the extrapolation partition, and every check of the sector's and the top's whole runs but the two above; the flat timing of
+the block in every mode, with the top's input ports padded against the
+block's mean clock arrival (review R25); scan capture timing and the
+`scan_en` protocol (R24); the top's power grid, fed at the bumps (R19), and
+its calorimeter inputs' setup (R20); the partitions' LEF and Liberty views,
+and the block's own LEF, Liberty at SS, TT and FF and hierarchical netlist
+with their check (`doc/handoff.rst`; 7,344 arcs at each corner and 2,076
+pins, 0 failed); the scan chain description and the memory BIST procedure
+with its fault runs; equivalence of the final netlist of every level with
+the RTL; scan shift and four-state reset simulation of the final netlists; a
+clean `make ci` of `1bd83e5` in 29 minutes beside the whole sign-off runs.
+No ECO script or patch of Release 1.0 went out of use: the routed ECO stage
+is part of the flow and ran again on every new layout.
 
 Open:
 
+- The sector's static IR drop: 1.24% on VSS and 0.96% on VDD against 1.0%,
+  where seven clock drivers and 16 repair buffers stand at the end of the
+  row beside bank 5's clock pin and draw through the rails from one strap
+  pair (`runs/bist_mends.rst`). The sector's whole run ended SIGNOFF FAIL on
+  that item alone, and the top's levels check fails on the sector's run.
+- The SRAM clock lead of bank 5 in every sector: 25.8 ps against 30 to 40 ps
+  (review R22), from the same tap.
+- The sector's placed row fill: 76.4% against 76%, after its synthesis
+  moved to 8,796 um2 of logic.
 - Not analysed: crosstalk, electromigration, dynamic IR drop, and the SRAM
   macros beyond their one typical view, so figures that rest on them are
   estimates (`doc/handoff.rst`, Not analysed).
 - No capture pattern was simulated, and capture is timed by the project's
   flat timing only; the sign-off command times the three modes that the
   requirements name.
-- The three whole sign-off runs were made from `d8304de`, not from the
-  release commit, whose sign-off inputs are the same.
+- The release bars (`signoff run --release`) were not applied to the mended
+  build; its runs were recorded with `--record` and renew `runs/signoff.csv`.
 
 ## Building and testing
 
@@ -111,8 +127,9 @@ sector and the top (19 and 44 minutes in the CI run of `c87da88`), the
 routed constraint checks and the top's GDS trace are left to the whole runs
 of `make signoff`. A clean checkout of `d92068a`, with an empty build folder
 and an empty home folder, passed `.ci/run` in 31 minutes while whole
-sign-off runs shared the machine, and one of the release commit `264ad13`
-in 29 minutes alone on it.
+sign-off runs shared the machine, one of the release commit `264ad13`
+in 29 minutes alone on it, and one of `1bd83e5` (the mended RTL) in 29
+minutes beside whole sign-off runs.
 
 `make signoff` rebuilds every level to GDS and runs the whole sign-off of
 each, partitions first, then the project's measurements, the netlist
