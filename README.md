@@ -64,7 +64,7 @@ the three RTL faults above.
 | scan chains | at most 500 (450 by design) | at most 441 flops, one clock a chain, 183 chains at the block pins | floorplan check; `make scan-description-check` shifts the final netlists against the committed chain description (`doc/scan/`) |
 | cells on an SRAM input | the BIST mux only | 1 at every input of every level | floorplan check and the flow's check at every stage |
 | mutants caught by the bench | 85% all, 70% control | sector 100% and 95%, extrapolation 96.7% and 85%; top 96.7% and 95% | whole runs |
-| line and branch coverage | 90% | sector 100% and 99.1%, extrapolation 100% and 99.5% | whole runs |
+| line and branch coverage | 90% | sector 100% and 99.1%, extrapolation 100% and 99.5%, top 100% and 99.5% | whole runs |
 | router violations | none | 0 at every level | flow reports |
 
 Closed: specification and interface; the review table but for R21 and R22,
@@ -72,8 +72,8 @@ which the mended build misses again (row fill and SRAM clock leads); the
 RTL of every level with the three BIST mends, the reference model and twelve
 bench runs, each mend shown by a bad case that fails; synthesis, placement,
 clock trees, routing, ECO and GDS of every level from an empty folder; the
-whole sign-off of the extrapolation partition, and every check of the sector's and the top's whole runs but the two above; the flat timing of
-the block in every mode, with the top's input ports padded against the
+whole sign-off of the extrapolation partition, and every other check of the
+sector's and the top's whole runs; the flat timing of the block in every mode, with the top's input ports padded against the
 block's mean clock arrival (review R25); scan capture timing and the
 `scan_en` protocol (R24); the top's power grid, fed at the bumps (R19), and
 its calorimeter inputs' setup (R20); the partitions' LEF and Liberty views,
@@ -135,9 +135,10 @@ minutes beside whole sign-off runs.
 each, partitions first, then the project's measurements, the netlist
 simulations (scan shift against the committed chain description, BIST with
 planted faults, four-state reset) and the hand-off views' check. From an
-empty folder the layouts take 17.5 to 23 minutes, and the three sign-off
-runs four to five hours on 15 cores and 47 GB, since the sector's run needs
-most of the memory (`runs/release.rst`). `make release` is the same with the sign-off
+empty folder the layouts take 14 to 23 minutes, and the three sign-off
+runs four to five hours on 15 cores and 47 GB (3 hours 49 minutes for the
+mended build), since the sector's run needs most of the memory
+(`runs/release.rst`, `runs/bist_mends.rst`). `make release` is the same with the sign-off
 command's release bars, and `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`.
 `make handoff` gathers the hand-off views: GDS, SPEF and SDC of every level,
