@@ -82,7 +82,8 @@ with their check (`doc/handoff.rst`; 7,344 arcs at each corner and 2,076
 pins, 0 failed); the scan chain description and the memory BIST procedure
 with its fault runs; equivalence of the final netlist of every level with
 the RTL; scan shift and four-state reset simulation of the final netlists; a
-clean `make ci` of `1bd83e5` in 29 minutes beside the whole sign-off runs.
+clean `make ci` of `1bd83e5` in 29 minutes beside the whole sign-off runs,
+and of `2bfca71`, whose later commits change documents only, in 25 minutes.
 No ECO script or patch of Release 1.0 went out of use: the routed ECO stage
 is part of the flow and ran again on every new layout.
 
