@@ -56,8 +56,11 @@ flow_run = $(flow_env) $(PNR) -threads $(PNR_THREADS) -no_init -exit
 
 # a level with partitions also sources the partition clock procedures at every stage
 flow_level_inputs_kimberley_mic := flow/top_clock.tcl
+# scripts that a stage sources besides its own
+flow_stage_inputs_10_groute := flow/row_end_straps.tcl
 
 flow_inputs = flow/flow.mk flow/common.tcl flow/$(1).tcl flow/$(flow_script_$(2)).tcl $(flow_level_inputs_$(1)) \
+  $(flow_stage_inputs_$(2)) \
   $(if $(flow_previous_$(2)),$(FLOW_BUILD)/$(1)/place/$(flow_previous_$(2)).odb,$(flow_views_$(1))) \
   $(if $(filter 1_floorplan 2_macros 3_pins 4_pdn 5_taps,$(2)),,$(SDC_$(1)))
 

@@ -5,6 +5,9 @@ open_stage 9_cts $timing_corners
 read_timing
 set cones [macro_input_cones]
 
+# M5 pairs at the row ends beside the macro halos, where the level asks for them
+source [file join [file dirname [info script]] row_end_straps.tcl]
+
 # routes on the grid, stopping on overflow
 foreach {layers adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment

@@ -45,6 +45,10 @@ set scan_out_ports {scan_out*}
 set scan_edge 4.0
 
 # routing and power
+# M5 pairs at the row ends beside the SRAM halos, where the SRAM clock and input buffers stand,
+# added before global routing (row_end_straps.tcl)
+set row_end_straps 1
+set row_end_reach 1.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set route_layers M2-M6
 set signal_top_layer M6
