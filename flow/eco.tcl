@@ -317,10 +317,13 @@ if {[llength $blocks]} {
 }
 
 # repair where the routed design misses, then the routes of what moved
+# Setup is repaired to a margin, because the routes of the cells that the repair moves come out
+# a little slower than its estimate: a sector repaired to -0.06 ps read -0.2 ps once routed.
+set eco_setup_margin 2.0
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts "eco: routed worst setup $setup ps, hold $hold ps, [llength $retapped] macro taps sized anew, [llength $far_taps] scan buffers to move"
-if {$setup < 0 || $hold < 0 || [llength $retapped] || [llength $far_taps] || [llength $port_trims] || [llength $short_ports]} {
+if {$setup < $eco_setup_margin || $hold < 0 || [llength $retapped] || [llength $far_taps] || [llength $port_trims] || [llength $short_ports]} {
   global_route -start_incremental
   foreach inst $far_taps {
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
@@ -336,8 +339,8 @@ if {$setup < 0 || $hold < 0 || [llength $retapped] || [llength $far_taps] || [ll
   if {[llength $port_floors]} {
     puts "eco: [pad_port_holds $port_floors $port_hold_cell $port_setup_margin] hold buffers on input ports under their floor"
   }
-  if {$setup < 0} {
-    repair_timing -setup
+  if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
   # hold is mended here only where it misses by under 15 ps
   # A routed design short of hold by more needs thousands of cells (sector: 3,192 at -41 ps),
