@@ -104,7 +104,8 @@ Layers
      - signals, the west pins
      - pins, obstruction
    * - M5
-     - signals, the south and north pins, supply straps (0.12 um every 5.4 um)
+     - signals, the south and north pins, supply straps (0.12 um every 5.4 um,
+       and in the sectors a pair inside each row end beside an SRAM halo)
      - pins, obstruction
    * - M6
      - signals, the top's clock trunk, the partitions' supply pins, supply

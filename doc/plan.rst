@@ -738,6 +738,13 @@ and east pins on M4.
 Routing layers: partitions M1 to M6, with power pins on M6; the top to M7
 (over partitions, M7 only) with its mesh on M8 and M9.
 
+A partition's grid has VDD and VSS rails on M1 and M2 along the rows, pairs
+of 0.12 um straps on M5 every 5.4 um, and the 0.288 um M6 straps that carry
+its pins. The rows stop at each SRAM's halo, and in the sector, where the
+SRAM clock buffers and the buffers on the SRAM inputs gather at those row
+ends, a further M5 pair stands just inside every row end beside a halo.
+Without it those cells draw along up to 3.55 um of rail from a single pair.
+
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
