@@ -59,9 +59,11 @@ flow_level_inputs_kimberley_mic := flow/top_clock.tcl
 # scripts that a stage sources besides its own
 flow_stage_inputs_10_groute := flow/row_end_straps.tcl
 
+# Every stage of a level with partitions reads their views, so every stage sums them: a stage
+# whose input database is unchanged still reruns when a partition's timing view changes.
 flow_inputs = flow/flow.mk flow/common.tcl flow/$(1).tcl flow/$(flow_script_$(2)).tcl $(flow_level_inputs_$(1)) \
-  $(flow_stage_inputs_$(2)) \
-  $(if $(flow_previous_$(2)),$(FLOW_BUILD)/$(1)/place/$(flow_previous_$(2)).odb,$(flow_views_$(1))) \
+  $(flow_stage_inputs_$(2)) $(flow_views_$(1)) \
+  $(if $(flow_previous_$(2)),$(FLOW_BUILD)/$(1)/place/$(flow_previous_$(2)).odb) \
   $(if $(filter 1_floorplan 2_macros 3_pins 4_pdn 5_taps,$(2)),,$(SDC_$(1)))
 
 .PHONY: FORCE
