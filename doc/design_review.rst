@@ -251,7 +251,8 @@ come. The runs and the commits they were made on are listed under
        beyond placement is judged by the router.
      - floorplan check and cell report (``make cell-report``) on the layouts
        of ``26863ef``: sector 75.5% placed, 81.5% routed, no router
-       violation; on the mended build of ``4a340fa`` the sector places at
+       violation; on the mended build of ``4a340fa`` and on the strap build
+       of ``a984848``, whose placement is the same, the sector places at
        76.4%
      - open
    * - R22
@@ -265,8 +266,9 @@ come. The runs and the commits they were made on are listed under
      - ``make measure`` on the release build (Release runs): every SRAM at
        33.3 to 37.8 ps flat at SS; both partitions' whole runs under the
        release bars passed, hold +1.3 ps (sector) and +4.1 ps
-       (extrapolation); on the mended build of ``4a340fa`` bank 5 of each
-       sector leads by 25.8 ps
+       (extrapolation); bank 5 of each sector leads by 25.8 ps on the
+       mended build of ``4a340fa`` and by 28.6 ps on the strap build of
+       ``a984848``, which keeps that build's clock tree
      - open
    * - R23
      - The block's Liberty cannot carry the reset pins' bound, a

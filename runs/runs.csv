@@ -80,3 +80,6 @@ kimberley_mic,final,4.5,0.0,3.0,,0,5934.7,41640,11f0b89
 mic_sector,final,2.2,0.0,2.0,,0,11622.6,70130,4a340fa
 mic_extrap,final,28.5,0.0,5.8,,0,1857.8,10738,4a340fa
 kimberley_mic,final,8.6,0.0,5.4,,0,6057.5,43434,4a340fa
+mic_sector,final,2.9,0.0,2.0,,0,11612.8,70263,a984848
+mic_extrap,final,28.5,0.0,5.8,,0,1857.8,10738,a984848
+kimberley_mic,final,2.1,0.0,6.8,,0,5861.5,40585,a984848
