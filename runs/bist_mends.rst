@@ -3,7 +3,10 @@ BIST status, window and assertion mends
 
 Three faults of the Release 1.0 RTL were mended in one change (``4a340fa``),
 each with a bench run that fails on the release RTL and passes on the mended
-one, and every level was laid out again and signed off in whole runs.
+one, and every level was laid out again and signed off in whole runs. The
+first layout of the mended RTL failed the sector's static IR drop; the second,
+with strap pairs at the SRAM row ends, is the one that main's figures come
+from.
 
 Faults and mends
 ----------------
@@ -84,8 +87,8 @@ Limits of these runs, as written:
 - The twelve runs take 55 s in Verilator, against the 40 s that the sign-off
   command advises for gate simulation and mutants.
 
-Layout
-------
+First layout
+------------
 
 ``make synth`` and the layout of every level ran from an empty build folder
 in a clean checkout of ``4a340fa``, four threads a stage, in 14 minutes to the
@@ -128,8 +131,8 @@ slack of +13.2 ps against -5.2 ps. Placement repair then resized 9,654 cells
 and left the rows 76.4% full against the 76% bound (Row fill), and the
 sector's SLVT share rose from 11.0% to 17.7% of its cells.
 
-Whole sign-off runs
--------------------
+Whole sign-off runs of the first layout
+---------------------------------------
 
 ``signoff run signoff/NAME.toml --record`` ran for each level in turn from a
 clean checkout of ``f0940ca`` (the mended RTL, its bench and the chain
@@ -207,12 +210,11 @@ the upper tree levels and the far taps. No single offset of the M5 straps
 there. The same tap is the one that the routed ECO could not bring into its
 window: bank 5 leads its input flops by 25.1 ps
 (25.8 ps flat) against the planned 30 to 40 ps, in every sector copy. Both
-remain open. A fix must move the clock drivers off that row end or feed it
-from a strap of its own; neither was tried in this session, because the
-sector's whole run and the top's that follow it take over four hours.
+remained open on this layout; the second layout below feeds every such row
+end from a strap pair of its own.
 
-Project scripts on the same build
----------------------------------
+Project scripts on the first layout
+-----------------------------------
 
 - ``make -k equiv scan-sim xprop-sim scan-description-check mbist-fault``:
   every level's final netlist equivalent to the RTL, scan shift and the
@@ -225,6 +227,155 @@ Project scripts on the same build
   cells, channels 11.96 to 11.98 um. Failed: ``sram_lead`` (bank 5 of each
   sector, above) and ``utilization/mic_sector`` (76.4%). The summed drop of a partition copy and the top
   (``make ir-sum``) is at most 2.70% (``u_sector2``, VSS) against 3%.
+- ``make handoff handoff-check``: every view gathered, 7,344 arcs at each
+  corner and 2,076 pins compared, 0 failed.
+
+Second layout: strap pairs at the SRAM row ends
+-----------------------------------------------
+
+The sector's drop was mended in its grid (``a29f56d``). ``row_end_straps.tcl``
+adds a VDD and VSS pair on M5 just inside every row end beside an SRAM halo,
+at x = 20.92, 42.418, 80.57 and 102.068 um, each copied with its vias from the
+nearest regular pair of the same channel. It runs at the start of global
+routing, so placement and the clock tree stay as they were: the sector's
+``8_detail`` and ``9_cts`` DEFs came out byte-equal to the first layout's
+(sha256 ``9db57cd4`` and ``e07c5d8d``), and the extrapolation partition,
+which sets no pairs, came out equal to its first layout's DEF (sha256
+``8dedc182``). An earlier try that added the pairs in the grid stage moved
+placement, and the clock tree stage then found no tap for bank 7 in its
+window (the routed stage was not reached).
+
+Before the layout ran, the flow's own grid analysis (``analyze_power_grid``,
+activity 0.2 at every input, fed at every M6 pin) on the first layout's
+routed sector with the pairs added read 0.62% on VSS and 0.66% on VDD at the
+spot that sign-off had reported, against 1.95% and 1.66% without them.
+
+On the new routes the sector's ECO reached -0.06 ps and its final stage read
+-0.2 ps at SS, which ``make measure`` repeated as the block's flat setup. The
+ECO stage now repairs a level whose routed setup is under 2 ps to a 2 ps
+margin (``a984848``); the sector's ECO then reached +2.97 ps. The top's
+stages after its floorplan did not rerun on the sector's new views, because
+only the first stage summed them. The top's databases were removed and it was
+laid out again from its second stage on the new views, and every stage now
+sums the views (``b186720``).
+
+Final stage of each level (function mode, SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - cell area
+     - setup
+     - hold
+   * - ``mic_sector``
+     - 70,263
+     - 11,612.8 um2
+     - +2.9 ps
+     - +2.0 ps
+   * - ``mic_extrap``
+     - 10,738
+     - 1,857.8 um2
+     - +28.5 ps
+     - +5.8 ps
+   * - ``kimberley_mic``
+     - 40,585
+     - 5,861.5 um2
+     - +2.1 ps
+     - +6.8 ps
+
+No level has a router violation. Placement is that of the first layout, so the
+sector's rows stay 76.4% full. Bank 5's clock tap is the one of the first
+layout too, and the routed ECO again found no drive of its buffer that brings
+it into the window: bank 5 of every sector leads its input flops by 28.6 ps
+flat at SS (least 24.4, most 39.7 ps over its 166 flops), against 25.8 ps on
+the first layout. Its buffer hangs on a tree net at the row end beside the
+bank; a tap on another net needs the clock tree stage again, which moves
+placement.
+
+Whole sign-off runs of the second layout
+----------------------------------------
+
+``signoff run signoff/NAME.toml --record`` ran for each level in turn on that
+build, the sector from a clean checkout of ``676d69d`` and the other two from
+one of ``b186720``, with the jobs of ``make signoff``. The sign-off inputs of
+both commits equal main's.
+
+.. code-block:: text
+
+   SIGNOFF PASS mic_sector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  ir           2 of 2 items passed, 3291 s
+           drop/VDD: 0.41937 % (at most 1), 2.64 mV at clkbuf_leaf_23_core_clk (90.18, 272.43)
+           drop/VSS: 0.45603 % (at most 1), 2.87 mV at clkbuf_leaf_149_core_clk (86.022, 51.84)
+   SIGNOFF PASS mic_extrap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kimberley_mic: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  levels       2 of 2 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - time
+     - setup at SS
+     - hold
+     - IR drop (VDD, VSS)
+     - power
+     - mutants (all, control)
+     - verdict
+   * - ``mic_sector``
+     - 89 min
+     - +12.0 ps
+     - +1.6 ps
+     - 0.42%, 0.46%
+     - 116.5 mW
+     - 100%, 95%
+     - SIGNOFF PASS
+   * - ``mic_extrap``
+     - 15 min
+     - +31.4 ps
+     - +4.3 ps
+     - 0.36%, 0.45%
+     - 18.0 mW
+     - 96.7%, 85%
+     - SIGNOFF PASS
+   * - ``kimberley_mic``
+     - 125 min
+     - +13.3 ps
+     - +3.4 ps
+     - 1.46%, 1.47%
+     - 512.2 mW
+     - 96.7%, 95%
+     - SIGNOFF PASS
+
+The sector's drop now peaks at ``clkbuf_leaf_149_core_clk`` (VSS, 2.87 mV at
+86.0, 51.8 um) and ``clkbuf_leaf_23_core_clk`` (VDD, 2.64 mV at 90.2,
+272.4 um), leaf buffers inside the east channel; at the row end beside bank 5
+that failed before, ``clkbuf_leaf_9_core_clk`` reads 0.41% on each rail.
+Line and branch coverage: sector 100% and 99.1%, extrapolation 100% and
+99.5%, top 100% and 99.5%. Gate simulation of every bench run passed at every
+level. The extrapolation partition's DEF is the first layout's, and its run
+gives the same figures as on that layout.
+
+Project scripts on the second layout
+------------------------------------
+
+- ``make -k equiv scan-sim xprop-sim scan-description-check mbist-fault`` on
+  the layout of ``a29f56d`` (before the ECO margin) passed: every level's
+  final netlist equivalent to the RTL, scan shift and the four-state reset
+  runs, the shift against the chain descriptions, and BIST with each planted
+  fault on its own macro's bit. After the ECO margin and the top's new layout,
+  the checks that read those netlists ran again:equivalence, scan shift and
+  four-state reset, the shift against the chain descriptions (the sector's and
+  the top's written again) and BIST with planted faults, 3,361 cycles, all
+  passed.
+- ``make measure``: flat setup +2.9 ps at SS, flat hold +13.4 ps at SS and
+  +2.0 ps at FF in every mode, insertion 479.6 ps, skew 84.6 ps, port
+  registers within 19.4 ps of their level's mean, SLVT 16.6% of the block's
+  cells (sector 18.4%, top 7.9%), channels 11.96 to 11.98 um. Failed:
+  ``sram_lead`` (bank 5 of each sector at 28.6 ps) and
+  ``utilization/mic_sector`` (76.4%). The summed drop of a partition copy and the top
+  (``make ir-sum``) is at most 1.92% (``u_sector2``, VSS) against 3%.
 - ``make handoff handoff-check``: every view gathered, 7,344 arcs at each
   corner and 2,076 pins compared, 0 failed.
 
@@ -243,3 +394,14 @@ Runs that stopped on the way
   looked only for the plain form. It now tries both. The case
   ``scan_description_swap`` still failed as intended, with its swapped flops
   at positions 201 and 202 of chain 4, and its listed line now names 202.
+- The first whole run of the sector on the strap build (from ``4738006``)
+  was stopped after about ten minutes, when ``make measure`` read the block's flat
+  setup at -0.2 ps; the ECO margin followed.
+- The second (from ``a984848``) passed both drops in its ir check but failed
+  that check on the pending row ``mic_sector:ir:drop/VSS``, under which
+  nothing failed any more. It was stopped there, that row and the top's
+  ``levels`` row were taken out (``676d69d``), and the run started again.
+- A clean CI run of ``b186720`` was stopped after four minutes, when it and
+  the sector's whole run filled the memory and 7 GB of swap; it ran again
+  beside the extrapolation partition's and the top's runs and passed in 30
+  minutes.

@@ -4,19 +4,19 @@ kimberley_mic,bench_mbist_cycles,3361
 kimberley_mic,bench_results_per_crossing,16
 kimberley_mic,bench_steady_from_ns,10553.7
 kimberley_mic,bench_steady_to_ns,13048.5
-kimberley_mic,cell_area_um2,6058.03
+kimberley_mic,cell_area_um2,5862.06
 kimberley_mic,core_area_um2,211334
 kimberley_mic,die_area_um2,213454
 kimberley_mic,excepted_endpoints,158
 kimberley_mic,exceptions,16
-kimberley_mic,hold_slack_ns,0.003831
+kimberley_mic,hold_slack_ns,0.003356
 kimberley_mic,max_delays_ns,0.693
 kimberley_mic,period_ns,0.693
-kimberley_mic,power_mw,512.261
-kimberley_mic,setup_slack_ns,0.002479
+kimberley_mic,power_mw,512.24
+kimberley_mic,setup_slack_ns,0.013325
 kimberley_mic,synth_cells,20265
 kimberley_mic,timed_endpoints,68245
-kimberley_mic,wire_length_um,547116
+kimberley_mic,wire_length_um,547986
 mic_extrap,bench_latency_cycles,48
 mic_extrap,bench_mbist_cycles,3361
 mic_extrap,bench_results_per_crossing,16
@@ -40,16 +40,16 @@ mic_sector,bench_mbist_cycles,3361
 mic_sector,bench_results_per_crossing,16
 mic_sector,bench_steady_from_ns,10553.7
 mic_sector,bench_steady_to_ns,13048.5
-mic_sector,cell_area_um2,11622.7
+mic_sector,cell_area_um2,11612.9
 mic_sector,core_area_um2,33978.4
 mic_sector,die_area_um2,34856.9
 mic_sector,excepted_endpoints,300
 mic_sector,exceptions,16
-mic_sector,hold_slack_ns,0.001275
+mic_sector,hold_slack_ns,0.001564
 mic_sector,max_delays_ns,1.093
 mic_sector,period_ns,0.693
-mic_sector,power_mw,116.371
-mic_sector,setup_slack_ns,0.011796
+mic_sector,power_mw,116.484
+mic_sector,setup_slack_ns,0.012022
 mic_sector,synth_cells,53362
 mic_sector,timed_endpoints,104235
-mic_sector,wire_length_um,709985
+mic_sector,wire_length_um,725401

@@ -25,22 +25,20 @@ any node. The bench run `bist_starts` fails on the release RTL and passes on
 the mended one, and the specification and interface state what the design
 does (`runs/bist_mends.rst`).
 
-Every level was laid out again from an empty folder on the mended RTL (the
-mended build, `4a340fa`), and each had its whole sign-off run (`signoff run
---record`) from `f0940ca`, whose sign-off inputs are main's but for the
-pending list, which was empty then and now holds the open items below. The
-extrapolation partition ended SIGNOFF PASS. The sector ended SIGNOFF FAIL on
-its static IR drop alone: 1.24% on VSS and 0.96% on VDD against 1.0%, at a
-cluster of clock drivers at the end of the row beside bank 5's clock pin,
-which one strap pair feeds. The top passed every check but its levels check,
-which fails because the sector's run failed. The same cluster leaves bank 5
-of each sector 25.8 ps ahead of its input flops against the planned 30 to 40
-ps, and the sector's placed rows are 76.4% full against the 76% bound. These
-items stand open in `signoff/pending`; closing them needs a new sector
-layout, then the sector's and the top's whole runs again. Figures below come
-from the mended build. Release 1.0 remains as recorded (`runs/release.rst`,
-`doc/release_notes.rst`): every level passed under the release bars, with
-the three RTL faults above.
+The mended RTL is laid out with strap pairs on M5 at the sector's row ends
+beside the SRAM halos (`a29f56d`), which mend the static IR drop that the
+first layout of the mended RTL failed (1.24% on VSS), and with a routed ECO
+that repairs setup to a 2 ps margin (`a984848`). Figures below come from that
+layout (the strap build; flow of `b186720`). Each level had its whole
+sign-off run (`signoff run --record`): the sector from `676d69d`, the
+extrapolation partition and the top from `b186720`, whose sign-off inputs
+equal main's. All three ended SIGNOFF PASS, the top's levels check included. Two targets of the
+plan stay open in `signoff/pending`, both in the sector's placement and clock
+tree, which the strap pairs left as they were: bank 5 of each sector leads
+its input flops by 28.6 ps against the planned 30 to 40 ps, and the sector's
+placed rows are 76.4% full against the 76% bound. Release 1.0 remains as
+recorded (`runs/release.rst`, `doc/release_notes.rst`): every level passed
+under the release bars, with the three RTL faults above.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -48,56 +46,53 @@ the three RTL faults above.
 | muon-to-result latency | at most 54 cycles | 48 for every muon | bench `workload` |
 | memory BIST, all 50 macros | under 6,000 cycles | 3,361 to the done status read; a planted fault in one macro of each partition sets that macro's bit and no other | bench `mbist` on the RTL and on the final netlists; `make mbist-fault` |
 | BIST status after a start, window after a ring reset, result assertion | the interface specification | done and `BIST_FAIL` read 0 from the start; results return after a ring reset during BIST; no assertion fires for a start at one node | bench `bist_starts`, and its three bad cases |
-| setup at SS, every mode | met | sector +11.8 ps, extrapolation +31.4 ps, top +2.5 ps; flat +2.2 ps | whole runs; `make measure` |
-| hold at SS and FF, every mode | met | sector +1.3 ps, extrapolation +4.3 ps, top +3.8 ps; flat +15.8 ps at SS, +2.0 ps at FF | the same |
-| scan capture at 250 MHz (the project's own mode) | met | flat setup +324.3 ps, hold +15.8 ps at SS and +2.0 ps at FF; `scan_en` settles in 3.70 ns at SS, within the 6.2 ns of a tester cycle without a clock pulse | `make measure` |
-| clock insertion through both levels | at most 640 ps | 477.4 ps at SS, flat | `make measure` |
-| clock skew, flat | at most 120 ps | 88.8 ps at SS | the same |
-| port registers from their level's mean | at most 30 ps | 21.4 ps | the same, and the sign-off clocks check |
-| SRAM clock taps ahead of their input flops | 30 to 40 ps (plan) | means of 32.3 to 37.7 ps, but 25.8 ps at bank 5 of each sector (open) | the same |
-| SLVT share | at most 25% | 17.7% sector, 0.3% extrapolation, 6.6% top, 15.7% block | the same |
+| setup at SS, every mode | met | sector +12.0 ps, extrapolation +31.4 ps, top +13.3 ps; flat +2.9 ps | whole runs; `make measure` |
+| hold at SS and FF, every mode | met | sector +1.6 ps, extrapolation +4.3 ps, top +3.4 ps; flat +13.4 ps at SS, +2.0 ps at FF | the same |
+| scan capture at 250 MHz (the project's own mode) | met | flat setup +324.3 ps, hold +13.4 ps at SS and +2.0 ps at FF; `scan_en` settles in 3.67 ns at SS, within the 6.2 ns of a tester cycle without a clock pulse | `make measure` |
+| clock insertion through both levels | at most 640 ps | 479.6 ps at SS, flat | `make measure` |
+| clock skew, flat | at most 120 ps | 84.6 ps at SS | the same |
+| port registers from their level's mean | at most 30 ps | 19.4 ps | the same, and the sign-off clocks check |
+| SRAM clock taps ahead of their input flops | 30 to 40 ps (plan) | means of 32.6 to 38.0 ps, but 28.6 ps at bank 5 of each sector (open) | the same |
+| SLVT share | at most 25% | 18.4% sector, 0.3% extrapolation, 7.9% top, 16.6% block | the same |
 | partition utilization at freeze | 63% | outlines at 63.1% (sector) and 63.4% (extrapolation) of the rows | floorplan check |
 | placed row fill | at most 76% | 76.4% sector (open), 74.9% extrapolation (83.4% and 78.5% routed) | floorplan check, cell report |
 | channels between partitions | at most 12 um | 11.96 to 11.98 um | cell report |
-| static IR drop, fed at the bumps | 1.0% a partition, 2.0% the top, 3% in all | sector 0.96% VDD and 1.24% VSS (open), extrapolation 0.36% and 0.45%, top 1.46% and 1.47%; at most 2.70% for any partition copy (`u_sector2`, `VSS`) | whole runs; `make ir-sum` |
-| power at the workload | none stated | 512.3 mW for the block (sector 116.4 mW, extrapolation 18.0 mW) | whole runs |
+| static IR drop, fed at the bumps | 1.0% a partition, 2.0% the top, 3% in all | sector 0.42% VDD and 0.46% VSS, extrapolation 0.36% and 0.45%, top 1.46% and 1.47%; at most 1.92% for any partition copy (`u_sector2`, `VSS`) | whole runs; `make ir-sum` |
+| power at the workload | none stated | 512.2 mW for the block (sector 116.5 mW, extrapolation 18.0 mW) | whole runs |
 | scan chains | at most 500 (450 by design) | at most 441 flops, one clock a chain, 183 chains at the block pins | floorplan check; `make scan-description-check` shifts the final netlists against the committed chain description (`doc/scan/`) |
 | cells on an SRAM input | the BIST mux only | 1 at every input of every level | floorplan check and the flow's check at every stage |
 | mutants caught by the bench | 85% all, 70% control | sector 100% and 95%, extrapolation 96.7% and 85%; top 96.7% and 95% | whole runs |
 | line and branch coverage | 90% | sector 100% and 99.1%, extrapolation 100% and 99.5%, top 100% and 99.5% | whole runs |
 | router violations | none | 0 at every level | flow reports |
 
-Closed: specification and interface; the review table but for R21 and R22,
-which the mended build misses again (row fill and SRAM clock leads); the
-RTL of every level with the three BIST mends, the reference model and twelve
-bench runs, each mend shown by a bad case that fails; synthesis, placement,
-clock trees, routing, ECO and GDS of every level from an empty folder; the
-whole sign-off of the extrapolation partition, and every other check of the
-sector's and the top's whole runs; the flat timing of the block in every mode, with the top's input ports padded against the
-block's mean clock arrival (review R25); scan capture timing and the
+Closed: specification and interface; the review table but for R21 and R22
+(row fill and SRAM clock leads); the RTL of every level with the three BIST
+mends, the reference model and twelve bench runs, each mend shown by a bad
+case that fails; synthesis, placement, clock trees, routing, ECO and GDS of
+every level; the sector's static IR drop, with strap pairs at the SRAM row
+ends (`runs/bist_mends.rst`, Second layout); the whole sign-off of every level, SIGNOFF PASS at each; the flat
+timing of the block in every mode, with the top's input ports padded against
+the block's mean clock arrival (review R25); scan capture timing and the
 `scan_en` protocol (R24); the top's power grid, fed at the bumps (R19), and
 its calorimeter inputs' setup (R20); the partitions' LEF and Liberty views,
 and the block's own LEF, Liberty at SS, TT and FF and hierarchical netlist
 with their check (`doc/handoff.rst`; 7,344 arcs at each corner and 2,076
 pins, 0 failed); the scan chain description and the memory BIST procedure
 with its fault runs; equivalence of the final netlist of every level with
-the RTL; scan shift and four-state reset simulation of the final netlists; a
-clean `make ci` of `1bd83e5` in 29 minutes beside the whole sign-off runs,
-and of `2bfca71`, whose later commits change documents only, in 25 minutes.
+the RTL; scan shift and four-state reset simulation of the final netlists;
+a clean `make ci` of `1bd83e5` in 29 minutes and of `b186720`, whose later
+commits change documents only, in 30 minutes, both beside whole sign-off runs.
 No ECO script or patch of Release 1.0 went out of use: the routed ECO stage
 is part of the flow and ran again on every new layout.
 
 Open:
 
-- The sector's static IR drop: 1.24% on VSS and 0.96% on VDD against 1.0%,
-  where seven clock drivers and 16 repair buffers stand at the end of the
-  row beside bank 5's clock pin and draw through the rails from one strap
-  pair (`runs/bist_mends.rst`). The sector's whole run ended SIGNOFF FAIL on
-  that item alone, and the top's levels check fails on the sector's run.
-- The SRAM clock lead of bank 5 in every sector: 25.8 ps against 30 to 40 ps
-  (review R22), from the same tap.
-- The sector's placed row fill: 76.4% against 76%, after its synthesis
-  moved to 8,796 um2 of logic.
+- The SRAM clock lead of bank 5 in every sector: 28.6 ps against 30 to 40 ps
+  (review R22). Its clock buffer taps a tree net at the row end beside the
+  bank, and the routed ECO finds no drive of that buffer that brings it into
+  the window; another tap needs the clock tree stage again.
+- The sector's placed row fill: 76.4% against 76% (review R21), since its
+  synthesis moved to 8,796 um2 of logic.
 - Not analysed: crosstalk, electromigration, dynamic IR drop, and the SRAM
   macros beyond their one typical view, so figures that rest on them are
   estimates (`doc/handoff.rst`, Not analysed).
@@ -105,7 +100,8 @@ Open:
   flat timing only; the sign-off command times the three modes that the
   requirements name.
 - The release bars (`signoff run --release`) were not applied to the mended
-  build; its runs were recorded with `--record` and renew `runs/signoff.csv`.
+  RTL's layouts; their runs were recorded with `--record` and renew
+  `runs/signoff.csv`.
 
 ## Building and testing
 
@@ -129,16 +125,17 @@ routed constraint checks and the top's GDS trace are left to the whole runs
 of `make signoff`. A clean checkout of `d92068a`, with an empty build folder
 and an empty home folder, passed `.ci/run` in 31 minutes while whole
 sign-off runs shared the machine, one of the release commit `264ad13`
-in 29 minutes alone on it, and one of `1bd83e5` (the mended RTL) in 29
-minutes beside whole sign-off runs.
+in 29 minutes alone on it, one of `1bd83e5` (the mended RTL) in 29
+minutes beside whole sign-off runs, and one of `b186720` (the strap build's
+flow) in 30 minutes beside whole sign-off runs.
 
 `make signoff` rebuilds every level to GDS and runs the whole sign-off of
 each, partitions first, then the project's measurements, the netlist
 simulations (scan shift against the committed chain description, BIST with
 planted faults, four-state reset) and the hand-off views' check. From an
 empty folder the layouts take 14 to 23 minutes, and the three sign-off
-runs four to five hours on 15 cores and 47 GB (3 hours 49 minutes for the
-mended build), since the sector's run needs most of the memory
+runs four to five hours on 15 cores and 47 GB (3 hours 50 minutes for the
+strap build), since the sector's run needs most of the memory
 (`runs/release.rst`, `runs/bist_mends.rst`). `make release` is the same with the sign-off
 command's release bars, and `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`.
