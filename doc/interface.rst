@@ -337,7 +337,9 @@ Where requests meet
    * - ring reset after a ``bist_start``
      - a partition whose run has begun finishes it, and a start that a node
        still holds is dropped; the top ignores muons while any partition is
-       busy, and node 0 reads done 0 until a later start's run has ended
+       busy, and node 0 reads done 0 until a later start's run has ended;
+       where node 0 itself still held the start, done keeps its earlier value,
+       so BIST is started again after a ring reset during a run
 
 Memory BIST
 -----------

@@ -630,7 +630,9 @@ Resets alone
        dropped, while a partition whose run has begun finishes it. The top's
        BIST window closes when the synchronized ring reset arrives, the top
        ignores muons while any partition is still busy, and the top's done
-       bit reads 0 until a later start's run has ended.
+       bit reads 0 until a later start's run has ended. Where node 0 itself
+       still held the start, done keeps its earlier value, so BIST is started
+       again after a ring reset during a run.
    * - both
      - both of the above.
 
