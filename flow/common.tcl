@@ -225,6 +225,84 @@ proc macro_hold {macro} {
   return $worst
 }
 
+# macro taps out of their window or short of hold, sized anew on the wires of the stage
+# Every drive of the tap buffers' function in their threshold is tried (twelve LVT buffers from
+# BUFx2 to BUFx24), since the tree's five sizes leave steps of up to 17 ps at an SRAM's clock pin,
+# wider than the window. Each choice is timed, and the one nearest the middle of the window kept
+# among those that meet hold at the macro's inputs. A tap within 1 ps of either edge is sized anew
+# too, because the flat measurement through the top's tree reads a lead up to 0.8 ps away from
+# this level's own. Global routing runs it ahead of its repairs, since a tap that the routes move
+# out of the window misses hold at inputs that only the clock may mend, and the repairs then take
+# their setup changes back; the routed ECO runs it once more on the extracted wires.
+proc size_macro_taps {cones stage} {
+  set tap_cells {}
+  foreach cell $::macro_clock_buffers {
+    if {![regexp {^(.*?)x\d+f?(_ASAP7_75t_\w+)$} $cell -> function threshold]} {
+      continue
+    }
+    foreach library [[ord::get_db] getLibs] {
+      foreach other [$library getMasters] {
+        if {[regexp "^${function}x\\d+f?${threshold}\$" [$other getName]]} {
+          lappend tap_cells [$other getName]
+        }
+      }
+    }
+  }
+  set tap_cells [lsort -unique $tap_cells]
+  puts "$stage: tap buffers $tap_cells"
+  lassign $::macro_early early_low early_high
+  set early_aim [expr {($early_low + $early_high) / 2.0}]
+  set early_guard 1.0
+  set block [ord::get_db_block]
+  set retapped {}
+  dict for {macro cone} $cones {
+    set flops [lindex $cone 1]
+    lassign [macro_tap $macro $flops] own mean
+    set early [expr {$mean - $own}]
+    set hold [macro_hold $macro]
+    if {$early >= $early_low + $early_guard && $early <= $early_high - $early_guard && $hold >= 0} {
+      continue
+    }
+    set near [[[[$block findInst $macro] findITerm $::macro_clock_pin] getNet] getFirstOutput]
+    set buffers [list [[$near getInst] getName]]
+    set feed [[[[$near getInst] findITerm A] getNet] getFirstOutput]
+    if {$feed ne "NULL" && [string match macro_tap* [[$feed getInst] getName]]} {
+      lappend buffers [[$feed getInst] getName]
+    }
+    set choices {{}}
+    foreach buffer $buffers {
+      set longer {}
+      foreach choice $choices {
+        foreach cell $tap_cells {
+          lappend longer [concat $choice [list $cell]]
+        }
+      }
+      set choices $longer
+    }
+    set best {}
+    foreach choice $choices {
+      foreach buffer $buffers cell $choice {
+        replace_cell [get_cells $buffer] $cell
+      }
+      lassign [macro_tap $macro $flops] own mean
+      set now [expr {$mean - $own}]
+      set now_hold [macro_hold $macro]
+      set cost [expr {abs($now - $early_aim) + ($now_hold < 0 ? 1000 - $now_hold : 0)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $choice $now $now_hold]
+      }
+    }
+    lassign $best cost choice now now_hold
+    foreach buffer $buffers cell $choice {
+      replace_cell [get_cells $buffer] $cell
+    }
+    puts [format "%s: %s early %.1f ps and hold %.1f ps, %.1f ps and %.1f ps with %s" \
+      $stage $macro $early $hold $now $now_hold [join $choice " and "]]
+    lappend retapped $macro
+  }
+  return $retapped
+}
+
 proc report_macro_taps {} {
   set lines {}
   dict for {macro cone} [macro_input_cones] {

@@ -110,7 +110,11 @@ proc take_back {iterm buffers} {
 }
 
 # the first tap on the ranked nets that puts the macro's clock between low and high
-proc tap_macro {macro flops ranked structures low high} {
+# With headroom, a tap that leads by less than the aim is kept only where a faster structure on the
+# same net led by more than the aim. The repairs and the routes move a lead by up to 20 ps either
+# way, and later stages can only size the tap's buffers; a tap on the fastest structure of its net
+# has no lead left to give back.
+proc tap_macro {macro flops ranked structures low high {headroom 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set iterm [[$block findInst $macro] findITerm $::macro_clock_pin]
@@ -120,6 +124,7 @@ proc tap_macro {macro flops ranked structures low high} {
     lassign $candidate miss name distance sink size
     lassign [$sink getAvgXY] found x y
     set tap_point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set faster {}
     foreach structure $structures {
       if {[llength $structure] != $size} {
         continue
@@ -138,8 +143,16 @@ proc tap_macro {macro flops ranked structures low high} {
       set hold [macro_hold $macro]
       puts [format "macro tap: %s from %s by %s, %.0f um away, early %.1f ps, hold %.1f ps" \
         $macro $name [join $structure " and "] $distance $early $hold]
-      if {$early >= $low && $early <= $high && $hold >= 0} {
+      set room [expr {!$headroom || $early >= $::early_aim || ($faster ne "" && $faster > $::early_aim)}]
+      if {$early >= $low && $early <= $high && $hold >= 0 && $room} {
         return 1
+      }
+      if {$early >= $low && $early <= $high && $hold >= 0} {
+        puts [format "macro tap: %s from %s passed over, since no faster structure on that net leads by more than %.1f ps" \
+          $macro $name $::early_aim]
+      }
+      if {$faster eq "" || $early > $faster} {
+        set faster $early
       }
       take_back $iterm $buffers
       if {$early < $low} {
@@ -174,7 +187,9 @@ dict for {macro root} $macro_clock_nets {
     }
   }
   set ranked [lrange [lsort -real -index 0 $candidates] 0 15]
-  if {![tap_macro $macro $flops $ranked $structures [expr {$early_low + 2}] [expr {$early_high - 2}]] &&
+  if {![tap_macro $macro $flops $ranked $structures [expr {$early_low + 2}] [expr {$early_high - 2}] 1] &&
+      ![tap_macro $macro $flops $ranked $structures $early_low $early_high 1] &&
+      ![tap_macro $macro $flops $ranked $structures [expr {$early_low + 2}] [expr {$early_high - 2}]] &&
       ![tap_macro $macro $flops $ranked $structures $early_low $early_high]} {
     error "macro tap: no tree net gives $macro an early clock of $early_low to $early_high ps and hold at its inputs"
   }

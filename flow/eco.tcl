@@ -19,79 +19,9 @@ proc worst_slack {side} {
   return $slack
 }
 
-# every drive of the macro tap buffers, in their threshold
-# The tree's five sizes leave steps of up to 17 ps at an SRAM's clock pin, wider than the window.
-set tap_cells {}
-foreach cell $macro_clock_buffers {
-  if {![regexp {^(.*?)x\d+f?(_ASAP7_75t_\w+)$} $cell -> function threshold]} {
-    continue
-  }
-  foreach library [[ord::get_db] getLibs] {
-    foreach other [$library getMasters] {
-      if {[regexp "^${function}x\\d+f?${threshold}\$" [$other getName]]} {
-        lappend tap_cells [$other getName]
-      }
-    }
-  }
-}
-set tap_cells [lsort -unique $tap_cells]
-puts "eco: tap buffers $tap_cells"
-
-# macro taps that routing moved out of their window or that miss hold
-# The buffers of each such tap are sized anew, each choice timed on the routed wires, and the one
-# nearest the middle of the window kept among those that meet hold at the macro's inputs. A tap
-# within 1 ps of either edge is sized anew too, because the flat measurement through the top's
-# tree reads a lead up to 0.8 ps away from this level's own.
-lassign $macro_early early_low early_high
-set early_aim [expr {($early_low + $early_high) / 2.0}]
-set early_guard 1.0
+# macro taps that routing moved out of their window or that miss hold, sized anew on the routes
 set block [ord::get_db_block]
-set retapped {}
-dict for {macro cone} $cones {
-  set flops [lindex $cone 1]
-  lassign [macro_tap $macro $flops] own mean
-  set early [expr {$mean - $own}]
-  set hold [macro_hold $macro]
-  if {$early >= $early_low + $early_guard && $early <= $early_high - $early_guard && $hold >= 0} {
-    continue
-  }
-  set near [[[[$block findInst $macro] findITerm $macro_clock_pin] getNet] getFirstOutput]
-  set buffers [list [[$near getInst] getName]]
-  set feed [[[[$near getInst] findITerm A] getNet] getFirstOutput]
-  if {$feed ne "NULL" && [string match macro_tap* [[$feed getInst] getName]]} {
-    lappend buffers [[$feed getInst] getName]
-  }
-  set choices {{}}
-  foreach buffer $buffers {
-    set longer {}
-    foreach choice $choices {
-      foreach cell $tap_cells {
-        lappend longer [concat $choice [list $cell]]
-      }
-    }
-    set choices $longer
-  }
-  set best {}
-  foreach choice $choices {
-    foreach buffer $buffers cell $choice {
-      replace_cell [get_cells $buffer] $cell
-    }
-    lassign [macro_tap $macro $flops] own mean
-    set now [expr {$mean - $own}]
-    set now_hold [macro_hold $macro]
-    set cost [expr {abs($now - $early_aim) + ($now_hold < 0 ? 1000 - $now_hold : 0)}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $choice $now $now_hold]
-    }
-  }
-  lassign $best cost choice now now_hold
-  foreach buffer $buffers cell $choice {
-    replace_cell [get_cells $buffer] $cell
-  }
-  puts [format "eco: %s early %.1f ps and hold %.1f ps on the routes, %.1f ps and %.1f ps with %s" \
-    $macro $early $hold $now $now_hold [join $choice " and "]]
-  lappend retapped $macro
-}
+set retapped [size_macro_taps $cones eco]
 
 # cells in front of macro inputs that still miss hold or meet it by less than the flow's margin
 # The one cell allowed there is tried in every drive and threshold of its function, each timed on
@@ -206,6 +136,7 @@ proc flat_mean_offset {clock scene} {
   set flat_mean [expr {$total / $count}]
   puts [format "port hold: %s at %s, top mean %.1f ps, flat mean %.1f ps, offset %.1f ps" \
     $clock [string toupper $scene] $top_mean $flat_mean [expr {$top_mean - $flat_mean}]]
+  set ::flat_mean_arrival($clock,$scene) $flat_mean
   return [expr {$top_mean - $flat_mean}]
 }
 
@@ -316,6 +247,42 @@ if {[llength $blocks]} {
   set short_ports [ports_under_floor $port_floors]
 }
 
+# output ports of the top, repaired against the flat reference
+# Flat, the output budgets of the core clock count from the register nearest the mean of every
+# level's registers, which lies earlier than the top's own mean at SS and shares little of its
+# clock path with the top's output registers, so that it gives back no reconvergence pessimism.
+# For the repair each such budget counts from that mean instead, at the early arrival that the
+# derates give it, with the clock network included in the delay; the constraints are read again
+# before the report.
+proc flat_output_delays {clock scene} {
+  flat_mean_offset $clock $scene
+  set flat_mean $::flat_mean_arrival($clock,$scene)
+  set pin [lindex [all_registers -clock_pins -rise_clock [get_clocks $clock]] 0]
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late] || $early + $late <= 0} {
+    error "eco: no clock arrival of $clock to take the early derate from"
+  }
+  set flat_early [expr {$flat_mean * 2.0 * $early / ($early + $late)}]
+  set written $::out/12_eco_outputs.sdc
+  write_sdc $written
+  set source [open $written]
+  set count 0
+  foreach line [split [read $source] \n] {
+    if {[regexp "^set_output_delay (\\S+) -clock \\\[get_clocks \\{$clock\\}\\\] .*-max .*(\\\[get_ports .*\\\])$" $line -> value ports]} {
+      eval set_output_delay [expr {$value - $flat_early}] -clock [get_clocks $clock] -network_latency_included -max $ports
+      incr count
+    }
+  }
+  close $source
+  puts [format "eco: %d output delays of %s counted from the flat mean, %.1f ps early at %s" \
+    $count $clock $flat_early [string toupper $scene]]
+  return $count
+}
+
+if {[llength $blocks]} {
+  flat_output_delays core_clk ss
+}
+
 # repair where the routed design misses, then the routes of what moved
 # Setup is repaired to a margin, because the routes of the cells that the repair moves come out
 # a little slower than its estimate: a sector repaired to -0.06 ps read -0.2 ps once routed.
@@ -357,6 +324,9 @@ if {$setup < $eco_setup_margin || $hold < 0 || [llength $retapped] || [llength $
 
 save_stage 12_eco
 
+if {[llength $blocks]} {
+  read_timing
+}
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 check_macro_inputs $cones
 report_stage_timing 12_eco [concat [report_clock_tree] [report_macro_taps]]

@@ -18,6 +18,7 @@ report_stage_timing 10_groute_before
 
 # repair on the routed wires, each once more where the other took it, then the routes of what moved
 global_route -start_incremental
+size_macro_taps $cones groute
 repair_design_every_net
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -62,8 +62,9 @@ set scan_out_gate {}
 set non_scan_flops {}
 set sync_stages {{^(.*u_sync\w*)\.meta(.*)$} {\1.q\2}}
 
-# placement
+# placement, with the slack that setup repair leaves given to area, for the row fill bound
 set place_density 0.70
+set place_area_recovery 1
 
 # port buffers
 set port_buffer BUFx4_ASAP7_75t_L
