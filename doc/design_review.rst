@@ -244,32 +244,32 @@ come. The runs and the commits they were made on are listed under
    * - R21
      - A placed partition was bounded at 75% of its rows, but scan alone
        adds about ten points to the 63% of the outline, and the sector
-       placed at 75.5%.
+       placed at 75.5%. The mended RTL's synthesis then gave 48 um2 more
+       logic, and the sector placed at 76.4%.
      - low
      - The specification's bound is 76% (63% at freeze, 10 for scan, 3 for
        placement repair), with the fill split by kind of cell; routability
-       beyond placement is judged by the router.
+       beyond placement is judged by the router. The sector's setup repair
+       after placement spends the slack beyond its margin on area.
      - floorplan check and cell report (``make cell-report``) on the layouts
-       of ``26863ef``: sector 75.5% placed, 81.5% routed, no router
-       violation; on the mended build of ``4a340fa`` and on the strap build
-       of ``a984848``, whose placement is the same, the sector places at
-       76.4%
-     - open
+       of ``5c761fe``: sector 75.8% placed, 82.4% routed, extrapolation
+       74.9% and 78.6%, no router violation
+     - closed
    * - R22
-     - Two SRAM clock taps of the sector lie outside the 30 to 40 ps lead
-       (bank 9 at 28.4 ps, bank 2 at 40.1 ps): the routed ECO chose among
-       only the tree's five tap sizes, whose steps are wider than the
-       window.
+     - SRAM clock taps of the sector lay outside the 30 to 40 ps lead: bank 9
+       at 28.4 ps and bank 2 at 40.1 ps, since the routed ECO chose among
+       only the tree's five tap sizes, and later bank 5 at 28.6 ps, whose tap
+       sat on its net's fastest structure, so that no size could give back
+       the lead that the repairs and routes took.
      - low
-     - The routed ECO tries every LVT drive of the tap buffer, and sizes
-       anew a tap within 1 ps of either edge of the window.
-     - ``make measure`` on the release build (Release runs): every SRAM at
-       33.3 to 37.8 ps flat at SS; both partitions' whole runs under the
-       release bars passed, hold +1.3 ps (sector) and +4.1 ps
-       (extrapolation); bank 5 of each sector leads by 25.8 ps on the
-       mended build of ``4a340fa`` and by 28.6 ps on the strap build of
-       ``a984848``, which keeps that build's clock tree
-     - open
+     - The routed ECO, and global routing ahead of its repairs, try every
+       LVT drive of the tap buffer and size anew a tap within 1 ps of either
+       edge of the window. The clock tree keeps a tap that leads by less than
+       35 ps only where a faster structure on its net leads by more.
+     - ``make measure`` on the layouts of ``5c761fe``: every SRAM leads its
+       input flops by 31.4 to 37.4 ps flat at SS, and hold at the SRAM inputs
+       holds at SS and FF in the flow and the flat timing
+     - closed
    * - R23
      - The block's Liberty cannot carry the reset pins' bound, a
        ``set_max_delay`` that ignores clock latency, so the views give a

@@ -906,7 +906,7 @@ each stage of the flow give to cells. A scan flop counts as synthesized
 logic at the area of the plain flop of its size, and its extra area
 (0.073 um2 at sizes 1 to 3) is counted as scan. Tap cells are left out of
 the fill. The table gives points of the rows from the cell report on the
-layouts of commit ``26863ef``.
+layouts of commit ``5c761fe``.
 
 .. list-table::
    :header-rows: 1
@@ -917,50 +917,50 @@ layouts of commit ``26863ef``.
      - ``u_extrap`` placed
      - ``u_extrap`` routed
    * - synthesized logic
-     - 62.54
-     - 62.08
-     - 63.24
-     - 62.94
+     - 62.78
+     - 62.35
+     - 63.56
+     - 63.33
    * - scan flops, extra area
-     - 8.59
-     - 8.59
-     - 8.94
-     - 8.94
+     - 8.60
+     - 8.60
+     - 8.95
+     - 8.95
    * - scan buffers on kept SRAM input nets
      - 1.04
      - 1.05
      - 0.60
      - 0.60
    * - ``scan_en`` tree
-     - 0.57
-     - 0.57
      - 0.56
-     - 0.52
+     - 0.62
+     - 0.56
+     - 0.56
    * - repair buffers and remapped logic
-     - 2.53
-     - 3.68
-     - 0.80
-     - 0.82
+     - 2.58
+     - 3.65
+     - 1.01
+     - 1.00
    * - port buffers
      - 0.00
-     - 0.54
+     - 0.52
      - 0.00
-     - 0.77
+     - 0.79
    * - hold cells
      - 0.00
-     - 2.97
-     - 0.01
-     - 1.47
+     - 3.70
+     - 0.00
+     - 1.21
    * - clock buffers and gates
      - 0.24
-     - 1.98
+     - 1.94
      - 0.23
-     - 2.09
+     - 2.17
    * - row fill
-     - 75.52
-     - 81.47
-     - 74.38
-     - 78.16
+     - 75.81
+     - 82.42
+     - 74.91
+     - 78.61
    * - tap cells, left out
      - 0.87
      - 0.87
@@ -968,33 +968,35 @@ layouts of commit ``26863ef``.
      - 1.13
 
 Scan costs either partition about 10 points whatever the placement. The
-scan flops take 8.6 and 8.9 points, set by the flop count, and the scan
-buffers and the ``scan_en`` tree 1.6 and 1.2 more. Placement repair adds 2.5
-and 0.8 points. A placed partition must stay at or below 76% of its rows,
+scan flops take 8.6 and 9.0 points, set by the flop count, and the scan
+buffers and the ``scan_en`` tree 1.6 and 1.2 more. Placement repair adds 2.6
+and 1.0 points. A placed partition must stay at or below 76% of its rows,
 which is the outline's 63% with 10 points for scan and 3 for placement
-repair. The bound keeps room for the cells that follow placement, another
-6.0 points in a sector and 3.8 in ``u_extrap``, and for the router. Routed,
-the partitions fill 81.5% and 78.2% of their rows, route with no violations
-and pass their whole sign-off run on these layouts. Beyond placement,
+repair. The sector's setup repair after placement spends the slack beyond
+its own margin on area (``place_area_recovery`` in its settings): it takes
+buffers out and sizes cells down where timing allows. The bound keeps room
+for the cells that follow placement, another 6.6 points in a sector and 3.7
+in ``u_extrap``, and for the router. Routed, the partitions fill 82.4% and
+78.6% of their rows and route with no violations. Beyond placement,
 routability is judged by the router's results, not by a fill bound.
 
 Two kinds of cell have a cause that the flow could remove. The chains are
-stitched by location before the clock tree is built, and 9,128 of a
-sector's 16,383 scan links between flops therefore join flops on different
-clock nets. Those links carry 3,069 hold cells (1.72 points routed), while the
-7,255 links within one clock net carry none. A chain reordered after the
+stitched by location before the clock tree is built, and 8,852 of a
+sector's 16,386 scan links between flops therefore join flops on different
+clock nets. Those links carry 3,639 hold cells (2.05 points routed), while
+the 7,534 links within one clock net carry 2. A chain reordered after the
 tree to take the flops of one clock net at a time would cross between the
-sector's 607 clock nets about 650 times. At the same rate that saves about
-2,850 hold cells, or 1.6 points of the routed sector and 1.0 of
+sector's 568 clock nets about 600 times. At the same rate that saves about
+3,400 hold cells, or 1.9 points of the routed sector and 0.8 of
 ``u_extrap``, and leaves the placed fill as it is. Of the placed repair
 cells, only those on nets from the partition's pins (0.04 points of a
 sector) stand on wires that placement could have kept short, since every
 port is registered beside its pin. The long nets of fewer than 16 loads
 (0.51 points) mostly run between the band and the macro rows, where the
-floorplan puts their ends, and the wide nets (1.86 points) follow from their
+floorplan puts their ends, and the wide nets (1.91 points) follow from their
 fan-out. The other hold cells stand behind the input ports, whose budgets
-have a minimum delay of 0 ps (1.13 points), and on functional paths (about
-0.1 points), and stay.
+have a minimum delay of 0 ps (1.47 points), and on functional paths (about
+0.2 points), and stay.
 
 Clocks and power
 ----------------

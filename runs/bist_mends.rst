@@ -5,8 +5,9 @@ Three faults of the Release 1.0 RTL were mended in one change (``4a340fa``),
 each with a bench run that fails on the release RTL and passes on the mended
 one, and every level was laid out again and signed off in whole runs. The
 first layout of the mended RTL failed the sector's static IR drop; the second,
-with strap pairs at the SRAM row ends, is the one that main's figures come
-from.
+with strap pairs at the SRAM row ends, passed every whole run but missed the
+row fill and one SRAM clock lead, which a third layout meets (Row fill and
+SRAM clock leads of the mended RTL); main's figures come from that one.
 
 Faults and mends
 ----------------

@@ -83,3 +83,7 @@ kimberley_mic,final,8.6,0.0,5.4,,0,6057.5,43434,4a340fa
 mic_sector,final,2.9,0.0,2.0,,0,11612.8,70263,a984848
 mic_extrap,final,28.5,0.0,5.8,,0,1857.8,10738,a984848
 kimberley_mic,final,2.1,0.0,6.8,,0,5861.5,40585,a984848
+mic_sector,placement,12.5,0.0,,,,10560.1,60689,5c761fe
+mic_sector,final,2.4,0.0,5.0,,0,11480.6,69818,5c761fe
+mic_extrap,final,30.9,0.0,5.8,,0,1859.4,10711,5c761fe
+kimberley_mic,final,0.9,0.0,5.9,,0,5845.2,40395,5c761fe

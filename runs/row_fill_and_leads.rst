@@ -1,0 +1,151 @@
+Row fill and SRAM clock leads of the mended RTL
+===============================================
+
+The strap build of the mended RTL (Second layout in BIST status, window and
+assertion mends) missed two figures of the specification that Release 1.0
+met: the sector's placed rows were 76.4% full against the bound of 76% (Row
+fill), and bank 5 of every sector led its input flops by 28.6 ps against 30
+to 40 ps (Clocks and power). This record gives the flow change that meets
+both (``5c761fe``), the layouts on the way to it, and the runs of the result,
+which main's figures come from. The RTL, its synthesis and the constraints
+are those of the strap build.
+
+Causes
+------
+
+Row fill. Synthesis of the mended RTL gives 8,796 um2 of logic against 8,748
+for the release RTL. Timing-driven global placement keeps its own repairs
+(+475.6 um2), and the repair after placement then resized 16,734 cells and
+left 10,637.6 um2 of cells in 13,930 um2 of rows. The repair aims at its own
+margin and spends the slack beyond it on nothing: the placement ended at
++25.4 ps.
+
+Bank 5's lead. The clock tree stage taps each SRAM clock from the first tree
+net, in order of estimated miss, that puts its lead in the window. Bank 5
+took a ``BUFx12f`` on ``clknet_5_4_0_core_clk`` at 31.9 ps, the fastest of
+the five tap structures on that net. The repairs after the tree took 5 ps of
+lead (26.7 ps at the end of the stage), the routes gave back 0.6 ps, and the
+routed ECO found no drive of the tap buffer that led by more than 27.3 ps.
+The flat measurement read 28.6 ps.
+
+Change
+------
+
+- Placement (``flow/detail_place.tcl``): a level that sets
+  ``place_area_recovery`` (the sector) has setup repair spend the slack beyond
+  its margin on area (``set_opt_config -spend_slack 1``). The same netlist
+  and global placement then give 10,560.1 um2 of cells (75.8% of the rows)
+  at +12.5 ps; the repair took 2,005 buffers out and put 1,100 in.
+- Clock tree (``flow/cts.tcl``): a tap that leads by less than the 35 ps aim
+  is kept only where a faster structure on the same net led by more than the
+  aim, so that the later stages, which can only size the tap's buffers, have
+  lead to give back. Two passes with that rule (windows of 32 to 38 ps and 30
+  to 40 ps) come before the two without it. On the new placement it passed
+  over one net each for banks 2, 5 and 6.
+- Tap sizing (``flow/common.tcl``, ``flow/global_route.tcl``,
+  ``flow/eco.tcl``): the ECO's sizing of every tap outside its window, from
+  every LVT drive of the buffer function, is a procedure that global routing
+  also runs ahead of its repairs.
+- Top ECO (``flow/eco.tcl``): the core clock's output budgets are repaired as
+  the flat timing counts them, from the mean clock arrival of every level's
+  registers at its early arrival (421.9 ps at SS), with the network latency
+  in the delay and so without reconvergence credit. The constraints are read
+  again before the stage's report.
+
+Layouts on the way
+------------------
+
+Each try laid out the sector from its placement, and the top from its
+floorplan, in ``build`` with the flow's four threads. Synthesis, the
+extrapolation partition's placement and its clock tree were unchanged (its
+``8_detail`` and ``9_cts`` DEFs byte-equal to the strap build's).
+
+1. Area recovery and the tap rule alone. At global routing, setup repair
+   reached +5.1 ps and was then taken back by the repair itself because it
+   cost hold slack: bank 5's SRAM inputs missed hold by 22.1 ps in the
+   global-route estimate, where its tap led by only 27.6 ps, and no repair
+   may mend them but the clock. The stage ended at -75.1 ps, the routes read
+   -81.6 ps and the ECO ended at -28.7 ps, with every lead in the window
+   (31.6 to 38.8 ps). Stopped after the sector's final stage.
+2. Tap sizing at global routing too. Six taps were sized anew there, four of
+   them into the window; no size brought banks 4 and 5 in, in the estimate
+   (33.4 ps with hold -13.6 ps, 27.8 ps with -21.7 ps), and they read 35.7
+   and 36.1 ps once routed. Global routing kept its setup repair (+0.3 ps).
+   The routes read -22.0 ps on the paths from the scan inputs to their
+   chains' first flops (``scan_in[7]`` through six hold buffers, with 45 ps
+   of hold left at FF), and the ECO resized 111 cells to reach +2.4 ps, with
+   hold +5.0 ps and every lead at 31.2 to 37.6 ps. This is the final sector.
+3. The top on the new views ended at +0.9 ps in its own report, but the flat
+   timing read -11.0 ps at ``res_data[44]``. The top counts that port's budget
+   from its own register nearest the mean (441.5 ps early), whose clock path
+   shares 23.2 ps of reconvergence pessimism with the port's register; flat,
+   it counts from a register near the mean of every level (436 ps early) that
+   shares almost none. Raising the output delays by the distance of the two
+   means (21.3 ps) left -3.3 ps flat at ``res_data[61]``. Counting them from
+   the flat mean at its early arrival, as above, had the ECO repair 62
+   endpoints to at least +1.8 ps, and the flat timing then passed.
+
+Final layouts
+-------------
+
+Flow reports of the final stage (function mode, SS for setup, SS and FF for
+hold), from ``5c761fe``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - cell area
+     - setup
+     - hold
+     - SRAM leads in the flow
+   * - ``mic_sector``
+     - 69,818
+     - 11,480.6 um2
+     - +2.4 ps
+     - +5.0 ps
+     - 31.2 to 37.6 ps
+   * - ``mic_extrap``
+     - 10,711
+     - 1,859.4 um2
+     - +30.9 ps
+     - +5.8 ps
+     - 36.6 and 35.1 ps
+   * - ``kimberley_mic``
+     - 40,395
+     - 5,845.2 um2
+     - +0.9 ps
+     - +5.9 ps
+     - none of its own
+
+No level has a router violation. The extrapolation partition's taps were
+sized at global routing (42.4 and 39.3 ps there, 35.0 ps after), so its
+routes changed too.
+
+Project scripts on the final layouts:
+
+- ``make flat-timing clock-report cell-report``: flat setup +1.4 ps at SS
+  (inside sectors 0 and 3, ``sector_id_q`` to bank 6's ``head_base``), flat hold +13.8 ps
+  at SS and +2.3 ps at FF in every mode, scan capture setup +322.7 ps,
+  ``scan_en`` settled in 3.52 ns at SS; insertion 484.5 ps and skew 74.3 ps at
+  SS; port registers within 10.7 ps of their level's mean; every SRAM leads
+  its input flops by 31.4 to 37.4 ps on the mean, flat at SS (bank 7 of each
+  sector lowest, the extrapolation partition's two at 36.8 and 35.5 ps);
+  placed rows 75.8% (sector) and 74.9% (extrapolation), 82.4% and 78.6%
+  routed; SLVT 9.5% of the sector's cells, 0.3% of the extrapolation
+  partition's, 7.8% of the top's and 9.0% of the block's; channels 11.96 to
+  11.98 um.
+- ``make mic_sector-check mic_extrap-check``: every floorplan and scan rule
+  passed, ``placed_utilization`` at 0.758 and 0.749.
+- ``make -k equiv scan-description-check xprop-sim scan-sim mbist-fault``:
+  every level's final netlist equivalent to the RTL, the shift agreed with the
+  new chain descriptions (``c21348f``) at every level, the four-state reset
+  run passed, and BIST took 3,361 cycles with each planted fault on its own
+  macro's bit and no other.
+
+Scripts out of use
+------------------
+
+None. The row-end strap pairs, the routed ECO and its port hold padding run on
+these layouts as part of the flow.
