@@ -245,6 +245,15 @@ if {[llength $blocks]} {
   set port_floors [port_hold_floors $hold_margin]
   set port_trims [port_padding_trims $port_setup_margin $hold_margin]
   set short_ports [ports_under_floor $port_floors]
+} else {
+  # A partition takes hold buffers off its input ports the same way, to 10 ps unless its settings
+  # give a margin: sign-off counts the port budgets from the register nearest the mean of its own
+  # extraction, which can lie a few picoseconds from the flow's.
+  if {![info exists port_setup_margin]} {
+    set port_setup_margin 10.0
+  }
+  source [file join [file dirname [info script]] top_clock.tcl]
+  set port_trims [port_padding_trims $port_setup_margin $hold_margin]
 }
 
 # output ports of the top, repaired against the flat reference
