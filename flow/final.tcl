@@ -19,4 +19,11 @@ foreach view_corner {ss tt ff} {
   write_spef $out/${level}_$view_corner.spef
 }
 read_spef $out/${level}_ss.spef
+# The top's port budgets count from the register nearest the mean clock arrival, which read_timing
+# chose before any wires were known; the top reads its constraints again on the extracted wires,
+# as the routed ECO and sign-off do.
+if {[llength $blocks]} {
+  read_timing
+  read_spef $out/${level}_ss.spef
+}
 report_stage_timing 13_final [concat [report_clock_tree] [report_macro_taps]]
