@@ -5,9 +5,10 @@ The strap build of the mended RTL (Second layout in BIST status, window and
 assertion mends) missed two figures of the specification that Release 1.0
 met: the sector's placed rows were 76.4% full against the bound of 76% (Row
 fill), and bank 5 of every sector led its input flops by 28.6 ps against 30
-to 40 ps (Clocks and power). This record gives the flow change that meets
-both (``5c761fe``), the layouts on the way to it, and the runs of the result,
-which main's figures come from. The RTL, its synthesis and the constraints
+to 40 ps (Clocks and power). This record gives the flow changes that meet
+both (``5c761fe``, with ``41f000d`` and ``84f4775`` after the sector's first
+whole run), the layouts on the way, and the runs of the result, which main's
+figures come from. The RTL, its synthesis and the constraints
 are those of the strap build.
 
 Causes
@@ -51,6 +52,15 @@ Change
   registers at its early arrival (421.9 ps at SS), with the network latency
   in the delay and so without reconvergence credit. The constraints are read
   again before the stage's report.
+- Partition ECO (``flow/eco.tcl``, ``41f000d``): a partition takes hold
+  buffers off its input ports whose routed setup is under 10 ps, one at a
+  time while hold at SS and FF stays at 5 ps or more, as the top already did.
+  On the sector it took 40 buffers off scan inputs, each port left with at
+  least 12.9 ps of setup and 22 ps of hold at FF.
+- Top's final stage (``flow/final.tcl``, ``84f4775``): the top reads its
+  constraints again on the extracted wires before its report, as the routed
+  ECO and sign-off do, so that its port budgets count from the register
+  nearest the mean with wires. Only the report changes.
 
 Layouts on the way
 ------------------
@@ -84,12 +94,23 @@ extrapolation partition's placement and its clock tree were unchanged (its
    means (21.3 ps) left -3.3 ps flat at ``res_data[61]``. Counting them from
    the flat mean at its early arrival, as above, had the ECO repair 62
    endpoints to at least +1.8 ps, and the flat timing then passed.
+4. The sector's whole sign-off run of ``15be069`` failed its slack check by
+   0.9 ps at SS, on three paths from scan inputs to their chains' first flops
+   (``scan_in[26]`` through seven hold buffers), where the flow's final stage
+   read +2.4 ps: sign-off counts the port budgets from the register nearest
+   the mean of its own extraction. The run was stopped at that result, after
+   27 minutes. With the partition ECO above the sector ends at +5.3 ps and
+   +5.0 ps, and the top was laid out again on its new views.
+5. The top's final stage then read hold -0.8 ps at FF on ``cal_data`` inputs,
+   against +4.8 ps in its ECO, because it chose the port budgets' register
+   before any wires were known; the change to the final stage above reads
+   +5.7 ps and +4.8 ps.
 
 Final layouts
 -------------
 
 Flow reports of the final stage (function mode, SS for setup, SS and FF for
-hold), from ``5c761fe``:
+hold), from ``84f4775``:
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +122,9 @@ hold), from ``5c761fe``:
      - hold
      - SRAM leads in the flow
    * - ``mic_sector``
-     - 69,818
+     - 69,802
      - 11,480.6 um2
-     - +2.4 ps
+     - +5.3 ps
      - +5.0 ps
      - 31.2 to 37.6 ps
    * - ``mic_extrap``
@@ -113,10 +134,10 @@ hold), from ``5c761fe``:
      - +5.8 ps
      - 36.6 and 35.1 ps
    * - ``kimberley_mic``
-     - 40,395
-     - 5,845.2 um2
-     - +0.9 ps
-     - +5.9 ps
+     - 42,848
+     - 6,061.9 um2
+     - +5.7 ps
+     - +4.8 ps
      - none of its own
 
 No level has a router violation. The extrapolation partition's taps were
@@ -126,23 +147,24 @@ routes changed too.
 Project scripts on the final layouts:
 
 - ``make flat-timing clock-report cell-report``: flat setup +1.4 ps at SS
-  (inside sectors 0 and 3, ``sector_id_q`` to bank 6's ``head_base``), flat hold +13.8 ps
-  at SS and +2.3 ps at FF in every mode, scan capture setup +322.7 ps,
-  ``scan_en`` settled in 3.52 ns at SS; insertion 484.5 ps and skew 74.3 ps at
-  SS; port registers within 10.7 ps of their level's mean; every SRAM leads
-  its input flops by 31.4 to 37.4 ps on the mean, flat at SS (bank 7 of each
-  sector lowest, the extrapolation partition's two at 36.8 and 35.5 ps);
-  placed rows 75.8% (sector) and 74.9% (extrapolation), 82.4% and 78.6%
-  routed; SLVT 9.5% of the sector's cells, 0.3% of the extrapolation
-  partition's, 7.8% of the top's and 9.0% of the block's; channels 11.96 to
-  11.98 um.
+  (inside sectors 0 and 3, ``sector_id_q`` to bank 6's ``head_base``), flat
+  hold +11.1 ps at SS and +4.8 ps at FF in every mode, scan capture setup
+  +322.7 ps, ``scan_en`` settled in 3.38 ns at SS; insertion 497.0 ps and
+  skew 75.1 ps at SS; port registers within 12.5 ps of their level's mean;
+  every SRAM leads its input flops by 31.4 to 37.4 ps on the mean, flat at SS
+  (bank 7 of each sector lowest); placed rows 75.8% (sector) and 74.9%
+  (extrapolation), 82.4% and 78.6% routed; SLVT 9.5% of the sector's cells,
+  0.3% of the extrapolation partition's, 7.8% of the top's and 9.0% of the
+  block's; channels 11.96 to 11.98 um.
 - ``make mic_sector-check mic_extrap-check``: every floorplan and scan rule
   passed, ``placed_utilization`` at 0.758 and 0.749.
 - ``make -k equiv scan-description-check xprop-sim scan-sim mbist-fault``:
   every level's final netlist equivalent to the RTL, the shift agreed with the
-  new chain descriptions (``c21348f``) at every level, the four-state reset
+  new chain descriptions (``1116bf0``) at every level, the four-state reset
   run passed, and BIST took 3,361 cycles with each planted fault on its own
   macro's bit and no other.
+- ``make handoff handoff-check``: every view gathered, 7,344 arcs at each
+  corner and 2,076 pins compared, 0 failed.
 
 Scripts out of use
 ------------------

@@ -87,3 +87,5 @@ mic_sector,placement,12.5,0.0,,,,10560.1,60689,5c761fe
 mic_sector,final,2.4,0.0,5.0,,0,11480.6,69818,5c761fe
 mic_extrap,final,30.9,0.0,5.8,,0,1859.4,10711,5c761fe
 kimberley_mic,final,0.9,0.0,5.9,,0,5845.2,40395,5c761fe
+mic_sector,final,5.3,0.0,5.0,,0,11480.6,69802,41f000d
+kimberley_mic,final,5.7,0.0,4.8,,0,6061.9,42848,84f4775
