@@ -141,11 +141,13 @@ proc flat_mean_offset {clock scene} {
 }
 
 # hold floor of the input ports for each clock and scene
-proc port_hold_floors {margin} {
+# The floor adds a guard of 10 ps for the error of that estimate, which reached about 10 ps at FF
+# against the register that sign-off, reading the layout flat, counts the budgets from.
+proc port_hold_floors {margin guard} {
   set floors {}
   foreach clock {core_clk ring_clk} {
     foreach scene [string tolower $::timing_corners] {
-      dict set floors $clock $scene [expr {$margin + max(0.0, [flat_mean_offset $clock $scene])}]
+      dict set floors $clock $scene [expr {$margin + $guard + max(0.0, [flat_mean_offset $clock $scene])}]
     }
   }
   return $floors
@@ -183,7 +185,10 @@ proc ports_under_floor {floors} {
 }
 
 # hold buffers in front of port path ends under their floor, while setup at SS keeps its margin
-proc pad_port_holds {floors cell setup_margin} {
+# Each step tries the cells in the order given, and takes the first that keeps setup at SS above
+# the margin: a faster threshold gives less delay at both corners, so that a port whose setup
+# leaves no room for the first cell may still reach its floor.
+proc pad_port_holds {floors cells setup_margin} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set added 0
   foreach item [ports_under_floor $floors] {
@@ -203,19 +208,25 @@ proc pad_port_holds {floors cell setup_margin} {
       }
       set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
       lassign [$iterm getAvgXY] found x y
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name hold -net_name hold]
-      set setup [port_slack $port $pin ss max]
-      if {$setup < $setup_margin} {
+      set placed ""
+      foreach cell $cells {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name hold -net_name hold]
+        if {[port_slack $port $pin ss max] >= $setup_margin} {
+          set placed [get_full_name $buffer]
+          break
+        }
         # an empty argument would take every buffer out, the clock tree's too
         set undo [get_cells [get_full_name $buffer]]
         if {[llength $undo] != 1} {
           error "port hold: buffer [get_full_name $buffer] not found to take out"
         }
         remove_buffers $undo
+      }
+      if {$placed eq ""} {
         break
       }
-      lappend buffers [get_full_name $buffer]
+      lappend buffers $placed
     }
     set holds [dict map {scene floor} [dict get $floors $clock] {port_slack $port $pin $scene min}]
     set short {}
@@ -239,10 +250,10 @@ proc pad_port_holds {floors cell setup_margin} {
 set port_trims {}
 set port_floors {}
 set short_ports {}
-set port_hold_cell BUFx2_ASAP7_75t_R
+set port_hold_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 if {[llength $blocks]} {
   source [file join [file dirname [info script]] top_clock.tcl]
-  set port_floors [port_hold_floors $hold_margin]
+  set port_floors [port_hold_floors $hold_margin 10.0]
   set port_trims [port_padding_trims $port_setup_margin $hold_margin]
   set short_ports [ports_under_floor $port_floors]
 } else {
@@ -313,7 +324,7 @@ if {$setup < $eco_setup_margin || $hold < 0 || [llength $retapped] || [llength $
     puts "eco: worst setup $setup ps, hold $hold ps without [llength $port_trims] hold buffers on input ports"
   }
   if {[llength $port_floors]} {
-    puts "eco: [pad_port_holds $port_floors $port_hold_cell $port_setup_margin] hold buffers on input ports under their floor"
+    puts "eco: [pad_port_holds $port_floors $port_hold_cells $port_setup_margin] hold buffers on input ports under their floor"
   }
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
