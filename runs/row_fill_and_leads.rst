@@ -6,8 +6,8 @@ assertion mends) missed two figures of the specification that Release 1.0
 met: the sector's placed rows were 76.4% full against the bound of 76% (Row
 fill), and bank 5 of every sector led its input flops by 28.6 ps against 30
 to 40 ps (Clocks and power). This record gives the flow changes that meet
-both (``5c761fe``, with ``41f000d`` and ``84f4775`` after the sector's first
-whole run), the layouts on the way, and the runs of the result, which main's
+both (``5c761fe``, with ``41f000d``, ``84f4775`` and ``d8cfd00`` after the
+first whole runs), the layouts on the way, and the runs of the result, which main's
 figures come from. The RTL, its synthesis and the constraints
 are those of the strap build.
 
@@ -61,6 +61,10 @@ Change
   constraints again on the extracted wires before its report, as the routed
   ECO and sign-off do, so that its port budgets count from the register
   nearest the mean with wires. Only the report changes.
+- Top ECO, input ports (``flow/eco.tcl``, ``d8cfd00``): the hold floor of an
+  input port is the hold margin, the estimated distance of the flat mean and
+  a guard of 10 ps, and each padding step takes the first of the RVT, LVT and
+  SLVT ``BUFx2`` that keeps the port's setup at SS above 10 ps.
 
 Layouts on the way
 ------------------
@@ -105,12 +109,21 @@ extrapolation partition's placement and its clock tree were unchanged (its
    against +4.8 ps in its ECO, because it chose the port budgets' register
    before any wires were known; the change to the final stage above reads
    +5.7 ps and +4.8 ps.
+6. The top's whole sign-off run of ``da8b1cf`` failed its slack check on one
+   endpoint: hold -1.1 ps at FF from ``cal_data[68]``, in every mode. Reading
+   the layout flat, sign-off counted the input budgets from a register 10.7
+   ps before the top's mean arrival at FF, where the ECO's estimate of the
+   flat mean lay 0.8 ps before it. The run was stopped at that result, after
+   54 minutes. A 10 ps guard on the floor alone left 48 calorimeter inputs
+   under it, since one more RVT buffer took their setup under 10 ps; with the
+   faster thresholds the ECO added 318 hold buffers on input ports, and one
+   port stays 0.3 ps under its floor (``cal_data[243]``, 14.7 ps at FF).
 
 Final layouts
 -------------
 
 Flow reports of the final stage (function mode, SS for setup, SS and FF for
-hold), from ``84f4775``:
+hold), from ``d8cfd00``:
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +147,8 @@ hold), from ``84f4775``:
      - +5.8 ps
      - 36.6 and 35.1 ps
    * - ``kimberley_mic``
-     - 42,848
-     - 6,061.9 um2
+     - 43,155
+     - 6,084.2 um2
      - +5.7 ps
      - +4.8 ps
      - none of its own
@@ -148,7 +161,7 @@ Project scripts on the final layouts:
 
 - ``make flat-timing clock-report cell-report``: flat setup +1.4 ps at SS
   (inside sectors 0 and 3, ``sector_id_q`` to bank 6's ``head_base``), flat
-  hold +11.1 ps at SS and +4.8 ps at FF in every mode, scan capture setup
+  hold +13.6 ps at SS and +4.8 ps at FF in every mode, scan capture setup
   +322.7 ps, ``scan_en`` settled in 3.38 ns at SS; insertion 497.0 ps and
   skew 75.1 ps at SS; port registers within 12.5 ps of their level's mean;
   every SRAM leads its input flops by 31.4 to 37.4 ps on the mean, flat at SS
@@ -160,11 +173,69 @@ Project scripts on the final layouts:
   passed, ``placed_utilization`` at 0.758 and 0.749.
 - ``make -k equiv scan-description-check xprop-sim scan-sim mbist-fault``:
   every level's final netlist equivalent to the RTL, the shift agreed with the
-  new chain descriptions (``1116bf0``) at every level, the four-state reset
+  new chain descriptions (``1116bf0`` and ``9668223``) at every level, the four-state reset
   run passed, and BIST took 3,361 cycles with each planted fault on its own
   macro's bit and no other.
 - ``make handoff handoff-check``: every view gathered, 7,344 arcs at each
   corner and 2,076 pins compared, 0 failed.
+
+Whole sign-off runs
+-------------------
+
+``signoff run signoff/NAME.toml --record`` ran for each level in turn from a
+checkout of the commit named, on the build of these layouts, with 4 jobs for
+the sector, 6 for the extrapolation partition and 10 for the top.
+
+.. code-block:: text
+
+   SIGNOFF PASS mic_extrap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mic_sector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - commit
+     - time
+     - setup at SS
+     - hold
+     - IR drop (VDD, VSS)
+     - power
+     - mutants (all, control)
+   * - ``mic_extrap``
+     - ``15be069``
+     - 14 min
+     - +36.2 ps
+     - +4.4 ps
+     - 0.45%, 0.51%
+     - 18.0 mW
+     - 96.7%, 85%
+   * - ``mic_sector``
+     - ``1116bf0``
+     - 72 min
+     - +8.5 ps
+     - +0.9 ps
+     - 0.52%, 0.50%
+     - 115.3 mW
+     - 100%, 95%
+
+Line and branch coverage: sector 100% and 99.1%, extrapolation 100% and
+99.5%. The top's whole run of ``d8cfd00`` had not ended when this record was
+written. The extrapolation partition's run is on the layout of
+``5c761fe``, which the later flow changes leave byte-equal (its routed ECO
+run again in a copy gave the same DEF).
+
+Three runs were stopped. The sector's run of ``15be069`` failed its slack
+check (Layouts on the way, 4), and so did the top's run of ``da8b1cf``
+(Layouts on the way, 6), whose other checks had passed up to then. A run of ``41f000d`` was stopped after ten minutes,
+because a make for the project's checks, after the change to the final stage,
+ran the partitions' final stage again and wrote their DEF, parasitics and GDS
+anew while that run read them. The DEF and parasitics came out byte-equal, the
+GDS only with new timestamps. The sector was run again from ``1116bf0`` on
+the files as they then stood. The extrapolation partition's GDS was put back
+to the bytes that its run had signed off by setting its timestamps back to the
+time of the first write (12:02:57; sha256 ``579e65e7``), and every one of the
+43 inputs that its report lists matched the files again.
 
 Scripts out of use
 ------------------

@@ -26,19 +26,28 @@ the mended one, and the specification and interface state what the design
 does (`runs/bist_mends.rst`).
 
 The mended RTL is laid out with strap pairs on M5 at the sector's row ends
-beside the SRAM halos (`a29f56d`), which mend the static IR drop that the
-first layout of the mended RTL failed (1.24% on VSS), and with a routed ECO
-that repairs setup to a 2 ps margin (`a984848`). Figures below come from that
-layout (the strap build; flow of `b186720`). Each level had its whole
-sign-off run (`signoff run --record`): the sector from `676d69d`, the
-extrapolation partition and the top from `b186720`, whose sign-off inputs
-equal main's. All three ended SIGNOFF PASS, the top's levels check included. Two targets of the
-plan stay open in `signoff/pending`, both in the sector's placement and clock
-tree, which the strap pairs left as they were: bank 5 of each sector leads
-its input flops by 28.6 ps against the planned 30 to 40 ps, and the sector's
-placed rows are 76.4% full against the 76% bound. Release 1.0 remains as
-recorded (`runs/release.rst`, `doc/release_notes.rst`): every level passed
-under the release bars, with the three RTL faults above.
+beside the SRAM halos (`a29f56d`), which mend the static IR drop that its
+first layout failed, and with a routed ECO that repairs setup to a 2 ps
+margin (`a984848`). The sector's setup repair after placement gives the slack
+beyond its margin to area, the clock tree keeps an SRAM tap that leads by
+less than 35 ps only where a faster structure on its net leads by more, and
+global routing and the routed ECO size the taps anew (`5c761fe`). The ECO of a
+partition takes hold buffers off input ports short of setup (`41f000d`); the
+top repairs its output ports against the flat reference, reads its
+constraints again on the extracted wires before its final report, and pads
+its input ports' hold with a guard against the flat reference (`5c761fe`,
+`84f4775`, `d8cfd00`; `runs/row_fill_and_leads.rst`). Figures below come
+from that layout (flow of `d8cfd00`). The partitions had their whole sign-off
+runs (`signoff run --record`): the extrapolation partition from `15be069` and
+the sector from `1116bf0`, whose sign-off inputs equal main's, and both ended
+SIGNOFF PASS. The top's whole run of `da8b1cf` failed its slack check by 1.1
+ps of hold at one input port, which the top's ECO of `d8cfd00` mends; the
+top's whole run of `d8cfd00` had not ended at this commit, so its figures
+below are open. The sector's rows are 75.8% full after placement against the
+76% bound, and every SRAM leads its input flops by 30 to 40 ps, so
+`signoff/pending` is empty. Release 1.0 remains as recorded
+(`runs/release.rst`, `doc/release_notes.rst`): every level passed under the
+release bars, with the three RTL faults above.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,62 +55,70 @@ under the release bars, with the three RTL faults above.
 | muon-to-result latency | at most 54 cycles | 48 for every muon | bench `workload` |
 | memory BIST, all 50 macros | under 6,000 cycles | 3,361 to the done status read; a planted fault in one macro of each partition sets that macro's bit and no other | bench `mbist` on the RTL and on the final netlists; `make mbist-fault` |
 | BIST status after a start, window after a ring reset, result assertion | the interface specification | done and `BIST_FAIL` read 0 from the start; results return after a ring reset during BIST; no assertion fires for a start at one node | bench `bist_starts`, and its three bad cases |
-| setup at SS, every mode | met | sector +12.0 ps, extrapolation +31.4 ps, top +13.3 ps; flat +2.9 ps | whole runs; `make measure` |
-| hold at SS and FF, every mode | met | sector +1.6 ps, extrapolation +4.3 ps, top +3.4 ps; flat +13.4 ps at SS, +2.0 ps at FF | the same |
-| scan capture at 250 MHz (the project's own mode) | met | flat setup +324.3 ps, hold +13.4 ps at SS and +2.0 ps at FF; `scan_en` settles in 3.67 ns at SS, within the 6.2 ns of a tester cycle without a clock pulse | `make measure` |
-| clock insertion through both levels | at most 640 ps | 479.6 ps at SS, flat | `make measure` |
-| clock skew, flat | at most 120 ps | 84.6 ps at SS | the same |
-| port registers from their level's mean | at most 30 ps | 19.4 ps | the same, and the sign-off clocks check |
-| SRAM clock taps ahead of their input flops | 30 to 40 ps (plan) | means of 32.6 to 38.0 ps, but 28.6 ps at bank 5 of each sector (open) | the same |
-| SLVT share | at most 25% | 18.4% sector, 0.3% extrapolation, 7.9% top, 16.6% block | the same |
+| setup at SS, every mode | met | sector +8.5 ps, extrapolation +36.2 ps, top open (see above); flat +1.4 ps | whole runs; `make measure` |
+| hold at SS and FF, every mode | met | sector +0.9 ps, extrapolation +4.4 ps, top open; flat +13.6 ps at SS, +4.8 ps at FF | the same |
+| scan capture at 250 MHz (the project's own mode) | met | flat setup +322.7 ps, hold +13.6 ps at SS and +4.8 ps at FF; `scan_en` settles in 3.38 ns at SS, within the 6.2 ns of a tester cycle without a clock pulse | `make measure` |
+| clock insertion through both levels | at most 640 ps | 497.0 ps at SS, flat | `make measure` |
+| clock skew, flat | at most 120 ps | 75.1 ps at SS | the same |
+| port registers from their level's mean | at most 30 ps | 12.5 ps | the same, and the sign-off clocks check |
+| SRAM clock taps ahead of their input flops | 30 to 40 ps (plan) | means of 31.4 to 37.4 ps, all 50 SRAMs | the same |
+| SLVT share | at most 25% | 9.5% sector, 0.3% extrapolation, 7.8% top, 9.0% block | the same |
 | partition utilization at freeze | 63% | outlines at 63.1% (sector) and 63.4% (extrapolation) of the rows | floorplan check |
-| placed row fill | at most 76% | 76.4% sector (open), 74.9% extrapolation (83.4% and 78.5% routed) | floorplan check, cell report |
+| placed row fill | at most 76% | 75.8% sector, 74.9% extrapolation (82.4% and 78.6% routed) | floorplan check, cell report |
 | channels between partitions | at most 12 um | 11.96 to 11.98 um | cell report |
-| static IR drop, fed at the bumps | 1.0% a partition, 2.0% the top, 3% in all | sector 0.42% VDD and 0.46% VSS, extrapolation 0.36% and 0.45%, top 1.46% and 1.47%; at most 1.92% for any partition copy (`u_sector2`, `VSS`) | whole runs; `make ir-sum` |
-| power at the workload | none stated | 512.2 mW for the block (sector 116.5 mW, extrapolation 18.0 mW) | whole runs |
+| static IR drop, fed at the bumps | 1.0% a partition, 2.0% the top, 3% in all | sector 0.52% VDD and 0.50% VSS, extrapolation 0.45% and 0.51%, top open | whole runs; `make ir-sum` |
+| power at the workload | none stated | sector 115.3 mW, extrapolation 18.0 mW; the block open | whole runs |
 | scan chains | at most 500 (450 by design) | at most 441 flops, one clock a chain, 183 chains at the block pins | floorplan check; `make scan-description-check` shifts the final netlists against the committed chain description (`doc/scan/`) |
 | cells on an SRAM input | the BIST mux only | 1 at every input of every level | floorplan check and the flow's check at every stage |
-| mutants caught by the bench | 85% all, 70% control | sector 100% and 95%, extrapolation 96.7% and 85%; top 96.7% and 95% | whole runs |
-| line and branch coverage | 90% | sector 100% and 99.1%, extrapolation 100% and 99.5%, top 100% and 99.5% | whole runs |
+| mutants caught by the bench | 85% all, 70% control | sector 100% and 95%, extrapolation 96.7% and 85%; top open | whole runs |
+| line and branch coverage | 90% | sector 100% and 99.1%, extrapolation 100% and 99.5%, top open | whole runs |
 | router violations | none | 0 at every level | flow reports |
 
-Closed: specification and interface; the review table but for R21 and R22
-(row fill and SRAM clock leads); the RTL of every level with the three BIST
-mends, the reference model and twelve bench runs, each mend shown by a bad
-case that fails; synthesis, placement, clock trees, routing, ECO and GDS of
-every level; the sector's static IR drop, with strap pairs at the SRAM row
-ends (`runs/bist_mends.rst`, Second layout); the whole sign-off of every level, SIGNOFF PASS at each; the flat
-timing of the block in every mode, with the top's input ports padded against
-the block's mean clock arrival (review R25); scan capture timing and the
-`scan_en` protocol (R24); the top's power grid, fed at the bumps (R19), and
-its calorimeter inputs' setup (R20); the partitions' LEF and Liberty views,
-and the block's own LEF, Liberty at SS, TT and FF and hierarchical netlist
-with their check (`doc/handoff.rst`; 7,344 arcs at each corner and 2,076
-pins, 0 failed); the scan chain description and the memory BIST procedure
-with its fault runs; equivalence of the final netlist of every level with
-the RTL; scan shift and four-state reset simulation of the final netlists;
-a clean `make ci` of `1bd83e5` in 29 minutes and of `b186720`, whose later
-commits change documents only, in 30 minutes, both beside whole sign-off runs.
-No ECO script or patch of Release 1.0 went out of use: the routed ECO stage
-is part of the flow and ran again on every new layout.
+Closed: specification and interface; the review table; the RTL of every
+level with the three BIST mends, the reference model and twelve bench runs,
+each mend shown by a bad case that fails; synthesis, placement, clock trees,
+routing, ECO and GDS of every level; the sector's static IR drop, with strap
+pairs at the SRAM row ends (`runs/bist_mends.rst`, Second layout); the
+sector's placed row fill and every SRAM clock lead, met again on a new
+placement and clock tree (R21, R22; `runs/row_fill_and_leads.rst`); the
+whole sign-off of both partitions, SIGNOFF PASS at each; the flat timing of the
+block in every mode, with the top's input ports padded against the block's
+mean clock arrival (review R25) and its output ports repaired against it;
+scan capture timing and the `scan_en` protocol (R24); the top's power grid,
+fed at the bumps (R19), and its calorimeter inputs' setup (R20); the
+partitions' LEF and Liberty views, and the block's own LEF, Liberty at SS, TT
+and FF and hierarchical netlist with their check (7,344 arcs at each corner
+and 2,076 pins, 0 failed, on these layouts); the scan chain description and
+the memory BIST procedure with its fault runs; equivalence of the final
+netlist of every level with the RTL; scan shift and four-state reset
+simulation of the final netlists; a clean `make ci` of `1bd83e5` in 29 minutes and of
+`b186720` in 30 minutes, both beside whole sign-off runs, and of `da8b1cf`
+(the flow of these layouts but for the top's input padding of `d8cfd00`) in
+22 minutes beside the top's whole run.
+No ECO script, patch or metal change went out of use: the routed ECO stage
+and the row-end strap pairs are part of the flow and ran on these layouts.
 
 Open:
 
-- The SRAM clock lead of bank 5 in every sector: 28.6 ps against 30 to 40 ps
-  (review R22). Its clock buffer taps a tree net at the row end beside the
-  bank, and the routed ECO finds no drive of that buffer that brings it into
-  the window; another tap needs the clock tree stage again.
-- The sector's placed row fill: 76.4% against 76% (review R21), since its
-  synthesis moved to 8,796 um2 of logic.
+- The top's whole sign-off run of its final layout (`d8cfd00`), and with it
+  the top's sign-off figures in the table and the summed IR drop of the
+  partition copies (`make ir-sum`), which reads that run.
 - Not analysed: crosstalk, electromigration, dynamic IR drop, and the SRAM
   macros beyond their one typical view, so figures that rest on them are
   estimates (`doc/handoff.rst`, Not analysed).
+- The integration note (`doc/handoff.rst`) gives the figures of the Release
+  1.0 build, as it says; those of the current layouts are in the table above
+  and in `runs/row_fill_and_leads.rst`.
 - No capture pattern was simulated, and capture is timed by the project's
   flat timing only; the sign-off command times the three modes that the
   requirements name.
 - The release bars (`signoff run --release`) were not applied to the mended
   RTL's layouts; their runs were recorded with `--record` and renew
   `runs/signoff.csv`.
+- A GDS that the flow writes again differs from the one before in its
+  timestamps alone, and so voids a partition's whole sign-off run for the
+  top's levels check: a change to a script that every level's final stage
+  reads reruns that stage and the GDS even where the layout is unchanged.
 
 ## Building and testing
 
@@ -126,17 +143,21 @@ of `make signoff`. A clean checkout of `d92068a`, with an empty build folder
 and an empty home folder, passed `.ci/run` in 31 minutes while whole
 sign-off runs shared the machine, one of the release commit `264ad13`
 in 29 minutes alone on it, one of `1bd83e5` (the mended RTL) in 29
-minutes beside whole sign-off runs, and one of `b186720` (the strap build's
-flow) in 30 minutes beside whole sign-off runs.
+minutes beside whole sign-off runs, one of `b186720` (the strap build's
+flow) in 30 minutes beside whole sign-off runs, and one of `da8b1cf` (the
+flow of these layouts but for the top's input padding) in 22 minutes beside
+the top's whole run, with the same final slacks at every level as the build
+that was laid out here.
 
 `make signoff` rebuilds every level to GDS and runs the whole sign-off of
 each, partitions first, then the project's measurements, the netlist
 simulations (scan shift against the committed chain description, BIST with
 planted faults, four-state reset) and the hand-off views' check. From an
 empty folder the layouts take 14 to 23 minutes, and the three sign-off
-runs four to five hours on 15 cores and 47 GB (3 hours 50 minutes for the
+runs three to five hours on 15 cores and 47 GB (3 hours 50 minutes for the
 strap build), since the sector's run needs most of the memory
-(`runs/release.rst`, `runs/bist_mends.rst`). `make release` is the same with the sign-off
+(`runs/release.rst`, `runs/bist_mends.rst`,
+`runs/row_fill_and_leads.rst`). `make release` is the same with the sign-off
 command's release bars, and `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`.
 `make handoff` gathers the hand-off views: GDS, SPEF and SDC of every level,
