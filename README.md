@@ -92,9 +92,9 @@ and 2,076 pins, 0 failed, on these layouts); the scan chain description and
 the memory BIST procedure with its fault runs; equivalence of the final
 netlist of every level with the RTL; scan shift and four-state reset
 simulation of the final netlists; a clean `make ci` of `1bd83e5` in 29 minutes and of
-`b186720` in 30 minutes, both beside whole sign-off runs, and of `da8b1cf`
-(the flow of these layouts but for the top's input padding of `d8cfd00`) in
-22 minutes beside the top's whole run.
+`b186720` in 30 minutes, both beside whole sign-off runs, of `da8b1cf` in 22
+minutes, and of `7f1e52a` (the flow of these layouts), whose later commits
+change documents only, in 18 minutes, both beside the top's whole runs.
 No ECO script, patch or metal change went out of use: the routed ECO stage
 and the row-end strap pairs are part of the flow and ran on these layouts.
 
@@ -144,10 +144,9 @@ and an empty home folder, passed `.ci/run` in 31 minutes while whole
 sign-off runs shared the machine, one of the release commit `264ad13`
 in 29 minutes alone on it, one of `1bd83e5` (the mended RTL) in 29
 minutes beside whole sign-off runs, one of `b186720` (the strap build's
-flow) in 30 minutes beside whole sign-off runs, and one of `da8b1cf` (the
-flow of these layouts but for the top's input padding) in 22 minutes beside
-the top's whole run, with the same final slacks at every level as the build
-that was laid out here.
+flow) in 30 minutes beside whole sign-off runs, and one of `7f1e52a` (the
+flow of these layouts) in 18 minutes beside the top's whole run, with the same
+final slacks at every level as the build that was laid out here.
 
 `make signoff` rebuilds every level to GDS and runs the whole sign-off of
 each, partitions first, then the project's measurements, the netlist
