@@ -190,6 +190,7 @@ the sector, 6 for the extrapolation partition and 10 for the top.
 
    SIGNOFF PASS mic_extrap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS mic_sector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kimberley_mic: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -218,10 +219,20 @@ the sector, 6 for the extrapolation partition and 10 for the top.
      - 0.52%, 0.50%
      - 115.3 mW
      - 100%, 95%
+   * - ``kimberley_mic``
+     - ``d8cfd00``
+     - 80 min
+     - +2.7 ps
+     - +4.8 ps
+     - 1.45%, 1.45%
+     - 508.3 mW (block)
+     - 96.7%, 95%
 
 Line and branch coverage: sector 100% and 99.1%, extrapolation 100% and
-99.5%. The top's whole run of ``d8cfd00`` had not ended when this record was
-written. The extrapolation partition's run is on the layout of
+99.5%, top 100% and 99.5%. The top's levels check read both partitions' runs
+as PASS on the same files. ``make ir-sum`` on these runs gives at most 1.96%
+for a partition copy and rail (``u_sector0``, ``VDD``) against 3%. The
+extrapolation partition's run is on the layout of
 ``5c761fe``, which the later flow changes leave byte-equal (its routed ECO
 run again in a copy gave the same DEF).
 
@@ -230,8 +241,9 @@ check (Layouts on the way, 4), and so did the top's run of ``da8b1cf``
 (Layouts on the way, 6), whose other checks had passed up to then. A run of ``41f000d`` was stopped after ten minutes,
 because a make for the project's checks, after the change to the final stage,
 ran the partitions' final stage again and wrote their DEF, parasitics and GDS
-anew while that run read them. The DEF and parasitics came out byte-equal, the
-GDS only with new timestamps. The sector was run again from ``1116bf0`` on
+anew while that run read them. The extrapolation partition's DEF came out
+byte-equal to the one that its run had signed off, and its GDS differed in
+its timestamps alone. The sector was run again from ``1116bf0`` on
 the files as they then stood. The extrapolation partition's GDS was put back
 to the bytes that its run had signed off by setting its timestamps back to the
 time of the first write (12:02:57; sha256 ``579e65e7``), and every one of the

@@ -4,19 +4,19 @@ kimberley_mic,bench_mbist_cycles,3361
 kimberley_mic,bench_results_per_crossing,16
 kimberley_mic,bench_steady_from_ns,10553.7
 kimberley_mic,bench_steady_to_ns,13048.5
-kimberley_mic,cell_area_um2,5862.06
+kimberley_mic,cell_area_um2,6084.8
 kimberley_mic,core_area_um2,211334
 kimberley_mic,die_area_um2,213454
 kimberley_mic,excepted_endpoints,158
 kimberley_mic,exceptions,16
-kimberley_mic,hold_slack_ns,0.003356
+kimberley_mic,hold_slack_ns,0.004765
 kimberley_mic,max_delays_ns,0.693
 kimberley_mic,period_ns,0.693
-kimberley_mic,power_mw,512.24
-kimberley_mic,setup_slack_ns,0.013325
+kimberley_mic,power_mw,508.349
+kimberley_mic,setup_slack_ns,0.002723
 kimberley_mic,synth_cells,20265
 kimberley_mic,timed_endpoints,68245
-kimberley_mic,wire_length_um,547986
+kimberley_mic,wire_length_um,551311
 mic_extrap,bench_latency_cycles,48
 mic_extrap,bench_mbist_cycles,3361
 mic_extrap,bench_results_per_crossing,16

@@ -37,13 +37,11 @@ top repairs its output ports against the flat reference, reads its
 constraints again on the extracted wires before its final report, and pads
 its input ports' hold with a guard against the flat reference (`5c761fe`,
 `84f4775`, `d8cfd00`; `runs/row_fill_and_leads.rst`). Figures below come
-from that layout (flow of `d8cfd00`). The partitions had their whole sign-off
-runs (`signoff run --record`): the extrapolation partition from `15be069` and
-the sector from `1116bf0`, whose sign-off inputs equal main's, and both ended
-SIGNOFF PASS. The top's whole run of `da8b1cf` failed its slack check by 1.1
-ps of hold at one input port, which the top's ECO of `d8cfd00` mends; the
-top's whole run of `d8cfd00` had not ended at this commit, so its figures
-below are open. The sector's rows are 75.8% full after placement against the
+from that layout (flow of `d8cfd00`). Each level had its whole sign-off run
+(`signoff run --record`): the extrapolation partition from `15be069`, the
+sector from `1116bf0` and the top from `d8cfd00`, whose sign-off inputs
+equal main's. All three ended SIGNOFF PASS, the top's levels check included.
+The sector's rows are 75.8% full after placement against the
 76% bound, and every SRAM leads its input flops by 30 to 40 ps, so
 `signoff/pending` is empty. Release 1.0 remains as recorded
 (`runs/release.rst`, `doc/release_notes.rst`): every level passed under the
@@ -55,8 +53,8 @@ release bars, with the three RTL faults above.
 | muon-to-result latency | at most 54 cycles | 48 for every muon | bench `workload` |
 | memory BIST, all 50 macros | under 6,000 cycles | 3,361 to the done status read; a planted fault in one macro of each partition sets that macro's bit and no other | bench `mbist` on the RTL and on the final netlists; `make mbist-fault` |
 | BIST status after a start, window after a ring reset, result assertion | the interface specification | done and `BIST_FAIL` read 0 from the start; results return after a ring reset during BIST; no assertion fires for a start at one node | bench `bist_starts`, and its three bad cases |
-| setup at SS, every mode | met | sector +8.5 ps, extrapolation +36.2 ps, top open (see above); flat +1.4 ps | whole runs; `make measure` |
-| hold at SS and FF, every mode | met | sector +0.9 ps, extrapolation +4.4 ps, top open; flat +13.6 ps at SS, +4.8 ps at FF | the same |
+| setup at SS, every mode | met | sector +8.5 ps, extrapolation +36.2 ps, top +2.7 ps; flat +1.4 ps | whole runs; `make measure` |
+| hold at SS and FF, every mode | met | sector +0.9 ps, extrapolation +4.4 ps, top +4.8 ps; flat +13.6 ps at SS, +4.8 ps at FF | the same |
 | scan capture at 250 MHz (the project's own mode) | met | flat setup +322.7 ps, hold +13.6 ps at SS and +4.8 ps at FF; `scan_en` settles in 3.38 ns at SS, within the 6.2 ns of a tester cycle without a clock pulse | `make measure` |
 | clock insertion through both levels | at most 640 ps | 497.0 ps at SS, flat | `make measure` |
 | clock skew, flat | at most 120 ps | 75.1 ps at SS | the same |
@@ -66,12 +64,12 @@ release bars, with the three RTL faults above.
 | partition utilization at freeze | 63% | outlines at 63.1% (sector) and 63.4% (extrapolation) of the rows | floorplan check |
 | placed row fill | at most 76% | 75.8% sector, 74.9% extrapolation (82.4% and 78.6% routed) | floorplan check, cell report |
 | channels between partitions | at most 12 um | 11.96 to 11.98 um | cell report |
-| static IR drop, fed at the bumps | 1.0% a partition, 2.0% the top, 3% in all | sector 0.52% VDD and 0.50% VSS, extrapolation 0.45% and 0.51%, top open | whole runs; `make ir-sum` |
-| power at the workload | none stated | sector 115.3 mW, extrapolation 18.0 mW; the block open | whole runs |
+| static IR drop, fed at the bumps | 1.0% a partition, 2.0% the top, 3% in all | sector 0.52% VDD and 0.50% VSS, extrapolation 0.45% and 0.51%, top 1.45% and 1.45%; at most 1.96% for any partition copy (`u_sector0`, `VDD`) | whole runs; `make ir-sum` |
+| power at the workload | none stated | 508.3 mW for the block (sector 115.3 mW, extrapolation 18.0 mW) | whole runs |
 | scan chains | at most 500 (450 by design) | at most 441 flops, one clock a chain, 183 chains at the block pins | floorplan check; `make scan-description-check` shifts the final netlists against the committed chain description (`doc/scan/`) |
 | cells on an SRAM input | the BIST mux only | 1 at every input of every level | floorplan check and the flow's check at every stage |
-| mutants caught by the bench | 85% all, 70% control | sector 100% and 95%, extrapolation 96.7% and 85%; top open | whole runs |
-| line and branch coverage | 90% | sector 100% and 99.1%, extrapolation 100% and 99.5%, top open | whole runs |
+| mutants caught by the bench | 85% all, 70% control | sector 100% and 95%, extrapolation 96.7% and 85%; top 96.7% and 95% | whole runs |
+| line and branch coverage | 90% | sector 100% and 99.1%, extrapolation 100% and 99.5%, top 100% and 99.5% | whole runs |
 | router violations | none | 0 at every level | flow reports |
 
 Closed: specification and interface; the review table; the RTL of every
@@ -81,7 +79,7 @@ routing, ECO and GDS of every level; the sector's static IR drop, with strap
 pairs at the SRAM row ends (`runs/bist_mends.rst`, Second layout); the
 sector's placed row fill and every SRAM clock lead, met again on a new
 placement and clock tree (R21, R22; `runs/row_fill_and_leads.rst`); the
-whole sign-off of both partitions, SIGNOFF PASS at each; the flat timing of the
+whole sign-off of every level, SIGNOFF PASS at each; the flat timing of the
 block in every mode, with the top's input ports padded against the block's
 mean clock arrival (review R25) and its output ports repaired against it;
 scan capture timing and the `scan_en` protocol (R24); the top's power grid,
@@ -100,9 +98,6 @@ and the row-end strap pairs are part of the flow and ran on these layouts.
 
 Open:
 
-- The top's whole sign-off run of its final layout (`d8cfd00`), and with it
-  the top's sign-off figures in the table and the summed IR drop of the
-  partition copies (`make ir-sum`), which reads that run.
 - Not analysed: crosstalk, electromigration, dynamic IR drop, and the SRAM
   macros beyond their one typical view, so figures that rest on them are
   estimates (`doc/handoff.rst`, Not analysed).
@@ -154,7 +149,7 @@ simulations (scan shift against the committed chain description, BIST with
 planted faults, four-state reset) and the hand-off views' check. From an
 empty folder the layouts take 14 to 23 minutes, and the three sign-off
 runs three to five hours on 15 cores and 47 GB (3 hours 50 minutes for the
-strap build), since the sector's run needs most of the memory
+strap build, 2 hours 47 minutes for these layouts), since the sector's run needs most of the memory
 (`runs/release.rst`, `runs/bist_mends.rst`,
 `runs/row_fill_and_leads.rst`). `make release` is the same with the sign-off
 command's release bars, and `make signoff SIGNOFF_FLAGS=--record` renews
